@@ -1,0 +1,320 @@
+Interface of risk_gate
+======================
+
+risk_gate takes gateway order messages, checks each against the kill switch, its session's
+throttle, its trader's limits and its firm's position limits, and answers every message with
+one verdict. A limit breach or a kill also produces one mass cancel for the order book. This
+note gives what is seen at the ports and through the registers, and the outcome wherever two
+requests meet on one entry or resource. Everything the testbench and the reference model need
+is stated here once.
+
+Ports
+-----
+
+All ports except the register port are synchronous to ``clk``. The three streams use
+valid/ready: a transfer completes at a rising ``clk`` edge at which valid and ready are both
+high. Once the block raises ``vd_valid`` or ``cx_valid`` it holds the signal and its data
+stable until the transfer completes.
+
+==============  ====  =====  ========  ==========================================
+port            dir   width  clock     use
+==============  ====  =====  ========  ==========================================
+clk             in    1                core clock, 1.176 ns
+rst_n           in    1                core reset, active low, asynchronous assert
+gw_valid        in    1      clk       gateway message valid
+gw_data         in    128    clk       gateway message
+gw_ready        out   1      clk       block takes a message (flop output)
+vd_valid        out   1      clk       verdict valid
+vd_data         out   64     clk       verdict
+vd_ready        in    1      clk       matching engine takes the verdict
+cx_valid        out   1      clk       mass cancel valid
+cx_data         out   48     clk       mass cancel
+cx_ready        in    1      clk       order book takes the cancel
+rp_clk          in    1                register port clock, 10 ns, asynchronous to clk
+rp_rst_n        in    1                register port reset, active low
+rp_req          in    1      rp_clk    request level
+rp_we           in    1      rp_clk    1 for a write
+rp_addr         in    16     rp_clk    word address
+rp_wdata        in    32     rp_clk    write data
+rp_ack          out   1      rp_clk    acknowledge level
+rp_rdata        out   32     rp_clk    read data, valid while rp_ack is high
+scan_en         in    1                scan shift enable, 0 in functional mode
+test_mode       in    1                test mode, 0 in functional mode
+scan_in         in    9                scan chain inputs (8 on clk, 1 on rp_clk)
+scan_out        out   9                scan chain outputs
+==============  ====  =====  ========  ==========================================
+
+Gateway message
+---------------
+
+==========  ===========  ==================================================
+bits        field        meaning
+==========  ===========  ==================================================
+1:0         kind         0 new order, 1 order cancel, 2 and 3 invalid
+7:2         session      gateway session, 0 to 63
+17:8        trader       trader, 0 to 1023
+25:18       firm         firm, 0 to 255
+27:26       legs         number of legs minus one
+31:28       (reserved)   ignored
+63:32       order_id     echoed in the verdict
+79:64       leg 0        see below
+95:80       leg 1
+111:96      leg 2
+127:112     leg 3
+==========  ===========  ==================================================
+
+Each leg is 16 bits: ``[15:14]`` product group, ``[13]`` side (0 buy, 1 sell) and ``[12:0]``
+quantity in lots. Legs beyond the leg count are ignored.
+
+Verdict
+-------
+
+==========  ===========  ==================================================
+bits        field        meaning
+==========  ===========  ==================================================
+31:0        order_id     from the message
+32          accept       1 accepted, 0 rejected
+36:33       reason       see the table below, 0 when accepted
+42:37       session      from the message
+52:43       trader       from the message
+60:53       firm         from the message
+62:61       kind         from the message
+63          (zero)
+==========  ===========  ==================================================
+
+======  ==============  ========================================================
+code    reason          cause
+======  ==============  ========================================================
+0       accepted
+1       format          kind 2 or 3, or a leg in use with quantity 0
+2       kill            the firm or the whole gate is killed
+3       throttle        the session's token bucket is empty
+4       purge           squashed by an older message's breach
+5       open orders     the trader's open orders would exceed its limit
+6       order rate      the trader's new orders in the window would exceed its limit
+7       position        a leg would take the firm's exposure in its group over a limit
+======  ==============  ========================================================
+
+Where several reasons apply, the verdict carries the lowest code. A message rejected for
+format, kill, throttle or purge is not live: it changes no counter or position, raises no
+breach and makes no mass cancel.
+
+Mass cancel
+-----------
+
+==========  ===========  ==================================================
+bits        field        meaning
+==========  ===========  ==================================================
+1:0         cause        0 limit breach, 1 firm kill, 2 global kill
+2           trader_hit   1 when the trader's orders are to be cancelled
+12:3        trader       trader of the breaching message
+20:13       firm         firm of the breaching message or of the kill
+24:21       groups       the firm's product groups to cancel (1111 on a firm kill)
+31:25       (zero)
+47:32       order_tag    order_id[15:0] of the breaching message, 0 for a kill
+==========  ===========  ==================================================
+
+A global kill sends trader, firm and groups as zero, and the book cancels every order of the
+cluster.
+
+Checks
+------
+
+Every message passes the checks below in this order. The state they read is the state left by
+every older live message that was accepted, since accepted messages update the state in accept
+order.
+
+Format and kill
+  Kind 2 or 3, or a used leg of quantity 0, gives reason format. A message of a killed firm, or
+  any message while the global kill is set, gives reason kill.
+
+Session throttle
+  Every message costs one token of its session's bucket, whatever its outcome. The bucket holds
+  up to ``THROTTLE_DEPTH`` tokens and gains one token per refill tick, and a refill tick occurs
+  every ``2^REFILL_SHIFT`` cycles of ``clk``. Time is counted by the cycle count C, which is zero
+  in the cycle in which ``gw_ready`` is first high after a core reset and grows by one every
+  cycle. A message accepted at the end of a cycle uses C of that cycle, and its tick count is
+  ``T = C >> REFILL_SHIFT``. The session keeps its tokens and the low 18 bits of T at its last
+  message (its stamp). For a message of session s::
+
+      elapsed = (T - stamp[s]) mod 2^18
+      avail   = THROTTLE_DEPTH                             if age[s] == 3
+                min(THROTTLE_DEPTH, tokens[s] + elapsed)   otherwise
+      throttled when avail == 0
+      tokens[s] = max(avail - 1, 0), stamp[s] = T mod 2^18, age[s] = 0
+
+  The stamp wraps after 2^18 ticks, so each session also has a two-bit age, held in flops.
+  Whenever the low 16 bits of T roll over to zero, every age below 3 advances by one. An age of
+  3 means that more than 2^17 ticks have passed, which fills any bucket, and a session idle
+  across a wrap always has age 3. The outcome is therefore exactly that of an unwrapped count:
+  ``avail = min(THROTTLE_DEPTH, tokens + ticks since the session's last message)``, and a full
+  bucket for a session with no message since the core reset. A register write to a session's
+  state sets its tokens and stamp and clears its age.
+
+Trader limits (new orders only)
+  The trader's entry holds open orders, the count of new orders in the current rate window and
+  the window's start, in units of 1,024 ``clk`` cycles. For a new order::
+
+      open    = open_orders + 1             breach open orders when open > open_limit
+      now = C >> 10, taken as a 32-bit count
+      if (now - start) mod 2^32 >= RATE_WINDOW:  count = 1, start = now
+      else:                                      count = rate_count + 1
+      breach order rate when count > rate_limit
+
+Firm position limits
+  For each leg of a new order, the firm's exposure on the leg's side in the leg's group grows by
+  the quantity, and a result above that side's limit is a breach of that group. Two legs in the
+  same group are taken in leg order, so the second sees the first.
+
+Order cancel
+  A cancel message is checked for format, kill and throttle only. When accepted, it lowers the
+  trader's open orders by one and each leg's exposure by its quantity, each held at zero.
+
+Commit
+  A live message with no breach is accepted and writes every entry it touched: trader counters
+  (open orders, rate count and start, and the count of accepted new orders or cancels) and the
+  exposure of every leg. A message with any breach is rejected and writes nothing, so a
+  multi-leg order updates all of its keys or none.
+
+Breach, purge and mass cancel
+  A live message K that breaches raises a squash on its breached keys: its trader when a trader
+  limit is breached, and its firm with the mask of breached groups. Every younger message J of a
+  matching key (same trader, or same firm with a leg in a masked group) whose accept edge ``a_J``
+  satisfies ``a_K < a_J <= c_K + 1`` is rejected with reason purge. ``c_K`` is the edge at which
+  K's last slot is checked, ``a_K + 4 + 2 (S_K - 1)`` for a message of ``S_K`` slots. The keys
+  are those breached over all of K's slots together. A younger message accepted later is checked
+  normally.
+
+  K makes exactly one mass cancel naming all its breached keys. The mass cancel is presented on
+  ``cx_*`` only after K's own verdict has completed its handshake on ``vd_*``, and the verdict of
+  every message younger than K is presented only after the mass cancel has completed its
+  handshake. Verdicts and mass cancels therefore form one sequence in accept order, with each
+  mass cancel directly after the verdict of its message. An order accepted after the purge can
+  never reach the book ahead of the mass cancel that would remove it.
+
+  A mass cancel leaves the stored counters and exposures as they are, since the block has no
+  feed from the order book. After a mass cancel, software must kill the firm (or hold the
+  trader's orders at the gateway), rewrite the trader's open orders and the firm's exposures in
+  the cancelled groups from the book, and then clear the kill. Until the counts are rewritten,
+  further orders of the key can breach again and each such breach sends another mass cancel.
+
+Slots and latency
+-----------------
+
+The block admits a message at most every second cycle. A message takes one slot of two cycles,
+or more when two of its legs need the same firm checker. With ``N_CHECKERS`` = 4 each product
+group has its own checker, and the slot count is the largest number of legs in one group. With
+fewer checkers, legs are assigned in leg order, each to the first slot that holds no leg of the
+same group and fewer than ``N_CHECKERS`` legs. The trader check is done in the first slot. The
+design is delivered at the ``N_CHECKERS`` stated in the specification.
+
+A message accepted at edge t has ``vd_valid`` high from edge ``t + 7 + 2 (S - 1)``, so its
+earliest verdict transfer is one edge later, when no older verdict or mass cancel is waiting and
+``vd_ready`` is high. ``gw_ready`` is low while the block is in reset or in its init sweep,
+while a message's further slots or a register access are being issued, and while the verdict or
+cancel queue cannot take one more message. Without back-pressure and with single-slot messages,
+one message is accepted every two cycles.
+
+Registers
+---------
+
+Addresses are word addresses. A request is a four-phase handshake on levels: software raises
+``rp_req`` with ``rp_we``, ``rp_addr`` and ``rp_wdata`` stable, the block raises ``rp_ack`` when
+the access is done (with ``rp_rdata`` for a read), software lowers ``rp_req``, and the block
+lowers ``rp_ack``. Software may raise the next request once ``rp_ack`` is low. An address not
+listed reads as zero and ignores writes, and is acknowledged as usual.
+
+==============  ====  ===========  ============================================================
+address         type  reset        field
+==============  ====  ===========  ============================================================
+0x0000          RO    0x52470001   identification
+0x0001          RO    0            [0] init sweep done, [1] global kill set
+0x0002          WO                 global kill: [0] 1 sets, 0 clears
+0x0003          WO                 firm kill set: [7:0] firm
+0x0004          WO                 firm kill clear: [7:0] firm
+0x0008          RW    0x3FF        THROTTLE_DEPTH [9:0]
+0x0009          RW    0            REFILL_SHIFT [3:0], one token every 2^n cycles
+0x000A          RW    0x400        RATE_WINDOW [31:0], in units of 1,024 cycles
+0x0010-0x0017   RO    0            kill bits, word i holds firms 32i to 32i+31
+0x0100-0x013F   RW    0            session s: [9:0] tokens, [27:10] stamp
+0x1000-0x13FF   RW    0            trader t: [15:0] open-order limit, [31:16] order-rate limit
+0x2000-0x2FFF   RW    0            trader t at 0x2000 + 4t + w, see below
+0x4000-0x4FFF   RW    0            group g, firm f at 0x4000 + 1024g + 4f + w, see below
+==============  ====  ===========  ============================================================
+
+=====  ==============================================  ====================================
+word   trader counters                                 firm position
+=====  ==============================================  ====================================
+0      [15:0] open orders, [31:16] rate count          buy exposure
+1      rate window start                               sell exposure
+2      accepted new orders                             buy limit
+3      accepted cancels                                sell limit
+=====  ==============================================  ====================================
+
+The memory-backed registers read as zero after every core reset, since the init sweep writes
+zero to every word. Zero limits reject every new order, with a breach and a mass cancel, until
+software programs them.
+
+Where requests meet
+-------------------
+
+Register access against messages on the same entry
+  A register access to a session, limit, counter or position takes one slot, in which no message
+  is admitted, and passes through the same check lane as a message. Messages accepted before the
+  slot are ordered before the access, and messages after it see its write. A read returns the
+  entry with every older committed message applied. The slot lies after ``rp_req`` rises and
+  before ``rp_ack`` rises, so messages accepted before ``rp_req`` rose are older and messages
+  accepted after ``rp_ack`` rose are younger. Between the two the order is free, but it is one
+  cut in the message sequence.
+
+Register write of a setting
+  A write to ``THROTTLE_DEPTH``, ``REFILL_SHIFT`` or ``RATE_WINDOW`` applies to messages
+  accepted after ``rp_ack`` rises, and never to messages accepted before ``rp_req`` rose.
+  Between the two, the order is free.
+
+Kill against messages in flight
+  A kill write takes one slot, like a register access, and cuts the message sequence there.
+  Older messages are checked normally and keep their verdicts. Every younger message of the
+  killed firm, or every younger message on a global kill, is rejected with reason kill, whether
+  it was in flight or arrives later. The kill's one mass cancel stands in the output sequence
+  directly after the verdict of the youngest older message, so the book first receives every
+  older accept of the firm and then the cancel that removes them. A kill write waits until the
+  cancel queue has an entry for it. ``rp_ack`` rises after the kill has taken effect. Each firm
+  kill set write sends one mass cancel, even for a firm already killed. A kill clear sends none,
+  and messages after its slot are checked normally.
+
+Breach against younger messages
+  As stated under Checks: purge by accept edge and key, one mass cancel, and the output sequence
+  verdict, cancel, younger verdicts.
+
+Two legs in one group
+  The message takes more slots, the legs are applied in leg order and the result is committed
+  whole or not at all.
+
+Register access against the init sweep
+  A request waits until the sweep has ended and is then served. Writes are applied after the
+  sweep, so they are not lost to it.
+
+Core reset alone
+  ``rst_n`` passes a two-stage synchronizer. Let r be the first ``clk`` edge at which ``rst_n``
+  is sampled low. ``gw_ready`` is low from edge r + 2, so no message is accepted at r + 3 or
+  later. At r + 3 the core takes its reset: every message in flight and every queued verdict and
+  mass cancel is discarded, and ``vd_valid`` and ``cx_valid`` are low until new verdicts exist.
+  A message accepted at r + 2 or earlier whose verdict has not transferred by edge r + 3 gets no
+  verdict. Kill bits clear, the settings return to their reset values, and after ``rst_n`` rises
+  the init sweep writes zero to every memory word in 256 cycles. ``gw_ready`` rises after the
+  sweep. A register request in progress is not acknowledged by a core that has been reset or is
+  in its sweep, and is served after the sweep. A response that had already crossed to the
+  register port before the core reset is acknowledged with its data.
+
+Register port reset alone
+  ``rp_rst_n`` passes a two-stage synchronizer in the ``rp_clk`` domain. Let r be the first
+  ``rp_clk`` edge at which it is sampled low. ``rp_ack`` is low from edge r + 2 and stays low
+  until the reset has ended. A request in progress may or may not have been executed in the
+  core, and the core finishes any access it has already taken, a waiting kill included. The core
+  keeps running and its state is kept. After the reset ends, a new request is passed to the core
+  only once the core shows that any earlier access has finished and its acknowledge has fallen,
+  so an old response can never acknowledge a new request.
+
+Both resets
+  Each reset may be asserted alone or together, at any time. The outcomes above hold for each.
