@@ -205,7 +205,8 @@ The block admits a message at most every second cycle. A message takes one slot 
 or more when two of its legs need the same firm checker. With ``N_CHECKERS`` = 4 each product
 group has its own checker, and the slot count is the largest number of legs in one group. With
 fewer checkers, legs are assigned in leg order, each to the first slot that holds no leg of the
-same group and fewer than ``N_CHECKERS`` legs. The trader check is done in the first slot. The
+same group and fewer than ``N_CHECKERS`` legs. The slot count follows from the legs field
+alone, for every message, rejected ones included. The trader check is done in the first slot. The
 design is delivered at the ``N_CHECKERS`` stated in the specification.
 
 A message accepted at edge t has ``vd_valid`` high from edge ``t + 7 + 2 (S - 1)``, so its
@@ -309,12 +310,13 @@ Core reset alone
 
 Register port reset alone
   ``rp_rst_n`` passes a two-stage synchronizer in the ``rp_clk`` domain. Let r be the first
-  ``rp_clk`` edge at which it is sampled low. ``rp_ack`` is low from edge r + 2 and stays low
-  until the reset has ended. A request in progress may or may not have been executed in the
-  core, and the core finishes any access it has already taken, a waiting kill included. The core
-  keeps running and its state is kept. After the reset ends, a new request is passed to the core
-  only once the core shows that any earlier access has finished and its acknowledge has fallen,
-  so an old response can never acknowledge a new request.
+  ``rp_clk`` edge at which it is sampled low. The register port takes its reset at edge r + 3,
+  so ``rp_ack`` is low from edge r + 3 and stays low until the reset has ended. A request in
+  progress may or may not have been executed in the core, and the core finishes any access it
+  has already taken, a waiting kill included. The core keeps running and its state is kept.
+  After the reset ends, a new request is passed to the core only once the core shows that any
+  earlier access has finished and its acknowledge has fallen, so an old response can never
+  acknowledge a new request.
 
 Both resets
   Each reset may be asserted alone or together, at any time. The outcomes above hold for each.
