@@ -1,0 +1,62 @@
+export DESIGN_NAME = risk_gate
+export PLATFORM    = asap7
+
+# SOURCES
+export VERILOG_FILES      = $(sort $(wildcard rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = constraints/func.sdc
+
+# MACROS
+# The wrappers instantiate these three shapes. They are black boxes in
+# synthesis and are read from the platform copy, which has no 256x128 views.
+export FLOW_MACROS      = fakeram_256x64 fakeram7_256x32 fakeram7_64x28
+export ADDITIONAL_LEFS  = $(foreach m,$(FLOW_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS  = $(foreach m,$(FLOW_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# CORNERS
+# The macros have typical views only, so each corner reads the same ones.
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ASAP7_USE_VT    = LVT RVT SLVT
+
+# SYNTHESIS
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS      = -noabc
+export ABC_AREA        = 0
+export SYNTH_HIERARCHICAL = 0
+
+# FLOORPLAN
+export FLOW_UTILIZATION  = 0.52
+export FLOW_ASPECT       = 1.2
+export FLOW_CORE_MARGIN  = 2.16
+export PRE_FLOORPLAN_TCL = flow/outline.tcl
+export FOOTPRINT_TCL     = flow/pins.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export FLOW_MACRO_ORIENTATIONS = R0 MY
+export FLOW_PIN_SIDES    = gw_:west vd_:east cx_:east rp_:north clk:south rst_n:south \
+                           scan_:south test_mode:south
+export POST_MACRO_PLACE_TCL = flow/macro_check.tcl
+export POST_TAPCELL_TCL  = flow/connect_supplies.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL           = flow/pdn.tcl
+export POST_PDN_TCL      = flow/post_pdn.tcl
+
+# PLACEMENT
+# Cells fill only a quarter of the free area between the macro rows. From a
+# density of 0.38 up, the placer's overflow stalls between 0.12 and 0.22 and
+# it diverges (GPL-0305), with or without the channel blockages.
+export PLACE_DENSITY     = 0.30
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_RESIZE_TCL   = flow/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = flow/connect_supplies.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# RUN
+export NUM_CORES = 8

@@ -1,0 +1,6 @@
+include flow/config.mk
+
+# Gateway pins stated on the wrong edge and MY no longer allowed
+export FLOW_PIN_SIDES = gw_:east vd_:east cx_:east rp_:north clk:south rst_n:south \
+                        scan_:south test_mode:south
+export FLOW_MACRO_ORIENTATIONS = R0
