@@ -1,0 +1,19 @@
+Runs
+====
+
+One row per flow run that decided something. Slack is at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV, 10% on the macros and 35 ps setup uncertainty, ideal clocks and
+estimated parasitics until the clock tree exists. Hold is not timed before the tree.
+
+=========  ========  ==============  =======  ========  ====  ===========  ====  ============  ===========================================
+run        commit    stage reached   WNS ps   TNS ps    hold  overflow     DRC   cell area     result
+=========  ========  ==============  =======  ========  ====  ===========  ====  ============  ===========================================
+place-01   (none)    power grid      n/a      n/a       n/a   n/a          n/a   n/a           stopped after 25 min in pdngen, see record
+place-02   (none)    global place    n/a      n/a       n/a   n/a          n/a   2,867 um2     GPL-0305 divergence at density 0.38 and up
+place-03   (none)    detailed place  -3,143   -257,496  n/a   n/a          n/a   2,853 um2     written SDC copies lost cell exceptions
+place-04   8e45fc3   detailed place  -24.2    -24.2     n/a   1.31% est.   n/a   2,822 um2     trial netlist placed, WNS within -59 ps
+=========  ========  ==============  =======  ========  ====  ===========  ====  ============  ===========================================
+
+Records: ``place_01_grid_stall.rst``, ``place_02_density.rst``, ``place_03_sdc_copies.rst``,
+``place_04_trial.rst``. The overflow figure of place-04 is the placer's routability estimate
+(1.31% of its tiles), not a global route.
