@@ -6,6 +6,7 @@ SIGNOFF_CONFIG := signoff/risk_gate.toml
 JOBS ?= 8
 
 include flow/flow.mk
+include scripts/checks.mk
 -include model/model.mk
 
 .PHONY: ci function early check-floorplan signoff

@@ -1,0 +1,177 @@
+CHECK_WORK     := build/checks
+CHECK_THREADS  := 4
+CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
+
+# The latest database the flow has written, from the final one down to placement
+CHECK_ODB ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/5_route.odb \
+	$(FLOW_RESULTS)/4_cts.odb) $(PLACED_ODB))
+
+.PHONY: check-scan check-reset check-targets check-no-256x128 check-own check-own-bad \
+	check-scan-bad check-reset-bad check-targets-bad check-no-256x128-bad
+
+check-own: check-scan check-reset check-no-256x128 check-targets
+
+check-own-bad: check-scan-bad check-reset-bad check-targets-bad check-no-256x128-bad
+
+# SCAN SHIFT
+# The netlist of the database runs in Verilator with cell models made from
+# the slow Liberty, an own ICG model and the macro models of the bench.
+SCAN_CHAINS     := $(FLOW_WORK)/scan_chains.txt
+SCAN_CELLS      := $(CHECK_WORK)/cells/asap7_cells.v
+SCAN_CELL_LIBS  = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT SLVT,\
+	$(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))
+SCAN_MODELS     := scripts/icg_model.v tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv \
+	tb/models/fakeram7_64x28.sv
+SCAN_VERILATOR  = verilator --binary --timing --timescale 1ns/1ps -j $(CHECK_THREADS) --threads 1 \
+	-Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb -o scan_shift_sim
+
+$(SCAN_CELLS): $(FLOW_PLATFORM_DONE)
+	@mkdir -p $(dir $@)
+	@libraries=$$(ls $(SCAN_CELL_LIBS)) && test $$(echo "$$libraries" | wc -l) -eq 15 || \
+		{ echo "ERROR: the platform copy lacks some of the 15 slow Liberty files"; exit 1; }
+	@echo "cell models from the slow Liberty into $@"
+	@yosys -q -l $(dir $@)yosys.log -p "read_liberty -ignore_miss_func $$(echo $$(ls $(SCAN_CELL_LIBS))); \
+		write_verilog -noattr $@"
+
+# Netlist, build and shift for database $(1) in folder $(2)
+define scan_shift
+	@rm -rf $(2) && mkdir -p $(2)
+	@SCAN_ODB=$(1) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_OUT=$(2) timeout 600 \
+		$(CHECK_OPENROAD) scripts/scan_shift.tcl > $(2)/netlist.log 2>&1 || \
+		{ grep -E '^Error' $(2)/netlist.log; echo "ERROR: scan_shift.tcl failed on $(1)"; exit 1; }
+	@grep '^chain' $(2)/netlist.log
+	@timeout 1800 $(SCAN_VERILATOR) --Mdir $(2)/obj scripts/scan_shift_tb.sv $(2)/risk_gate.v \
+		$(SCAN_CELLS) $(SCAN_MODELS) > $(2)/build.log 2>&1 || \
+		{ grep -m5 '%Error' $(2)/build.log; echo "ERROR: Verilator failed, see $(2)/build.log"; exit 1; }
+	@timeout 300 $(2)/obj/scan_shift_sim +verilator+rand+reset+2 +verilator+seed+1 \
+		$$(cat $(2)/chains.args) > $(2)/shift.log 2>&1; status=$$?; \
+		grep -E '^chain|^SCAN SHIFT' $(2)/shift.log; \
+		test $$status -eq 0 && test "$$(grep -v '^- ' $(2)/shift.log | tail -1)" = "SCAN SHIFT PASS"
+endef
+
+check-scan: $(SCAN_CELLS)
+	@test -f "$(CHECK_ODB)" || { echo "ERROR: no database $(CHECK_ODB)"; exit 1; }
+	$(call scan_shift,$(CHECK_ODB),$(CHECK_WORK)/scan)
+
+# A copy of the database with chain 3 cut at its 100th flop
+check-scan-bad: $(SCAN_CELLS)
+	@rm -rf $(CHECK_WORK)/scan_bad_db && mkdir -p $(CHECK_WORK)/scan_bad_db
+	@SCAN_ODB=$(CHECK_ODB) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_CUT_ODB=$(CHECK_WORK)/scan_bad_db/cut.odb \
+		$(CHECK_OPENROAD) tests/cases/scan_cut_chain.tcl | grep '^scan_cut_chain'
+	@if $(MAKE) --no-print-directory -f flow/flow.mk -f scripts/checks.mk \
+		CHECK_ODB=$(CHECK_WORK)/scan_bad_db/cut.odb CHECK_WORK=$(CHECK_WORK)/scan_bad_db \
+		SCAN_CELLS=$(SCAN_CELLS) check-scan > $(CHECK_WORK)/scan_bad_db/check.log 2>&1; then \
+		echo "ERROR: check-scan passed a cut chain"; exit 1; fi
+	@grep -q '^chain 3: .* [1-9][0-9]* mismatches' $(CHECK_WORK)/scan_bad_db/check.log && \
+		! grep -q '^chain [0-24-8]: .* [1-9][0-9]* mismatches' $(CHECK_WORK)/scan_bad_db/check.log || \
+		{ echo "ERROR: check-scan failed the cut chain for another reason," \
+			"see $(CHECK_WORK)/scan_bad_db/check.log"; exit 1; }
+	@grep -E '^chain 3: |^SCAN SHIFT' $(CHECK_WORK)/scan_bad_db/check.log
+	@echo "check-scan rejects the cut chain as expected"
+
+# FOUR-STATE RESET
+# Icarus on the RTL that design.json lists, from unknown flops, once for
+# each order of the two resets
+RESET_ORDERS := both core port
+RESET_MODELS := scripts/icg_model.v tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv \
+	tb/models/fakeram7_64x28.sv
+
+# RTL from $(1) (a folder holding the files by name, or empty for their own
+# paths), work folder $(2)
+define reset_sim
+	@rm -rf $(2) && mkdir -p $(2)
+	@files=$$(jq -r '.files[]' design.json) && test -n "$$files" || \
+		{ echo "ERROR: design.json lists no RTL"; exit 1; }; \
+	if [ -n "$(1)" ]; then files=$$(for file in $$files; do echo $(1)/$$(basename $$file); done); fi; \
+	iverilog -g2012 -o $(2)/reset_sim.vvp -s reset_sim_tb scripts/reset_sim.sv $$files \
+		$(RESET_MODELS) > $(2)/build.log 2>&1 || \
+		{ grep -v 'sorry: constant selects' $(2)/build.log; echo "ERROR: iverilog failed"; exit 1; }
+	@failed=0; for order in $(RESET_ORDERS); do \
+		timeout 300 vvp -n $(2)/reset_sim.vvp +order=$$order > $(2)/$$order.log 2>&1; status=$$?; \
+		grep -v -E '^FATAL|^ +Time:|finish called' $(2)/$$order.log; \
+		if [ $$status -ne 0 ] || ! grep -q '^RESET SIM PASS$$' $(2)/$$order.log; then failed=1; fi; \
+	done; test $$failed -eq 0
+endef
+
+check-reset:
+	$(call reset_sim,,$(CHECK_WORK)/reset)
+
+# A copy of the RTL in which the verdict queue's done pointer has no reset
+RESET_BAD_CASE := tests/cases/reset_sim_lost_reset.sed
+
+check-reset-bad:
+	@rm -rf $(CHECK_WORK)/reset_bad_rtl && mkdir -p $(CHECK_WORK)/reset_bad_rtl
+	@for file in $$(jq -r '.files[]' design.json); do \
+		sed -f $(RESET_BAD_CASE) $$file > $(CHECK_WORK)/reset_bad_rtl/$$(basename $$file); done
+	@changed=0; for file in $$(jq -r '.files[]' design.json); do \
+		cmp -s $$file $(CHECK_WORK)/reset_bad_rtl/$$(basename $$file) || changed=$$((changed + 1)); done; \
+		test $$changed -eq 1 || { echo "ERROR: $(RESET_BAD_CASE) changed $$changed files, not one"; exit 1; }
+	@if $(MAKE) --no-print-directory -f flow/flow.mk -f scripts/checks.mk \
+		RESET_BAD_RTL=$(CHECK_WORK)/reset_bad_rtl check-reset-bad-run \
+		> $(CHECK_WORK)/reset_bad.log 2>&1; then \
+		echo "ERROR: check-reset passed $(RESET_BAD_CASE)"; exit 1; fi
+	@grep -q '^vd_valid .* FAIL$$' $(CHECK_WORK)/reset_bad.log || \
+		{ echo "ERROR: check-reset failed $(RESET_BAD_CASE) for another reason," \
+			"see $(CHECK_WORK)/reset_bad.log"; exit 1; }
+	@grep -E 'is x|^vd_valid|^RESET SIM' $(CHECK_WORK)/reset_bad/both.log
+	@echo "check-reset rejects $(RESET_BAD_CASE) as expected"
+
+.PHONY: check-reset-bad-run
+check-reset-bad-run:
+	$(call reset_sim,$(RESET_BAD_RTL),$(CHECK_WORK)/reset_bad)
+
+# TARGETS
+# Utilization, cell count, SLVT share and the clock trees, read in the flow's
+# own session so that Liberty and corners are the flow's
+TARGETS_RUN = timeout 1200 $(FLOW_ORFS) NUM_CORES=$(CHECK_THREADS) LOG_DIR=$(abspath $(CHECK_WORK))/logs \
+	run RUN_SCRIPT=scripts/targets.tcl
+
+check-targets:
+	@test -f "$(CHECK_ODB)" || { echo "ERROR: no database $(CHECK_ODB)"; exit 1; }
+	@mkdir -p $(CHECK_WORK)
+	@TARGETS_ODB=$(CHECK_ODB) $(TARGETS_RUN) RUN_LOG_NAME_STEM=check_targets \
+		> $(CHECK_WORK)/targets.log 2>&1; status=$$?; \
+		sed -n '/^targets of /,$$p' $(CHECK_WORK)/targets.log | grep -v '^make\|^Error: targets.tcl'; \
+		grep -m1 -E '^Error' $(CHECK_WORK)/targets.log; \
+		test $$status -eq 0 && grep -q '^TARGETS PASS$$' $(CHECK_WORK)/targets.log
+
+# A copy of the database with half of the LVT and RVT cells swapped to SLVT
+TARGETS_BAD_WORK := $(CHECK_WORK)/targets_bad
+TARGETS_BAD_DB   := $(TARGETS_BAD_WORK)/slvt_heavy.odb
+
+check-targets-bad:
+	@test -f "$(CHECK_ODB)" || { echo "ERROR: no database $(CHECK_ODB)"; exit 1; }
+	@rm -rf $(TARGETS_BAD_WORK) && mkdir -p $(TARGETS_BAD_WORK)
+	@TARGETS_SOURCE_ODB=$(CHECK_ODB) TARGETS_BAD_ODB=$(TARGETS_BAD_DB) \
+		$(CHECK_OPENROAD) tests/cases/targets_slvt_heavy.tcl | grep '^targets_slvt_heavy'
+	@if TARGETS_ODB=$(TARGETS_BAD_DB) $(TARGETS_RUN) RUN_LOG_NAME_STEM=check_targets_bad \
+		> $(TARGETS_BAD_WORK)/targets.log 2>&1; then \
+		echo "ERROR: check-targets passed $(TARGETS_BAD_DB)"; exit 1; fi
+	@grep -q '^SLVT share of cells .* FAIL$$' $(TARGETS_BAD_WORK)/targets.log || \
+		{ echo "ERROR: check-targets failed $(TARGETS_BAD_DB) for another reason," \
+			"see $(TARGETS_BAD_WORK)/targets.log"; exit 1; }
+	@grep -E '^SLVT share' $(TARGETS_BAD_WORK)/targets.log
+	@echo "check-targets rejects the SLVT-heavy copy as expected"
+
+# NO 256x128
+# Every netlist, DEF, LEF, LEF list, Liberty, database and GDS of the flow
+# and of the platform copy
+NO_256X128_ROOTS := $(FLOW_WORK) $(FLOW_PLATFORM)
+
+check-no-256x128:
+	@timeout 600 tclsh scripts/no_256x128.tcl $(NO_256X128_ROOTS)
+
+# A copy of the synthesized netlist with one bank half on a 256x128 master
+check-no-256x128-bad:
+	@rm -rf $(CHECK_WORK)/no_256x128_bad && mkdir -p $(CHECK_WORK)/no_256x128_bad
+	@test -f $(FLOW_RESULTS)/1_2_yosys.v || { echo "ERROR: no $(FLOW_RESULTS)/1_2_yosys.v"; exit 1; }
+	@sed -f tests/cases/no_256x128_stray_macro.sed $(FLOW_RESULTS)/1_2_yosys.v \
+		> $(CHECK_WORK)/no_256x128_bad/1_2_yosys.v
+	@if timeout 600 tclsh scripts/no_256x128.tcl $(NO_256X128_ROOTS) $(CHECK_WORK)/no_256x128_bad \
+		> $(CHECK_WORK)/no_256x128_bad/check.log 2>&1; then \
+		echo "ERROR: check-no-256x128 passed a netlist with fakeram_256x128"; exit 1; fi
+	@grep -q 'no_256x128_bad/1_2_yosys.v' $(CHECK_WORK)/no_256x128_bad/check.log || \
+		{ echo "ERROR: check-no-256x128 failed for another reason," \
+			"see $(CHECK_WORK)/no_256x128_bad/check.log"; exit 1; }
+	@grep -E '^FAIL|^NO 256x128' $(CHECK_WORK)/no_256x128_bad/check.log
+	@echo "check-no-256x128 rejects the stray macro as expected"
