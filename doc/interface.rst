@@ -114,8 +114,8 @@ bits        field        meaning
 47:32       order_tag    order_id[15:0] of the breaching message, 0 for a kill
 ==========  ===========  ==================================================
 
-A global kill sends trader, firm and groups as zero, and the book cancels every order of the
-cluster.
+A firm kill sends ``trader_hit`` and trader as zero. A global kill sends trader, firm and
+groups as zero as well, and the book cancels every order of the cluster.
 
 Checks
 ------

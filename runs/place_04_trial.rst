@@ -29,8 +29,8 @@ The one failing endpoint is the firm checker's breach flop behind bank 0::
 
 This is the one-cycle add, compare and forward loop that the plan fixes to one cycle: the
 macro read, the forward select, the 33-bit add and compare, in 27 gate levels. The delay is
-in the logic, not the wires (the bank sits at its channel's mouth). The issue's bound for
-the trial netlist is -59 ps (5% of the period), which this meets.
+in the logic, not the wires (the bank sits at its channel's mouth). The bound for the trial
+netlist is -59 ps (5% of the period), which this meets.
 
 Size. The planned size was about 50,000 cells as placed. The function as specified places
 at 20,931 cells at ``N_CHECKERS`` = 4, and 2 checkers give fewer cells (17,806 against

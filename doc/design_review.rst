@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was read against the requirements for faults in normal operation, at limits, across
+resets and mode changes, and against its own budgets. Each row below is a failing case that held
+for the plan, with the fix now in Specification of risk_gate and the test or run that covers it.
+Tests are the testbench's runs by name, with their cases in parentheses, and "planned" marks a
+check that has not run yet. R13 to R16 are further failing cases of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 34 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A kill of firm F landing at edge w left F's messages accepted at w-2, w-4 and w-6 to
+       leave as accepts, and no mass cancel was sent if F sent nothing later.
+     - high
+     - A kill write takes a slot and cuts the message sequence. Older messages keep their
+       verdicts, and one cancel from a reserved entry follows the verdict of the youngest of
+       them. As built, the kill bits change at the kill slot's decode edge, when no younger
+       message is past decode, so every younger message reads them at its own decode and gets
+       reason kill. The plan's squash through CM is not needed and is not built.
+     - kill (firm_kill, global_kill)
+   * - R2
+     - With exposure 90, limit 100 and a 20-lot order on the key every slot, the messages squashed
+       by the first breach still breached when checked, purged a message accepted after the
+       window and queued further cancels.
+     - high
+     - A rejected flag travels with every message, and only a live message raises breach bits
+       or asks for a cancel.
+     - breach (rejected_no_breach)
+   * - R3
+     - One 10-bit squash key could not tell trader 0x123 from firm 0x23 in group 1, nor name a
+       message that breaches its trader and several groups at once.
+     - medium
+     - The squash bus carries a trader key and a firm key with a group mask, and one cancel
+       record names every key the message breached.
+     - breach (breach_keys)
+   * - R4
+     - A forward register kept a committed entry across a reset, a limit write and idle slots, so
+       a later order on the key was checked against stale data and its write undid the register
+       write.
+     - high
+     - An entry is valid only while its write is pending, and is cleared at the write edge, on
+       abort and on reset. Register accesses to a bank pass through its lane and load the
+       register.
+     - regport (forward_aging), core_reset (after a reset)
+   * - R5
+     - A gated register group whose enable stayed 0 during reset missed the synchronous reset, so a
+       verdict-queue pointer could start at 3 and raise ``vd_valid`` with garbage.
+     - high
+     - Every clock gate opens on its enable, its domain's synchronized reset and ``scan_en``.
+       Three gates stay shut in reset: the core's capture of the request word and the two
+       response registers, which hold no reset and capture only under a synchronized level.
+     - core_reset (quiet outputs after reset), and the four-state reset simulation
+       (``make check-reset``) on the RTL. At gate level: signoff gatesim from random starts
+       (planned)
+   * - R6
+     - A read answered at 12 ns, ``rst_n`` fell at 19 ns, the core reset cleared the response at
+       22 ns, and ``rp_ack`` rose at 30 ns with zero data.
+     - medium
+     - A synchronized core-ready level gates ``rp_ack``, the response data has no reset, and a
+       request cut by a core reset is served after the init sweep.
+     - core_reset (12 phases of a register access)
+   * - R7
+     - With a plain two-flop reset synchronizer, ``gw_ready`` loaded at r+1 was still high when
+       the core flops reset at r+2, so a transfer at r+2 was lost without a verdict.
+     - medium
+     - The synchronizer's second stage clears ``gw_ready`` one edge before a further flop resets
+       the core.
+     - core_reset (16 phases, with 2- and 3-slot messages)
+   * - R8
+     - The session stamp wraps after 2^18 ticks (308 us at a refill shift of 0), so a session
+       idle for just over a wrap was throttled as if its bucket were nearly empty.
+     - medium
+     - Each session has a two-bit age in flops, advanced when the low 16 bits of the tick count
+       roll over and cleared by the session's own message. Age 3 means a full bucket.
+     - throttle (stamp_wrap)
+   * - R9
+     - At two checkers with checker 0 fixed to banks 0 and 1, an order with legs in groups 0 and 1
+       took two slots.
+     - medium
+     - Below four checkers a bank-to-checker multiplexer lets any checker take any bank. At the
+       delivered four checkers each checker owns its bank, and no multiplexer is built.
+     - contention (leg_slots, same_group_legs) at ``N_CHECKERS`` = 4
+   * - R10
+     - About 57.6 mW over the core is 1.6 W/mm2, and 1.9 W/mm2 over a macro row. With one source
+       point per bump at a 50 um pitch, this kit read 2.7% of drop against a 2% limit.
+     - medium
+     - Each rail's bumps at a 50 um pitch with rows over both macro rows, each bump taken as points
+       on the M9 straps under its 16 um pad, and an M8 and M9 mesh sized for it. The bump map is
+       in Integration notes (Power and bumps).
+     - signoff ir (planned)
+   * - R11
+     - (6,000 + 12,728) / 0.52 is 36,015 um2, a core near 208 by 173 um rather than the
+       200 by 168 um first written, and the channels are then about 11 um wide rather than 8.
+     - medium
+     - Utilization is counted as initialize_floorplan counts it, on the first synthesized netlist
+       after the scan swap with the macros, and the outline follows from it. The cells came to
+       about half of the estimate, so the built channels are narrower than 11 um
+       (Specification of risk_gate, Budgets).
+     - floorplan check in CI
+   * - R12
+     - A macro clock offset sized at SS to 30 to 50 ps gives only 18 to 30 ps at FF, where hold
+       at a macro input needs about 35 ps beyond the flop's clock to output, so about 1,400 macro
+       pins missed hold or needed some 7,000 buffers.
+     - medium
+     - The offset is sized at FF to about 35 ps (about 57 ps at SS) and taken from the setup of
+       the macro inputs.
+     - signoff hold at FF (planned)
+   * - R13
+     - Message K of trader 9 breaches and squashes, and order M of trader 9, accepted after the
+       purge window, passes. With ``cx_ready`` low, M's accept reached the book first, and K's
+       cancel then removed M as well.
+     - high
+     - Verdicts and cancels leave as one sequence in accept order, and every verdict younger than
+       K waits until K's cancel has transferred. Without back-pressure the cancel leaves first, so
+       latency is unchanged.
+     - backpressure (cancel_holds_verdicts), breach
+   * - R14
+     - Kill write A waited in the core for a cancel entry. ``rp_rst_n`` alone cleared the register
+       port, software then wrote kill B, and the core's late acknowledge of A completed B's
+       handshake, so B was acknowledged but never executed.
+     - high
+     - After its own reset, the register port passes no request to the core until a synchronized
+       core-idle level shows that the old access has finished and its acknowledge is low.
+     - rp_reset (old_ack_after_port_reset)
+   * - R15
+     - With exposure 90, limit 100 and two legs of 20 and 5 in one group, the plan did not say
+       whether slot 2 saw 110 or 90 after slot 1 breached, so an order of the same key accepted
+       at edge 6 was purged under one reading and accepted under the other.
+     - medium
+     - Candidates stay after an early breach and the breach mask accumulates over all slots. As
+       built, the squash is driven once, after the last slot, with the whole mask, and one cancel
+       is built from it. The plan's squash after every breaching slot is not built, since it
+       would only mark the same messages.
+     - breach (early_slot_breach), contention (same_group_legs)
+   * - R16
+     - After a mass cancel the trader's open-order count and the firm's exposures stayed charged,
+       so the next order breached again and sent another cancel, although the book held nothing
+       of the key.
+     - medium
+     - None in hardware, since the block has no feed from the order book. The specification
+       states that a cancel leaves the counts as they are, and that software kills the key,
+       rewrites the counts from the book and then clears the kill.
+     - limits (recount_after_cancel)

@@ -1,0 +1,419 @@
+Specification of risk_gate
+==========================
+
+risk_gate is the order-entry risk gate of one gateway cluster of the matching chip. Every 128-bit
+gateway message passes the kill switch, its session's throttle, its trader's limits and its firm's
+position limits, and leaves as one 64-bit verdict. A breach or a kill also makes one 48-bit mass
+cancel for the order book. The block runs at 850 MHz on ASAP7 with 21 SRAM macros of the current
+memory release and no 256x128 instance. Ports, message formats, registers and the outcome of every
+collision are given in Interface of risk_gate.
+
+The block is hardened and signed off as one flat level. It has no hardened partition, so flat
+timing across a hierarchy does not arise and the whole IR-drop limit belongs to this level.
+
+Units
+-----
+
+========================  ===========================  ================================================
+module                    instance                     job
+========================  ===========================  ================================================
+``rg_ingress``            ``u_ingress``                input flops, ``gw_ready``, decode, throttle
+``rg_bank_arbiter``       ``u_arbiter``                slot issue, firm forwarding, scoreboard, sweep
+``rg_trader_lane``        ``u_trader_lane``            trader checks and forwarding
+``rg_firm_checker``       ``g_checker[i].u_checker``   add and compare of one leg, breach flop
+``rg_purge_sequencer``    ``u_purge``                  squash bus and its compares, mass cancel records
+``rg_egress``             ``u_egress``                 verdict and cancel queues, east output flops
+``rg_regport``            ``u_regport``                ``rp_clk`` front end of the register crossing
+``rg_csr``                ``u_csr``                    core side of the crossing, settings, kill bits
+``rg_sram_*``             21 wrappers                  one macro each, named ``u_macro``
+``rg_clock_gate``         inside the units             ICG wrapper
+``rg_sync``               inside the units             two-flop synchronizer
+``rg_reset_sync``         in ``u_csr``, ``u_regport``  reset synchronizer of each domain
+========================  ===========================  ================================================
+
+``N_CHECKERS`` sets the number of firm leg checkers, from 2 to 4. At 4 each checker owns one group
+bank. Below 4 a bank-to-checker multiplexer lets any checker take any bank, so any two legs in
+different groups share a slot.
+
+**N_CHECKERS = 4.** The function synthesizes to 20,709 cells at 4 checkers, with 3,178 flops and
+50 clock gates, and places at 20,931 cells (run place-04). A quick synthesis of the same RTL gave
+18,042 cells at 4 and 17,806 at 2, so fewer checkers save little and cost four-leg orders a slot.
+The planned size of about 50,000 cells is not reached by the function at any setting. We take 4,
+the setting nearest that size, and add no logic to reach it.
+
+Pipeline
+--------
+
+The pipeline advances every cycle and never stalls after the input flops. All back-pressure is
+taken at admission, so every bank sees a fixed schedule. A ``boundary`` flop alternates every
+cycle. Messages are accepted and slots issued on boundary edges, and the banks are read on the
+edges in between, so a slot is two cycles. Edges count from the accept edge ``t``, and a macro
+access named at an edge is the edge at which the macro takes its address.
+
+=====  =====  ==================================================================================
+stage  edge   work
+=====  =====  ==================================================================================
+IN     t      ``gw_data`` into flops beside the west pins, gated by ``gw_ready``, slot count
+DC     t+1    format check, decode, kill bits, session read, verdict entry allocated
+IS     t+2    slot issued, throttle flag joined to the first slot, trader limits read
+RD     t+3    firm and trader counter banks read, forward hits and bank selects registered
+CK     t+4    add and compare in the checkers and the trader lane, breach bits, forward load
+CM     t+5    reasons and breaches joined, and on the last slot commit, squash and verdict reason
+WB     t+6    touched banks written on one edge or none, verdict result written, cancel queued
+OUT    t+7    verdict in the east output flops, ``vd_valid`` high
+=====  =====  ==================================================================================
+
+Each further slot adds two cycles. The trader rate-window test is two parallel compares against
+the window's bounds rather than a subtract and a compare.
+
+Session throttle
+  The session read and the throttled test (a forward compare, a stamp compare and a zero test)
+  run from the macro clock to the IS flops. The stamp subtract, the saturating add and the
+  decrement take the next cycle into a one-entry session forward register, which is written back
+  at t+4. The next message reads the macro at t+3, so it takes the forward register when the
+  sessions match. The two-bit ages are flops. An age advances at cycle C when C > 0 and the low
+  ``REFILL_SHIFT`` + 16 bits of C are zero, so a jump of T from a ``REFILL_SHIFT`` write is not a
+  roll-over.
+
+Forward registers
+  Message k writes its banks at t+6, but message k+1 reads them at t+5. Each firm bank keeps one
+  forward register in ``rg_bank_arbiter`` and the trader lane one in ``rg_trader_lane``, with the
+  candidate entry, its key, a valid bit and a committed flag. A register loads at CK and is valid
+  only while its write is pending. It is cleared at the write edge (commit or abort), by the init
+  sweep and by reset. Another message may take the entry only once its owner has committed, and a
+  later slot of the owner takes it at once. Message k+2 reads at t+7 and takes the macro's data.
+  Register accesses pass through the same registers. The owner commits at the reader's RD edge, so
+  the hit is registered there, with one-hot bank selects that are clear on a hit, to keep CK short.
+
+Multi-slot messages
+  A message takes S slots when its legs need one checker more than once. S follows from the legs
+  field for every message, kinds 2 and 3 and format and kill rejects included. At ``N_CHECKERS`` = 4
+  a leg waits for the earlier legs of its group, so S is the largest number of legs in one group.
+  Below 4 each leg takes the first slot with no leg of its group and a free checker. The decode
+  register holds the message until its last slot issues, and ``gw_ready`` stays low meanwhile. The
+  trader check goes with the first slot. The last slot is checked at c = t + 4 + 2(S - 1).
+
+  Each slot adds to the candidate in its bank's forward register, so the second leg in a group
+  sees the first. A breach in an early slot does not end the message. Its candidates stay, and the
+  scoreboard keeps the lowest reason code and ORs the breach groups and trader bits over the
+  slots. The message drives the squash bus once, after its last slot, and builds its one mass
+  cancel from the whole mask.
+
+Commit and rejected flag
+  On the last slot a live message with no breach commits, and WB writes every bank it touched on
+  one edge. Otherwise nothing is written and its forward entries are cleared at that edge. Every
+  message carries a reason code, set at DC for format and kill, at IS for throttle and by the
+  squash bus for purge, and the lowest code is kept. A rejected message still takes its slots and
+  pays its throttle token, but raises no breach bits, asks for no cancel and commits nothing.
+
+Squash bus
+  A live message K that breaches loads the squash bus once, at c+1, the CM edge of its last slot.
+  The bus carries a valid bit, the trader with a trader-hit bit and the firm with the mask of every
+  group breached over K's slots. Its reason is always purge. In the next cycle the bus is compared
+  at the decode register, at the read-stage register and with the held reason of a multi-slot
+  message waiting in the decode register. A message, order cancels included, matches on its
+  trader when trader-hit is set, or on its firm when one of its legs falls in a masked group. A
+  match sets purge, which travels with the message into its next stage and its later slots.
+
+  These places hold every younger message J with a_K < a_J <= c+1 and nothing else. Accept edges
+  are boundary edges, so a_J <= c. A message accepted at c is in the decode register. K's last
+  slot issued at c-2, so a younger message accepted at c-2 has its first slot in the read-stage
+  register and any further slots held in the decode register. No younger message was accepted
+  earlier, since its slots would have met K's. The IN, IS and CK registers hold no slot in that
+  cycle, and no older message sits at a compared place.
+
+  A squash after an early breaching slot is not built. It would only mark the same messages,
+  since every younger message accepted by c+1 is still at or before RD then.
+
+Kill slot
+  A kill write takes one slot, in which no message is admitted, and cuts the message sequence
+  there. The kill bits and the global kill change at the kill slot's decode edge. Every message
+  accepted after the slot reads the new bits at its own decode, and at that edge no younger
+  message is past decode, so a kill needs no squash. A clear works the same way.
+  Every write of 1 to 0x0002 and every firm kill set write sends one cancel, and a clear sends
+  none. The record loads at the slot's CM edge and follows the verdict of the youngest older
+  message. A firm kill sends cause 1, trader_hit 0, trader 0, the firm, groups 1111 and order_tag
+  0. A global kill sends cause 2 with every other field 0.
+
+Register slots
+  Every register access, to a memory or not, takes one slot, issued ahead of new messages. A counter
+  or position access passes through its bank's lane and forward register. A read returns the entry
+  after forwarding, and a write loads the forward register and is written at WB. ``THROTTLE_DEPTH``
+  and ``REFILL_SHIFT`` change at the slot's decode edge, as the kill bits do, and ``RATE_WINDOW``
+  one edge later, so each change falls between the last older and the first younger message that
+  uses it. The core raises its acknowledge at the slot's WB edge.
+
+Admission and queues
+  ``gw_ready`` is a flop, decided one edge before the boundary. It is high when the init sweep is
+  done, no further slot is to issue, no register request is waiting (register slots go first),
+  and the queues hold a free verdict entry and cancel entry for every message in flight plus the
+  new one. A kill set write also waits for a cancel entry, which it holds until its cancel
+  transfers.
+
+  The verdict queue has 8 entries plus the output flops, and the cancel queue 8. Four messages
+  still hold places when the next is admitted, so five verdict entries keep one message every two
+  cycles and the rest absorb ``vd_ready`` stalls. A message holds its cancel entry until its WB,
+  or until its cancel has transferred after its own verdict. With 4 cancel entries the rate fell
+  during breaches, so the queue has 8. Each cancel record carries the number of the verdict it
+  must follow. A verdict waits behind a cancel that is due before it, and a cancel waits until
+  every earlier verdict has transferred.
+
+Init sweep
+  After the core reset ends, the arbiter writes zero to every address of every macro in 256 cycles.
+  Forward registers are cleared, and kill bits, ages (to 3) and settings are reset. ``gw_ready``
+  rises at the first slot boundary after the sweep, which is cycle C = 0, and register requests are
+  taken from then. C is a 42-bit cycle counter, which covers the tick count up to bit
+  ``REFILL_SHIFT`` + 17 and the window time in bits 41 to 10.
+
+Memories
+--------
+
+================  ==========================  ==============================================
+store             macros                      bank and address
+================  ==========================  ==============================================
+trader counters   8 x ``fakeram_256x64``      bank trader[9:8], two halves, address trader[7:0]
+firm positions    8 x ``fakeram_256x64``      bank = product group, two halves, address firm
+trader limits     4 x ``fakeram7_256x32``     bank trader[9:8], address trader[7:0]
+session throttle  1 x ``fakeram7_64x28``      address session
+================  ==========================  ==============================================
+
+Each 128-bit entry is the four register words of Interface of risk_gate (Registers), with words 0
+and 1 in the low half and words 2 and 3 in the high half. Instances and bit positions are listed in
+Memory map from the 256x128 plan. Both halves of a bank share address, chip enable and clock, and
+act as one 128-bit word. The macros have no write mask, so a register write of one word rewrites
+the rest of its half (firm banks) or entry (trader counters) as read in the same slot.
+
+=====================  ==============  =========================================================
+bank                   read            write
+=====================  ==============  =========================================================
+session                DC, odd edge    t+4, even edge, from the session forward register
+trader limits          IS, even edge   IS, even edge, on a register write
+trader counters        RD, odd edge    WB, even edge, on commit (both halves)
+firm positions, low    RD, odd edge    WB, even edge, on commit or a write of word 0 or 1
+firm positions, high   RD, odd edge    WB, even edge, on a write of word 2 or 3
+=====================  ==============  =========================================================
+
+Clocking
+--------
+
+========  =====  ========  =======  ===========================================================
+clock     pin    ``func``  shift    clocks
+========  =====  ========  =======  ===========================================================
+clk       south  1.176 ns  10 ns    every unit and macro except the front end of ``rg_regport``
+rp_clk    north  10 ns     10 ns    the front end of ``rg_regport``
+========  =====  ========  =======  ===========================================================
+
+The two clocks have no phase relation in either mode. There is no divided or forwarded clock.
+
+Every register group with a shared enable sits behind an ``rg_clock_gate``, which holds the kit's
+ICG cell. The gate opens on its enable, on its domain's synchronized reset and on ``scan_en``
+(the cell's test enable). Opening on reset lets the synchronous reset reach every gated flop.
+
+Three gates do not open on reset: the core's capture of the request word, the core response
+register and ``rp_rdata``. These registers have no reset, and each captures a word from the other
+domain only under its synchronized level. The core response must also survive a core reset.
+
+==================================  =========  =========  ===================================
+signal                              from       to         method
+==================================  =========  =========  ===================================
+request level                       rp_clk     clk        ``rg_sync`` (``u_req_sync``)
+``rp_we``, address, write data      rp_clk     clk        held while the request is high
+acknowledge level                   clk        rp_clk     ``rg_sync``
+read data                           clk        rp_clk     held while the acknowledge is high
+core-ready level                    clk        rp_clk     ``rg_sync``
+core-idle level                     clk        rp_clk     ``rg_sync``
+==================================  =========  =========  ===================================
+
+``rg_regport`` captures the request word and raises the request level. The core synchronizes the
+level and captures the word under it, runs one slot and raises its acknowledge at WB. ``rp_ack``
+rises when the synchronized acknowledge and the synchronized core-ready are both high, and
+``rp_rdata`` loads on that edge. Every synchronized level leaves a flop in its own domain. The held
+words are sampled only after the synchronized level that follows them, so they are bounded by a max
+delay of one clk period, with no hold check. Core-ready is the init-done flop. Core-idle is high
+when the synchronized request is low, no register access is waiting or in flight, and the
+acknowledge is low.
+
+Resets
+------
+
+No flop has an asynchronous reset. Each reset pin passes an ``rg_reset_sync`` of three flops in
+its own domain. The first two are the synchronizer, and the first feeds only the second. Let r be
+the first edge at which the first flop takes the low level, which is edge r of Interface of
+risk_gate (Where requests meet). The second flop holds 0 from r+1 and gives the early output. The
+third holds 0 from r+2 and gives the domain reset, which acts on every flop through its data input
+at r+3.
+
+Core reset alone
+  The early output clears ``gw_ready`` at r+2, one edge before the core flops reset at r+3, so no
+  transfer completes on the edge at which the reset takes hold. ``rp_ack`` stays low until
+  core-ready returns after the sweep, and a request not yet acknowledged is served then. An
+  acknowledge that crossed just before core-ready fell still carries the data of an access done
+  before the reset. The register port's own state is kept.
+
+Register port reset alone
+  The domain reset clears ``rp_ack`` and the request level at r+3. The core completes any access
+  it has taken, a waiting kill included, and lowers its acknowledge once it sees the request low.
+  After its reset, ``rg_regport`` waits two cycles for fresh samples of the synchronized levels
+  and then for core-idle before it passes a new request, so an old response cannot acknowledge a
+  new request. The core keeps running. When both resets act, each does as above.
+
+Design for test
+---------------
+
+Scan is full. Synthesis maps every flop to ``DFFHQN``, and a flow step swaps each for ``SDFH``
+before placement. After global placement the flops are stitched by location into eight ``clk``
+chains (``scan_in[7:0]`` to ``scan_out[7:0]``) and one ``rp_clk`` chain (``scan_in[8]`` to
+``scan_out[8]``), whose lengths are given in Integration notes (Scan chains). No chain mixes
+clocks, so no lockup latch is needed. ``SDFH`` has only QN, so each chain inverts at every flop.
+No chain ends on a synchronizer flop. ``scan_out`` is tied low in the RTL and driven after
+stitching.
+
+In ``shift`` both clocks run at 10 ns with ``scan_en`` and ``test_mode`` held at 1, and in
+``func`` both are held at 0. ``scan_en`` selects the scan input of every flop and opens every
+clock gate. ``test_mode`` holds every macro's chip enable low (``ce & ~test_mode`` in each
+wrapper), so neither shift nor capture reads or writes the memories.
+
+Floorplan
+---------
+
+::
+
+                 north edge: rp_* pins over the row on M5 and M7
+     +------------------------------------------------------------------+
+     | TL0 TL1 | T0lo T0hi | T1lo T1hi | T2lo T2hi | T3lo T3hi          |
+     +------------------------------------------------------------------+
+  gw | ingress   | arbiter    | trader lane            | regport  purge  | vd
+     | session   | scoreboard | firm checkers 0 to 3   | egress          | cx
+     +------------------------------------------------------------------+
+     | TL2 TL3 | F0lo F0hi | F1lo F1hi | F2lo F2hi | F3lo F3hi          |
+     +------------------------------------------------------------------+
+                 south edge: clk, rst_n, scan pins
+
+The die is 1.2 wide to 1 high. The 20 row macros stand in two rows along the north and south
+edges, in R0 or MY only. Each pair (the two halves of a bank, or two limit banks) faces one pin
+channel, with its left macro in MY so that both pin edges face the channel. A firm bank's checker
+sits at its channel's mouth in the band, and the trader lane runs along the north side of the band
+under its four channels. The limit banks stand at the west ends of the rows, near the ingress,
+because they are read a stage early. The session macro sits in the band beside the ingress.
+
+Macro signal pins are on the left edge on M4, and the macros block M1 to M4 only, so M5 to M7
+route over the rows. The gateway pins spread over the band on the west edge, with the ingress
+flops against them, and the verdict and cancel flops hug the east edge. West and east pins use M4
+and M6, and north and south pins M5 and M7.
+
+Power grid
+  Rails run on M1 and M2, with straps of 0.12 um on M5 and 0.288 um on M6, both at a 5.4 um
+  pitch, and the M5 straps join the macros' M4 supply bars. The mesh has 1.6 um straps on M8 at a
+  10.8 um pitch, in the gaps between M6 pairs, and on M9 at an 8 um pitch, so that two straps of
+  each rail lie under every bump pad. M7 carries power only in the via stacks from M6 to M9, of
+  two cuts a side. The bumps are given in Integration notes (Power and bumps).
+
+Budgets
+-------
+
+Ports
+  Port delays count from the mean clock arrival at the registers, with 35 ps of setup
+  uncertainty. The gateway inputs have 1,176 - 765 - 35 = 376 ps from the pin to the first flop's
+  setup, so the input flops stand within about 40 um of their pins with one buffer. ``gw_ready``
+  is a flop output with the same 376 ps. Verdicts have 1,176 - 530 - 35 = 611 ps and cancels
+  1,176 - 470 - 35 = 671 ps in each direction, and the ``*_ready`` inputs reach only the head
+  select of the output sequence. The register port has 10,000 - 4,000 - 35 = 5,965 ps.
+
+CK cycle
+  The path runs from the macro clock through the read, the wire to the checker, the forward mux and
+  a 33-bit add and compare (32-bit exposure plus 13-bit quantity, against a 32-bit limit) to the
+  breach and candidate flops. The macro's clock to output is 218 ps, and its typical-only view
+  takes a further 10% (22 ps). With 35 ps of uncertainty and about 30 ps of ``SDFH`` setup at SS,
+  1,176 - 218 - 22 - 35 - 30 = 871 ps remain for the wire, the forward mux and the add and compare.
+  We first estimated the path near 650 ps, but as placed it arrives at 1,136 ps, with a 240 ps
+  macro read and 27 gate levels. The delay is in the logic, since each bank sits at its channel's
+  mouth. The macro clock's early offset will give the path about 57 ps more, which we do not count.
+
+  **CK slack at SS after placement (run place-04):** -24.2 ps on ``g_checker[0]`` behind
+  ``u_firm0_lo``, the one failing endpoint, and +1.4 ps or more everywhere else. These are
+  estimates, on ideal clocks and the macros' typical-only model.
+
+Squash bus
+  The bus flops sit with the purge logic in the east of the band, and the bus crosses about 190 um
+  to the decode register and to the read-stage register in one cycle. At each it meets a 10-bit
+  trader compare and an 8-bit firm compare with the group-mask test. An ``SDFH`` clock to output and
+  setup at SS take about 90 ps together in the kit's Liberty, so 1,176 - 35 - 90 = 1,051 ps remain
+  for the buffered wire and the compares, and the bus needs no pipeline stage.
+
+  **Not measured yet:** the squash bus slack at SS. The first routed timing run will give it.
+
+Hold at macro inputs
+  The macros' clock pins are left off the tree during clock tree synthesis and then hung on the
+  register tree ahead of the register leaves. A macro input needs 50 ps of hold at every corner,
+  which at FF is about 35 ps beyond the launching flop's clock to output. The offset is therefore
+  sized at FF to about 35 ps, which the same buffers stretch to about 57 ps at SS. It comes out of
+  the setup of the 1,388 macro input pins, which keep 1,176 - 57 - 55 - 35 = 1,029 ps.
+
+  **Not measured yet:** the hold buffers at the macro inputs, which the first run through the
+  clock tree and routing will give.
+
+Outline and utilization
+  The core is sized at 52% as initialize_floorplan counts it, that is the standard-cell area of
+  the synthesized netlist after the scan swap plus the macros, over the core area. The macros
+  cover 16 x 702.24 + 4 x 351.12 + 87.78 = 12,728.1 um2. The cells come to 2,780.0 um2 after the
+  scan swap, with each ``DFFHQN`` counted at its ``SDFH`` area. That is about half of our first
+  estimate of 6,000 um2 (about 50,000 cells at 0.12 um2).
+
+  ===================  =============================================
+  die                  194.400 x 162.000 um (1.2 to 1)
+  core                 190.080 x 157.680 um, at (2.16, 2.16)
+  utilization          51.74%, as counted above
+  pin channels         7.88 um
+  ===================  =============================================
+
+  Two rows of 190.08 um hold 301 um of row macros, so each of the ten channels is 7.88 um wide
+  rather than the 11 um first estimated, and the 2 um halo on each side leaves about 3.9 um for pin
+  escape and hold buffers. The outline joins the limits at RTL freeze.
+
+Power and IR drop
+  Every macro is taken as active, at 1.8 mW for a ``fakeram_256x64`` and scaled by bits for the
+  others (0.9 mW for a ``fakeram7_256x32``, 0.197 mW for the ``fakeram7_64x28``). The macros draw
+  16 x 1.8 + 4 x 0.9 + 0.197 = 32.6 mW, and logic is estimated near 25 mW. Over the built core
+  that is about 1.9 W/mm2, and 16.2 mW of macros in a row of 190 by 42 um is about 2.0 W/mm2. The
+  limit is 2% of the supply on VDD and on VSS, all of it this level's own. On this kit at
+  1.6 W/mm2 and a 50 um bump pitch, one source point per bump read 2.7% and points under a 16 um
+  pad 1.3%, so the pad model and the mesh are designed rather than left at their defaults. The
+  built core runs at a higher density than those figures.
+
+  **Not measured yet:** the workload power, which sign-off power on the workload run will give,
+  and the static drop on VDD and VSS, which sign-off IR analysis will give.
+
+Throughput and latency
+  The targets are one message every two cycles and a verdict latency of seven cycles, from the
+  accept edge to the first edge of ``vd_valid``, without bank contention or back-pressure. The
+  workload run prints ``FIGURE cycles_per_message`` over a steady window of orders with legs in
+  distinct groups and both outputs ready, and ``FIGURE latency_cycles`` over such messages. Every
+  run that prints the latency counts only such messages. Sign-off holds them to 2.0 and 7
+  (``bench_cycles_per_message`` and ``bench_max_latency_cycles``). The testbench on the RTL gives
+  2 and 7.
+
+Models
+------
+
+The commit, forwarding and purge ordering are model-checked in Murphi with two models. One covers
+the messages, verdicts and cancels, and one the pipeline cycle by cycle with its banks, forward
+registers and scoreboard, at two keys and two groups. ``make model`` runs both.
+
+**Not run yet:** the model results, the decisions they forced and what the models leave out. The
+model runs will fill this section.
+
+Decisions
+---------
+
+These points were left open when the architecture was drawn up. Interface of risk_gate settles
+each in the section named.
+
+- Verdicts and mass cancels leave as one sequence in accept order (Checks).
+- Messages younger than a kill get reason kill, not purge (Where requests meet).
+- A multi-slot message keeps its candidates after an early breach (Checks).
+- A mass cancel leaves the stored counts as they are (Checks).
+- The register port waits after its own reset for the core's earlier access (Where requests meet).
+- Throttle time counts clk cycles from the first ``gw_ready`` after a core reset (Checks).
+- A cancel message is checked for format, kill and throttle only (Checks).
+
+For what the models found, see Models.
