@@ -44,6 +44,10 @@ scan_in         in    9                scan chain inputs (8 on clk, 1 on rp_clk)
 scan_out        out   9                scan chain outputs
 ==============  ====  =====  ========  ==========================================
 
+While ``test_mode`` is high every memory is disabled: memory-backed registers are neither read
+nor written, and messages must not be sent. Functional operation holds ``test_mode`` and
+``scan_en`` low.
+
 Gateway message
 ---------------
 
