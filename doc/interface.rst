@@ -183,11 +183,11 @@ Commit
 Breach, purge and mass cancel
   A live message K that breaches raises a squash on its breached keys: its trader when a trader
   limit is breached, and its firm with the mask of breached groups. Every younger message J of a
-  matching key (same trader, or same firm with a leg in a masked group) whose accept edge ``a_J``
-  satisfies ``a_K < a_J <= c_K + 1`` is rejected with reason purge. ``c_K`` is the edge at which
-  K's last slot is checked, ``a_K + 4 + 2 (S_K - 1)`` for a message of ``S_K`` slots. The keys
-  are those breached over all of K's slots together. A younger message accepted later is checked
-  normally.
+  matching key (same trader, or same firm with a leg in a masked group), order cancels included,
+  whose accept edge ``a_J`` satisfies ``a_K < a_J <= c_K + 1`` is rejected with reason purge.
+  ``c_K`` is the edge at which K's last slot is checked, ``a_K + 4 + 2 (S_K - 1)`` for a message
+  of ``S_K`` slots. The keys are those breached over all of K's slots together. A younger
+  message accepted later is checked normally. A purged order cancel lowers no count.
 
   K makes exactly one mass cancel naming all its breached keys. The mass cancel is presented on
   ``cx_*`` only after K's own verdict has completed its handshake on ``vd_*``, and the verdict of
@@ -219,6 +219,13 @@ earliest verdict transfer is one edge later, when no older verdict or mass cance
 while a message's further slots or a register access are being issued, and while the verdict or
 cancel queue cannot take one more message. Without back-pressure and with single-slot messages,
 one message is accepted every two cycles.
+
+Queue space is reserved at acceptance. A message holds one of 8 verdict entries from its
+acceptance until its verdict enters the output flops, and one of 8 cancel entries until its
+write-back, or after a breach until its mass cancel has transferred. A kill set write holds a
+cancel entry from its slot until its mass cancel has transferred. ``gw_ready`` rises only when
+one more message finds both kinds of entry free, so with ``vd_ready`` held low at most nine
+accepted messages are without a transferred verdict.
 
 Registers
 ---------
@@ -282,11 +289,12 @@ Kill against messages in flight
   Older messages are checked normally and keep their verdicts. Every younger message of the
   killed firm, or every younger message on a global kill, is rejected with reason kill, whether
   it was in flight or arrives later. The kill's one mass cancel stands in the output sequence
-  directly after the verdict of the youngest older message, so the book first receives every
-  older accept of the firm and then the cancel that removes them. A kill write waits until the
-  cancel queue has an entry for it. ``rp_ack`` rises after the kill has taken effect. Each firm
-  kill set write sends one mass cancel, even for a firm already killed. A kill clear sends none,
-  and messages after its slot are checked normally.
+  directly after the verdict of the youngest older message, and after that message's own mass
+  cancel when it breached, so the book first receives every older accept of the firm and then
+  the cancel that removes them. A kill write waits until the cancel queue has an entry for it.
+  ``rp_ack`` rises after the kill has taken effect. Each firm kill set write sends one mass
+  cancel, even for a firm already killed. A kill clear sends none, and messages after its slot
+  are checked normally.
 
 Breach against younger messages
   As stated under Checks: purge by accept edge and key, one mass cancel, and the output sequence
@@ -309,8 +317,11 @@ Core reset alone
   verdict. Kill bits clear, the settings return to their reset values, and after ``rst_n`` rises
   the init sweep writes zero to every memory word in 256 cycles. ``gw_ready`` rises after the
   sweep. A register request in progress is not acknowledged by a core that has been reset or is
-  in its sweep, and is served after the sweep. A response that had already crossed to the
-  register port before the core reset is acknowledged with its data.
+  in its sweep, and is served after the sweep. An access that the core finished before edge
+  r + 3 can still be acknowledged, with its ``rp_rdata``, while the core's levels cross their
+  two-flop synchronizers, that is at one of the first three ``rp_clk`` edges after r + 3. The
+  reset undoes such an access like any earlier write. An acknowledged request is never executed
+  again, even when ``rp_req`` stays high through the reset.
 
 Register port reset alone
   ``rp_rst_n`` passes a two-stage synchronizer in the ``rp_clk`` domain. Let r be the first

@@ -395,12 +395,170 @@ Throughput and latency
 Models
 ------
 
-The commit, forwarding and purge ordering are model-checked in Murphi with two models. One covers
-the messages, verdicts and cancels, and one the pipeline cycle by cycle with its banks, forward
-registers and scoreboard, at two keys and two groups. ``make model`` runs both.
+The commit, forwarding and purge ordering, the output order and the register crossing are
+model-checked in Murphi with two models, ``model/messages.m`` and ``model/pipeline.m``.
+``make model`` translates each with Rumur into ``build/model``, compiles the verifier with
+``-O2 -mcx16`` and runs it on four threads under a limit of 300 s. A run that finds an error or
+passes the limit fails. Each model is at the smallest size at which requests collide, and every
+field that no later step reads is undefined, so that idle contents do not multiply the states.
+Both pass. The figures are from ``make model`` on the working tree at the commit that adds this
+section, on a host shared with other jobs.
 
-**Not run yet:** the model results, the decisions they forced and what the models leave out. The
-model runs will fill this section.
+========  =========  ===========  ===========  ==========================
+model     states     rules fired  search time  wall time, with C compile
+========  =========  ===========  ===========  ==========================
+messages  639,042    4,366,918    18 s         22 s
+pipeline  6,254,431  21,463,467   166 s        3 min 45 s
+========  =========  ===========  ===========  ==========================
+
+Messages model
+  The model holds the order of verdicts, mass cancels and register requests, without cycle
+  timing. Up to three items are between acceptance and write-back, each a message of one of two
+  firms or a kill slot. The verdict queue has two entries, counting the output flops, and the
+  cancel queue three. Messages are decided in slot order, each passes or breaches freely, and a
+  breach rejects every younger undecided message of its firm. Admission, the kill's wait for a
+  cancel entry and the register slot's priority over messages are as under Admission and
+  queues. A verdict or cancel may transfer at any step while it is valid, which covers every
+  pattern of ``vd_ready`` and ``cx_ready``.
+
+  On the register side the model has the request level, the core's capture, busy flag,
+  acknowledge and response register, ``rp_ack``, and the two-flop synchronizers of the
+  acknowledge, core-ready and core-idle levels. Software runs the four-phase handshake with
+  firm kill set and clear and global kill set. Request numbers are a scalarset of three, and a
+  new request never takes the number of a live response or access. Either reset may act at any
+  step.
+
+  The matching engine and the order book are observers. They keep every owed mass cancel with
+  its cause and the number of verdicts due ahead of it, so that a message that the receiver does
+  not expect at that point is an error:
+
+  ======================================  ================================================
+  check                                   fails on
+  ======================================  ================================================
+  verdict overtook a mass cancel          a verdict while a cancel is due
+  mass cancel overtook an older verdict   a cancel before every verdict due ahead of it
+  mass cancel that nothing owes           a cancel with none owed
+  mass cancel of the wrong kind           a kill cancel where a breach cancel is due
+  verdict dropped before its transfer     ``vd_valid`` falling before its transfer
+  cancel dropped before its transfer      ``cx_valid`` falling before its transfer
+  rp_ack that software does not expect    ``rp_ack`` with no request or a second time
+  acknowledge without a response          ``rp_ack`` when the core holds no response
+  acknowledge for another request         ``rp_ack`` carrying another request's response
+  acknowledged request executed again     the core taking an acknowledged access
+  verdict entries reserved                invariant, one entry per message in flight
+  cancel entries reserved                 invariant, one entry per message and kill
+  one cancel per breach and per kill      invariant, owed cancels against the queue
+  quiet outputs owe nothing               invariant
+  ======================================  ================================================
+
+  A reset empties every queue and drops every request, so it would meet any progress goal. Any
+  state may therefore declare that no further reset follows, and from there two liveness
+  properties must hold: every verdict and cancel can drain, and every register request can
+  complete. Rumur's deadlock check, that some step changes the state, is on.
+
+Pipeline model
+  The model steps the pipeline edge by edge, with one rule per slot that takes both edges. It
+  has two sessions, two traders, two firms and two groups. Every limit is 2, counts saturate at
+  3, and each session bucket holds two tokens with no refill. The tables are the session bank
+  with its forward register, the trader counter bank with its forward register, one position
+  bank per group with its forward register, the kill bits, and the squash bus. Each token
+  carries its scoreboard fields (reason, trader and group breaches over its slots, commit) and
+  the forward entries it owns. The stages are those of the Pipeline table. The session is read
+  at DC, tested at IS, loaded into its forward register at RD and written at t+4. Counters are
+  read at RD, checked at CK, committed at the CM edge of the last slot and written at WB. Kill
+  bits change at the kill slot's decode edge, and the squash bus loads at CM and is compared at
+  the next edge. The one stall is the decode register holding a two-slot message.
+
+  Tokens are new orders in five leg layouts (one group, both groups, and over two slots: g then
+  g, g then the other group, both then g), one-leg order cancels, register reads and writes of
+  a session, trader or position entry, and firm or global kill writes. Each run pairs traffic
+  with one other event:
+
+  ======  ==================================================================
+  budget  traffic
+  ======  ==================================================================
+  0       three messages
+  1       two messages and one register write
+  2       two messages and two kill writes
+  3       three messages and one core reset, every counter starting at 1
+  4       two messages and one register read
+  ======  ==================================================================
+
+  Before traffic starts, any trader or position counter can be raised from 1 to the limit, so
+  that one order can breach, except in budget 3.
+
+  A sequential reference takes the slots in issue order at IS. It gives each message its
+  throttle flag, candidates and verdict, and each read its data, and purges a message whose
+  first slot falls in the two slots after the last slot of an older live message that breached
+  on a matching key. The checks are:
+
+  =========  ==================================================================================
+  kind       checks
+  =========  ==================================================================================
+  ownership  a valid forward entry has exactly one owner whose write is pending, never an
+             aborted one, and is taken only from a committed owner or an earlier slot of the
+             same message; a commit or write still owns its entries at WB; the session forward
+             register is free when loaded and still holds its session when written
+  data       each trader, position and throttle input, and each read, equals the reference;
+             with the pipeline empty every bank equals the reference and every forward register
+             is clear
+  order      every verdict equals the reference, liveness agrees at CK, no message is squashed
+             after its own breach, and at most one squash loads per edge
+  ports      each macro is read on odd edges and written on even ones, with at most one access
+             per edge
+  progress   every token leaves by its WB edge
+  =========  ==================================================================================
+
+  Rumur's deadlock check is off for this model, since the pipeline never stalls and every run
+  ends in idle slots that repeat a state.
+
+What the models leave out
+  - The messages model has no trader keys, product groups or purge timing, and does not check
+    verdict contents. Its queues hold 2 and 3 entries against 9 and 8, with 3 items in flight.
+    It has no register reads, settings or memory writes and no global kill clear, and a kill
+    clear takes no slot. The core reacts to a change of the request level within one ``rp_clk``
+    cycle, and the init sweep outlasts the port's reaction to a core reset.
+  - The pipeline model has no verdict or cancel queue, admission back-pressure, mass cancel or
+    register crossing, which the messages model covers. A message takes at most two slots, so
+    three or four legs in one group are not covered, and the bank-to-checker multiplexer of
+    ``N_CHECKERS`` below 4 is left out. The trader limits and their writes, the order-rate
+    window, the session refill, stamp and age, the settings, format rejects, the high half of
+    a firm entry and the init sweep are left out. A core reset is one step that leaves every
+    counter at zero and every bucket full.
+  - Neither model has field widths or the cycle count C.
+
+Counterexamples
+  Each counterexample below broke an earlier form of the plan, and is kept as a test case of
+  the same name.
+
+  ===================================  =========================================================
+  case                                 decision
+  ===================================  =========================================================
+  model_forward_load_beats_clear       a CK load wins over the clear of the previous owner's
+                                       entry at the same edge, or the next slot reads a stale
+                                       word
+  model_multi_slot_candidates          a multi-slot message keeps its candidates and checks
+                                       every slot after an early breach
+  model_multi_slot_window              one squash after the last slot, with the keys of all
+                                       slots, so the window ends at ``c_K + 1``
+  model_throttle_purge_tie             the throttle flag overrides purge on the same edge
+  model_cancel_before_younger_verdict  a younger verdict waits behind a due mass cancel
+  model_kill_cancel_behind_breach      a kill's cancel is queued at the kill slot's CM edge,
+                                       not at its issue, so that it follows the cancel of an
+                                       older message that breaches after the slot
+  model_core_reset_acked_write         the port drops its request level on ``rp_ack`` and on
+                                       a core reset, so an acknowledged write is never run again
+  model_core_reset_response            the response register survives a core reset, since
+                                       ``rp_ack`` can rise for two ``rp_clk`` edges after the
+                                       port samples it
+  model_port_reset_old_ack             the port raises its request level only while core-ready
+                                       and core-idle are both high
+  ===================================  =========================================================
+
+  We also decided how the models check progress (after the last reset, and without a ready
+  level in the state) and that a session bucket is modelled by its token count alone. The
+  current models find no further error, and the session bank and its forward register hold as
+  planned.
 
 Decisions
 ---------
@@ -415,5 +573,12 @@ each in the section named.
 - The register port waits after its own reset for the core's earlier access (Where requests meet).
 - Throttle time counts clk cycles from the first ``gw_ready`` after a core reset (Checks).
 - A cancel message is checked for format, kill and throttle only (Checks).
+- Order cancels are purged like new orders (Checks).
+- A kill's mass cancel also follows the mass cancel of the youngest older message (Where requests
+  meet).
+- An access finished before a core reset can still be acknowledged, and an acknowledged request
+  is never executed again (Where requests meet).
+- Admission reserves a verdict entry and a cancel entry for every message in flight (Slots and
+  latency).
 
 For what the models found, see Models.
