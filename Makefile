@@ -15,10 +15,15 @@ include scripts/checks.mk
 ci: function place early check-floorplan check-floorplan-bad
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(JOBS) --out build/signoff/early
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
+# Sign-off of the routed design in both modes, then the project's own scripts.
+# Each part runs even when an earlier one fails, and any failure fails the target.
+signoff: views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory check-own CHECK_ODB=$(FINAL_ODB) || status=1; \
+	exit $$status

@@ -94,7 +94,7 @@ clock tree is built. Every exception carries its reason beside it.
 Hand-off views
 --------------
 
-Every view is to be built from the final routed database.
+``make views`` builds every view from the final routed database into ``build/flow/views``.
 
 ==========  ==================================================================================
 view        notes
@@ -104,17 +104,15 @@ GDS         the block's layout, in which the fakeram macros, which ship no layou
 LEF         abstract with signal pins, supply pins and obstructions
 Liberty     one timing view for each corner
 netlist     the final Verilog, after scan stitching and repair
-SPEF        one for each corner
+SPEF        one, extracted with the platform's RC rules, which both corners read
 SDC         ``constraints/func.sdc`` and ``constraints/shift.sdc``
 ==========  ==================================================================================
 
 Each Liberty view is written in an OpenROAD session of its own with one corner loaded, because
 with several corners loaded the fast view takes the slow clock to output and hides hold misses at
-the chip top. The views are written from an SDC without ``set_driving_cell``, because the timing
-model otherwise counts the clock port's driver into every arc and shows the top a better hold
-than flat timing does.
-
-**Not built yet:** the hand-off views. No make target writes them so far.
+the chip top. The views are written from ``constraints/func.sdc`` on the built tree with the
+clock ports driven ideally, because the timing model otherwise counts the clock port's driver
+into every arc and shows the top a better hold than flat timing does.
 
 Power and bumps
 ---------------
@@ -123,19 +121,23 @@ The block has one supply pair, VDD and VSS, and no power domains. The chip feeds
 flip-chip bumps of 16 um pads onto the M8 and M9 mesh, at the sites below. Coordinates are pad
 centres in um from the die's lower-left corner.
 
-=====  ==========================  ===================================
-rail   x                           y
-=====  ==========================  ===================================
-VDD    22.2, 72.2, 122.2, 172.2    31, 81, 131
-VSS    47.2, 97.2, 147.2           31, 81, 131
-=====  ==========================  ===================================
+=====  ==============================  ==========
+rail   x                               y
+=====  ==============================  ==========
+VDD    22.2, 72.2, 122.2, 172.2        31, 131
+VSS    47.2, 97.2, 147.2               31, 131
+VSS    22.2, 72.2, 122.2, 172.2        81
+VDD    47.2, 97.2, 147.2               81
+=====  ==============================  ==========
 
-The array has three rows of seven sites, with the rails alternating every 25 um along a row, so
-each rail has its bumps at a 50 um pitch in both directions, 12 for VDD and 9 for VSS. The rows
-are centred on the core, with the first over the south macro row and the last over the north
-one. Sign-off takes each bump as four points on each of the two M9 straps of its rail under the
-pad, 96 points for VDD and 72 for VSS. ``flow/bumps.tcl`` writes the list from the floorplan, and
-``signoff/risk_gate.bumps.toml`` is its committed copy, which sign-off holds equal to a rebuild.
+The array has three rows of seven sites, 50 um apart, with the rails alternating every 25 um
+along a row, so each rail has a bump every 50 um along each row. The middle row starts with VSS
+and the outer rows with VDD, so each rail has bumps within 22 um of both the west and the east
+edge, 11 for VDD and 10 for VSS. The rows are centred on the core, with the first over the south
+macro row and the last over the north one. Sign-off takes each bump as four points on each of the
+two M9 straps of its rail under the pad, 88 points for VDD and 80 for VSS. ``flow/bumps.tcl``
+writes the list from the floorplan, and ``signoff/risk_gate.bumps.toml`` is its committed copy,
+which sign-off holds equal to a rebuild.
 
 The static drop limit is 2% on VDD and on VSS. The block is signed off flat with the whole 2% as
 its own, fed at the bumps. A chip grid between the bumps and the block would add its own drop, and

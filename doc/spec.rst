@@ -352,23 +352,33 @@ Hold at macro inputs
   **Not measured yet:** the hold buffers at the macro inputs, which the first run through the
   clock tree and routing will give.
 
+Clock tree
+  The clock pin is on the south edge, and the tree is built of ``BUFx12f``, with its wires
+  estimated on M5 rather than at the platform's 51 ohm/um. We hold the registers of each clock to 50 ps of skew and
+  350 ps of insertion delay at SS, taken as the latest arrival at each flop's clock pin with the
+  5% derate. 50 ps is about 4% of the cycle, so that a path between neighbouring flops needs few
+  hold buffers at FF. 350 ps is 30% of the cycle and leaves the chip top room to balance four
+  instances against its own registers. The port budgets count from the mean arrival at the port
+  registers, so insertion delay does not reduce them. The macros hang on the register tree ahead
+  of the registers (Hold at macro inputs), and their clock pins are not counted in the skew.
+
 Outline and utilization
   The core is sized at 52% as initialize_floorplan counts it, that is the standard-cell area of
   the synthesized netlist after the scan swap plus the macros, over the core area. The macros
-  cover 16 x 702.24 + 4 x 351.12 + 87.78 = 12,728.1 um2. The cells come to 2,780.0 um2 after the
-  scan swap, with each ``DFFHQN`` counted at its ``SDFH`` area. That is about half of our first
-  estimate of 6,000 um2 (about 50,000 cells at 0.12 um2).
+  cover 16 x 702.24 + 4 x 351.12 + 87.78 = 12,728.1 um2. The 20,567 cells of the frozen RTL come
+  to 2,762.2 um2 after the scan swap, with each ``DFFHQN`` counted at its ``SDFH`` area. That is
+  about half of our first estimate of 6,000 um2 (about 50,000 cells at 0.12 um2).
 
   ===================  =============================================
   die                  194.400 x 162.000 um (1.2 to 1)
   core                 190.080 x 157.680 um, at (2.16, 2.16)
-  utilization          51.74%, as counted above
+  utilization          51.68%, as counted above
   pin channels         7.88 um
   ===================  =============================================
 
   Two rows of 190.08 um hold 301 um of row macros, so each of the ten channels is 7.88 um wide
   rather than the 11 um first estimated, and the 2 um halo on each side leaves about 3.9 um for pin
-  escape and hold buffers. The outline joins the limits at RTL freeze.
+  escape and hold buffers. The outline is fixed at RTL freeze (see RTL freeze).
 
 Power and IR drop
   Every macro is taken as active, at 1.8 mW for a ``fakeram_256x64`` and scaled by bits for the
@@ -391,6 +401,26 @@ Throughput and latency
   run that prints the latency counts only such messages. Sign-off holds them to 2.0 and 7
   (``bench_cycles_per_message`` and ``bench_max_latency_cycles``). The testbench on the RTL gives
   2 and 7.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2045c4f, the last commit that changed ``rtl/``. The first full pass
+to GDS (run full-01) met setup and hold in both modes at every corner, and each of its failures
+had a cause in the flow, the sign-off configuration or the power grid, so it asked for no RTL
+change. From the freeze on, an RTL change needs a reason from a report, a review or a failing
+test, and CI runs coverage with the bench.
+
+===========================  ==================================================
+``N_CHECKERS``               4
+cells after synthesis        20,567 and 21 macros
+die                          194.400 x 162.000 um
+core                         190.080 x 157.680 um, at (2.16, 2.16)
+utilization                  51.68%, as the plan counts it (Outline and utilization)
+===========================  ==================================================
+
+The locked limits have no outline entry, so the sign-off configuration holds the die and core
+area to these figures with goals on ``die_area_um2`` and ``core_area_um2``.
 
 Models
 ------

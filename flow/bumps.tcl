@@ -1,9 +1,11 @@
 source [file join [file dirname [info script]] geometry.tcl]
 
 # BUMP ARRAY
-# Each rail has bumps at a 50 um pitch in x and y, VDD and VSS alternating
-# every 25 um along a row. The rows are centred so that the first falls on
-# the south macro row and the last on the north one.
+# Each rail has bumps at a 50 um pitch along a row, VDD and VSS alternating
+# every 25 um, and the rows are 50 um apart. Alternate rows start with the
+# other rail, so that each rail has bumps near the west and east edges, where
+# the ingress and the egress draw their current. The rows are centred so
+# that the first falls on the south macro row and the last on the north one.
 set block [ord::get_db_block]
 set g [floorplan_geometry]
 set dbu [dict get $g dbu]
@@ -43,7 +45,7 @@ for { set row 0 } { $row < $row_count } { incr row } {
   set y [expr { $first_row + $row * $pitch }]
   for { set site 0 } { $site < $site_count } { incr site } {
     set x [expr { $first_site + $site * $pitch / 2 }]
-    set net_name [expr { $site % 2 == 0 ? "VDD" : "VSS" }]
+    set net_name [expr { ($site + $row) % 2 == 0 ? "VDD" : "VSS" }]
     set strap_count 0
     foreach strap $straps($net_name) {
       lassign $strap lx ux ly uy

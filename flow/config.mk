@@ -4,7 +4,7 @@ export PLATFORM    = asap7
 # SOURCES
 export VERILOG_FILES      = $(sort $(wildcard rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE           = constraints/func.sdc
+export SDC_FILE           = flow/flow.sdc
 
 # MACROS
 # The wrappers instantiate these three shapes. They are black boxes in
@@ -54,9 +54,32 @@ export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export POST_RESIZE_TCL   = flow/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = flow/connect_supplies.tcl
 
+# CLOCK TREE
+# The macro clock pins leave the net for the tree builder and are hung on
+# the register tree afterwards. Timing is repaired in POST_CTS_TCL, once
+# the SDC has been read again on the built tree.
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL            = flow/cts_pre.tcl
+export POST_CTS_TCL           = flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE          = constraints/func.sdc
+
+# REPAIR
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 10
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = flow/route_global.tcl
+
+# FILL
+# Fillers only, since decaps placed after routing can break M1 spacing
+export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+# FINAL
+export PRE_FINAL_REPORT_TCL = flow/final_pre.tcl
 
 # RUN
 export NUM_CORES = 8
+export SKIP_REPORT_METRICS = 1

@@ -179,4 +179,59 @@ foreach chain $chains {
 }
 close $report
 
+# PORT BUFFERS
+# The scan ports were unconnected or tied when the flow buffered the ports,
+# so each gets its own buffer here, beside its pin, unless one is there.
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
+
+proc place_beside_pin { inst bterm } {
+  set core [[ord::get_db_block] getCoreArea]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr { max([$core xMin], min([$core xMax] - 2000, ([$pin xMin] + [$pin xMax]) / 2)) }]
+  set y [expr { max([$core yMin], min([$core yMax] - 2000, ([$pin yMin] + [$pin yMax]) / 2)) }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc single_buffer { iterms } {
+  if { [llength $iterms] != 1 } {
+    return 0
+  }
+  return [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]
+}
+
+set added 0
+for { set index 0 } { $index < 9 } { incr index } {
+  set bterm [$block findBTerm "scan_in\[$index\]"]
+  set net [$bterm getNet]
+  if { ![single_buffer [$net getITerms]] } {
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_in_buffer_$index"]
+    set inner [odb::dbNet_create $block "scan_in_buffered_$index"]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    place_beside_pin $buffer $bterm
+    incr added
+  }
+
+  set bterm [$block findBTerm "scan_out\[$index\]"]
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  if { [llength [$net getITerms]] != 1 || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$index"]
+    set outer [odb::dbNet_create $block "scan_out_buffered_$index"]
+    $bterm disconnect
+    $bterm connect $outer
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $outer
+    place_beside_pin $buffer $bterm
+    incr added
+  }
+}
+puts "scan stitch: $added scan port buffers added"
+
 source [file join [file dirname [info script]] connect_supplies.tcl]

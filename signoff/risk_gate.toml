@@ -51,6 +51,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and stitched into nine chains after global placement"
 
+# FIELDS THAT THE INTERFACE FIXES
+[[allow]]
+what = "constant_output"
+names = ["cx_data[25]", "cx_data[26]", "cx_data[27]", "cx_data[28]", "cx_data[29]", "cx_data[30]", "cx_data[31]"]
+reason = "bits 31:25 of the mass cancel are zero by the interface"
+
+[[allow]]
+what = "constant_output"
+names = ["vd_data[63]"]
+reason = "bit 63 of the verdict is zero by the interface"
+
+[[allow]]
+what = "constant_output"
+names = ["vd_data[36]"]
+reason = "reason codes run from 0 to 7, so the top bit of the 4-bit reason field is zero"
+
+[[allow]]
+what = "unread_input"
+names = ["gw_data[28]", "gw_data[29]", "gw_data[30]", "gw_data[31]"]
+reason = "bits 31:28 of the gateway message are reserved and ignored by the interface"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
@@ -101,3 +122,13 @@ workload = "test=workload"
 macro_mw.fakeram_256x64 = 1.8
 macro_mw.fakeram7_256x32 = 0.9
 macro_mw.fakeram7_64x28 = 0.197
+
+# OUTLINE AT RTL FREEZE
+# Die 194.400 x 162.000 um and core 190.080 x 157.680 um, from 52% utilization at freeze
+[[goal]]
+figure = "die_area_um2"
+max = 31493
+
+[[goal]]
+figure = "core_area_um2"
+max = 29972
