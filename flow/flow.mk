@@ -42,7 +42,7 @@ FLOW_REPORT_SCRIPTS   = flow/stage_report.tcl flow/clock_report.tcl
 FLOW_CTS_INPUTS       = $(PLACED_ODB) $(FLOW_RESULTS)/3_place.sdc $(FLOW_CONFIG) $(FLOW_SDC_FILES) \
 	flow/cts_pre.tcl flow/cts_macros.tcl flow/cts_post.tcl flow/connect_supplies.tcl \
 	$(FLOW_REPORT_SCRIPTS)
-FLOW_GRT_INPUTS       = $(CTS_ODB) $(FLOW_CONFIG) $(FLOW_SDC_FILES) flow/route_global.tcl \
+FLOW_GRT_INPUTS       = $(CTS_ODB) $(FLOW_CONFIG) $(FLOW_SDC_FILES) flow/route_global.tcl flow/eco_hold.tcl \
 	$(FLOW_REPORT_SCRIPTS)
 FLOW_ROUTE_INPUTS     = $(GRT_ODB) $(FLOW_CONFIG) $(FLOW_SDC_FILES)
 FLOW_FINAL_INPUTS     = $(ROUTED_ODB) $(FLOW_CONFIG) $(FLOW_SDC_FILES) flow/final_pre.tcl
