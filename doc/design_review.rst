@@ -4,8 +4,8 @@ Design review
 The plan was read against the requirements for faults in normal operation, at limits, across
 resets and mode changes, and against its own budgets. Each row below is a failing case that held
 for the plan, with the fix now in Specification of risk_gate and the test or run that covers it.
-Tests are the testbench's runs by name, with their cases in parentheses, and "planned" marks a
-check that has not run yet. R13 to R16 are further failing cases of the plan.
+Tests are the testbench's runs by name, with their cases in parentheses, and flow runs by the
+names of their records in runs. R13 to R16 are further failing cases of the plan.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +59,7 @@ check that has not run yet. R13 to R16 are further failing cases of the plan.
        response registers, which hold no reset and capture only under a synchronized level.
      - core_reset (quiet outputs after reset), and the four-state reset simulation
        (``make check-reset``) on the RTL. At gate level: signoff gatesim from random starts
-       (planned)
+       (runs full-01, full-02)
    * - R6
      - A read answered at 12 ns, ``rst_n`` fell at 19 ns, the core reset cleared the response at
        22 ns, and ``rp_ack`` rose at 30 ns with zero data.
@@ -92,10 +92,11 @@ check that has not run yet. R13 to R16 are further failing cases of the plan.
      - About 57.6 mW over the core is 1.6 W/mm2, and 1.9 W/mm2 over a macro row. With one source
        point per bump at a 50 um pitch, this kit read 2.7% of drop against a 2% limit.
      - medium
-     - Each rail's bumps at a 50 um pitch with rows over both macro rows, each bump taken as points
-       on the M9 straps under its 16 um pad, and an M8 and M9 mesh sized for it. The bump map is
-       in Integration notes (Power and bumps).
-     - signoff ir (planned)
+     - Each rail's bumps at a 50 um pitch along rows 50 um apart, with rows over both macro rows
+       and alternating their starting rail, each bump taken as points on the M9 straps under its
+       16 um pad, and an M5, M8 and M9 mesh sized for it. The bump map is in Integration notes
+       (Power and bumps).
+     - signoff ir: 2.74% on VSS in full-01, trials ir-01, 1.89% in full-02
    * - R11
      - (6,000 + 12,728) / 0.52 is 36,015 um2, a core near 208 by 173 um rather than the
        200 by 168 um first written, and the channels are then about 11 um wide rather than 8.
@@ -112,7 +113,8 @@ check that has not run yet. R13 to R16 are further failing cases of the plan.
      - medium
      - The offset is sized at FF to about 35 ps (about 57 ps at SS) and taken from the setup of
        the macro inputs.
-     - signoff hold at FF (planned)
+     - signoff hold at FF on every macro input (full-01, full-02); 12 and 0 hold buffers on
+       macro input chains
    * - R13
      - Message K of trader 9 breaches and squashes, and order M of trader 9, accepted after the
        purge window, passes. With ``cx_ready`` low, M's accept reached the book first, and K's

@@ -330,8 +330,10 @@ CK cycle
   mouth. The macro clock's early offset will give the path about 57 ps more, which we do not count.
 
   **CK slack at SS after placement (run place-04):** -24.2 ps on ``g_checker[0]`` behind
-  ``u_firm0_lo``, the one failing endpoint, and +1.4 ps or more everywhere else. These are
-  estimates, on ideal clocks and the macros' typical-only model.
+  ``u_firm0_lo``, on ideal clocks. After routing, with the macro clocks' early offset and the
+  routed SPEF, sign-off of run full-02 reads +29.9 ps at SS on this loop
+  (``u_arbiter.rd_forward_hit[1]`` to ``g_checker[1].u_checker.breach``), the worst setup path
+  of the block. The macro timing rests on typical-only views, so it is an estimate.
 
 Squash bus
   The bus flops sit with the purge logic in the east of the band, and the bus crosses about 190 um
@@ -340,7 +342,9 @@ Squash bus
   setup at SS take about 90 ps together in the kit's Liberty, so 1,176 - 35 - 90 = 1,051 ps remain
   for the buffered wire and the compares, and the bus needs no pipeline stage.
 
-  **Not measured yet:** the squash bus slack at SS. The first routed timing run will give it.
+  **Squash bus at SS (run full-02):** every setup path has at least +29.9 ps at SS in sign-off,
+  and the worst is the CK loop, so the bus meets its cycle. Its own worst slack was not
+  separated out.
 
 Hold at macro inputs
   The macros' clock pins are left off the tree during clock tree synthesis and then hung on the
@@ -349,8 +353,10 @@ Hold at macro inputs
   sized at FF to about 35 ps, which the same buffers stretch to about 57 ps at SS. It comes out of
   the setup of the 1,388 macro input pins, which keep 1,176 - 57 - 55 - 35 = 1,029 ps.
 
-  **Not measured yet:** the hold buffers at the macro inputs, which the first run through the
-  clock tree and routing will give.
+  **Hold at macro inputs (runs full-01 and full-02):** the early offset came out at 26.3 to
+  47.8 ps at FF and 57.6 to 82.9 ps at SS in full-02. Hold repair put 12 buffers on chains into
+  macro inputs in full-01 and none in full-02, against the thousands that an offset sized at SS
+  would need. Sign-off hold at FF passes on every macro input.
 
 Clock tree
   The clock pin is on the south edge, and the tree is built of ``BUFx12f``, with its wires
@@ -390,8 +396,13 @@ Power and IR drop
   pad 1.3%, so the pad model and the mesh are designed rather than left at their defaults. The
   built core runs at a higher density than those figures.
 
-  **Not measured yet:** the workload power, which sign-off power on the workload run will give,
-  and the static drop on VDD and VSS, which sign-off IR analysis will give.
+  **Measured (run full-02):** the workload draws 86.5 mW at TT, half as much again as
+  estimated, over a core half the planned size, so the mesh carries about 2.9 W/mm2. The first
+  grid dropped 2.74% on VSS (run full-01). The trials of run ir-01 led to M5 straps of
+  0.216 um, M8 and M9 straps of 2 um and bump rows that alternate their starting rail (bump map
+  in Integration notes, Power and bumps). The static drop is then 1.57% on VDD and 1.89% on
+  VSS, both worst at the session macro, whose supply bars reach M6 only through M5. The macros'
+  power is the estimate above, so these drop figures are estimates too.
 
 Throughput and latency
   The targets are one message every two cycles and a verdict latency of seven cycles, from the

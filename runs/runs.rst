@@ -12,8 +12,17 @@ place-01   (none)    power grid      n/a      n/a       n/a   n/a          n/a  
 place-02   (none)    global place    n/a      n/a       n/a   n/a          n/a   2,867 um2     GPL-0305 divergence at density 0.38 and up
 place-03   (none)    detailed place  -3,143   -257,496  n/a   n/a          n/a   2,853 um2     written SDC copies lost cell exceptions
 place-04   8e45fc3   detailed place  -24.2    -24.2     n/a   1.31% est.   n/a   2,822 um2     trial netlist placed, WNS within -59 ps
+full-01    99346d2   GDS, sign-off   +35.1    0         +1.5  0            311   3,113 um2     routed clean; scan_en unbuffered, VSS drop
+                                                                                             2.74%, M7 pad width; see record
+ir-01      99346d2   IR trials       n/a      n/a       n/a   n/a          n/a   n/a           mesh and bump trials on full-01's layout
+full-02    ca9b267   GDS, sign-off   +29.9    0         -8.4  0            0     3,111 um2     one hold miss at FF in sign-off, IR met
+eco-01     a647506   GDS, sign-off   +34.8    0         +1.0  0            0     3,111 um2     SIGNOFF PASS; hold ECO at global route
 =========  ========  ==============  =======  ========  ====  ===========  ====  ============  ===========================================
 
 Records: ``place_01_grid_stall.rst``, ``place_02_density.rst``, ``place_03_sdc_copies.rst``,
-``place_04_trial.rst``. The overflow figure of place-04 is the placer's routability estimate
+``place_04_trial.rst``, ``full_01_first_pass.rst``, ``ir_01_mesh.rst``,
+``full_02_second_pass.rst``, ``eco_01_hold.rst``.
+From full-01 on, WNS is sign-off's setup slack at SS and hold its worst hold slack over every
+corner and mode, on the routed SPEF with propagated clocks. The DRC count is the sign-off deck's
+count of rules that stock blocks do not break, over the windows it drew. The overflow figure of place-04 is the placer's routability estimate
 (1.31% of its tiles), not a global route.
