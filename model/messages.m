@@ -202,10 +202,11 @@ begin
   cx_shown := cx_valid;
 end;
 
--- START
+-- CORE STATE
+-- What the init sweep and a core reset both leave behind
 
-startstate "after init"
-  core_ready := true;
+procedure clear_core();
+begin
   undefine items;
   item_count := 0;
   verdict_count := 0;
@@ -213,11 +214,17 @@ startstate "after init"
   cancel_count := 0;
   for f: Firm do kill_firm[f] := false; end;
   kill_all := false;
-
   core_request := false;
   busy := false;
   undefine access;
   core_ack := false;
+end;
+
+-- START
+
+startstate "after init"
+  core_ready := true;
+  clear_core();
   response_valid := false;
   undefine response;
 
@@ -524,17 +531,7 @@ rule "core reset"
 ==>
 begin
   core_ready := false;
-  undefine items;
-  item_count := 0;
-  verdict_count := 0;
-  undefine cancels;
-  cancel_count := 0;
-  for f: Firm do kill_firm[f] := false; end;
-  kill_all := false;
-  core_request := false;
-  busy := false;
-  undefine access;
-  core_ack := false;
+  clear_core();
 
   undefine pending;
   pending_count := 0;
