@@ -64,3 +64,9 @@ order of the resets and the 256x128 search, and the targets script gave::
     rp_clk skew                          14.2 ps              <= 50.0 ps         PASS
     rp_clk insertion delay               166.0 ps             <= 350.0 ps        PASS
     Error: targets.tcl, 169 targets: 2 of 8 targets missed
+
+A clean checkout of commit 61891ce, which holds the flow of a647506, then ran ``make signoff``
+as one command in 47 minutes 48 seconds. It rebuilt every stage, gave
+``SIGNOFF PASS risk_gate: 30 passed``, with the record check comparing its figures to those of
+full-02, and the own scripts ended on the same two target misses, so the target failed as it
+must while they stand.

@@ -23,6 +23,11 @@ scan shift through all nine chains, the four-state reset simulation and the sear
 views, and miss two targets: the cell count and the project's own `clk` skew target. The design
 is therefore not signed off as a whole, and both misses stand in `signoff/pending`.
 
+One `make signoff` from a clean checkout of commit 61891ce (the flow of a647506) rebuilt every
+result from synthesis to GDS and the views in 48 minutes on 8 threads, gave the same SIGNOFF PASS
+with every figure within the record check's 2%, and ended with the same two target misses of the
+own scripts.
+
 RTL freeze is declared at commit 2045c4f with `N_CHECKERS` = 4, 20,567 cells after synthesis and
 an outline of 194.400 x 162.000 um (core 190.080 x 157.680 um) at 51.68% utilization. The whole
 flow runs to GDS and the hand-off views. Figures below come from eco-01 unless the table names
