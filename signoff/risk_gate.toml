@@ -123,12 +123,9 @@ macro_mw.fakeram_256x64 = 1.8
 macro_mw.fakeram7_256x32 = 0.9
 macro_mw.fakeram7_64x28 = 0.197
 
-# OUTLINE AT RTL FREEZE
-# Die 194.400 x 162.000 um and core 190.080 x 157.680 um, from 52% utilization at freeze
-[[goal]]
-figure = "die_area_um2"
-max = 31493
-
+# CORE AT RTL FREEZE
+# The locked limits hold the die of 194.400 x 162.000 um. The core of 190.080 x 157.680 um
+# inside it is held here.
 [[goal]]
 figure = "core_area_um2"
 max = 29972
