@@ -135,23 +135,31 @@ check-targets:
 		grep -m1 -E '^Error' $(CHECK_WORK)/targets.log; \
 		test $$status -eq 0 && grep -q '^TARGETS PASS$$' $(CHECK_WORK)/targets.log
 
-# A copy of the database with half of the LVT and RVT cells swapped to SLVT
-TARGETS_BAD_WORK := $(CHECK_WORK)/targets_bad
-TARGETS_BAD_DB   := $(TARGETS_BAD_WORK)/slvt_heavy.odb
+# Two copies of the database: half of the LVT and RVT cells swapped to SLVT,
+# and 5,000 buffers added. Each must fail its own row.
+TARGETS_BAD_WORK  := $(CHECK_WORK)/targets_bad
+TARGETS_BAD_CASES := slvt_heavy cells_heavy
+TARGETS_BAD_ROW_slvt_heavy  := ^SLVT share of cells .* FAIL$$
+TARGETS_BAD_ROW_cells_heavy := ^standard cells .* FAIL$$
+
+define targets_bad
+	@TARGETS_SOURCE_ODB=$(CHECK_ODB) TARGETS_BAD_ODB=$(TARGETS_BAD_WORK)/$(1).odb \
+		$(CHECK_OPENROAD) tests/cases/targets_$(1).tcl | grep '^targets_$(1)'
+	@if TARGETS_ODB=$(TARGETS_BAD_WORK)/$(1).odb $(TARGETS_RUN) RUN_LOG_NAME_STEM=check_targets_$(1) \
+		> $(TARGETS_BAD_WORK)/$(1).log 2>&1; then \
+		echo "ERROR: check-targets passed $(TARGETS_BAD_WORK)/$(1).odb"; exit 1; fi
+	@grep -q '$(TARGETS_BAD_ROW_$(1))' $(TARGETS_BAD_WORK)/$(1).log || \
+		{ echo "ERROR: check-targets failed $(1) for another reason," \
+			"see $(TARGETS_BAD_WORK)/$(1).log"; exit 1; }
+	@grep -E '$(TARGETS_BAD_ROW_$(1))' $(TARGETS_BAD_WORK)/$(1).log
+	@echo "check-targets rejects $(1) as expected"
+
+endef
 
 check-targets-bad:
 	@test -f "$(CHECK_ODB)" || { echo "ERROR: no database $(CHECK_ODB)"; exit 1; }
 	@rm -rf $(TARGETS_BAD_WORK) && mkdir -p $(TARGETS_BAD_WORK)
-	@TARGETS_SOURCE_ODB=$(CHECK_ODB) TARGETS_BAD_ODB=$(TARGETS_BAD_DB) \
-		$(CHECK_OPENROAD) tests/cases/targets_slvt_heavy.tcl | grep '^targets_slvt_heavy'
-	@if TARGETS_ODB=$(TARGETS_BAD_DB) $(TARGETS_RUN) RUN_LOG_NAME_STEM=check_targets_bad \
-		> $(TARGETS_BAD_WORK)/targets.log 2>&1; then \
-		echo "ERROR: check-targets passed $(TARGETS_BAD_DB)"; exit 1; fi
-	@grep -q '^SLVT share of cells .* FAIL$$' $(TARGETS_BAD_WORK)/targets.log || \
-		{ echo "ERROR: check-targets failed $(TARGETS_BAD_DB) for another reason," \
-			"see $(TARGETS_BAD_WORK)/targets.log"; exit 1; }
-	@grep -E '^SLVT share' $(TARGETS_BAD_WORK)/targets.log
-	@echo "check-targets rejects the SLVT-heavy copy as expected"
+	$(foreach case,$(TARGETS_BAD_CASES),$(call targets_bad,$(case)))
 
 # NO 256x128
 # Every netlist, DEF, LEF, LEF list, Liberty, database and GDS of the flow
@@ -175,3 +183,17 @@ check-no-256x128-bad:
 			"see $(CHECK_WORK)/no_256x128_bad/check.log"; exit 1; }
 	@grep -E '^FAIL|^NO 256x128' $(CHECK_WORK)/no_256x128_bad/check.log
 	@echo "check-no-256x128 rejects the stray macro as expected"
+
+# DROP ON THE REQUIREMENTS' MACRO POWER
+# OpenROAD's own analysis of the final database with sign-off's instance
+# power and bump sources, once as sign-off counts the macros and once with
+# the requirements' figure alone. It reports and judges no limit.
+IR_MACRO_WORK := build/ir_macro_power
+
+.PHONY: ir-macro-power
+ir-macro-power:
+	@mkdir -p $(IR_MACRO_WORK)
+	@IR_ODB=$(FINAL_ODB) IR_INSTANCE_POWER=build/signoff/full/power/instances.tsv \
+		IR_BUMPS=$(FLOW_WORK)/bumps.toml IR_CONFIG=$(SIGNOFF_CONFIG) IR_WORK=$(IR_MACRO_WORK) \
+		timeout 1200 $(CHECK_OPENROAD) scripts/ir_macro_power.tcl > $(IR_MACRO_WORK)/ir_macro_power.log 2>&1; \
+		status=$$?; grep -E '^ir_macro_power|^\[ERROR|^Error' $(IR_MACRO_WORK)/ir_macro_power.log; exit $$status

@@ -61,8 +61,10 @@ row "utilization as planned" [format "%.4f" $utilization] \
 
 # CELLS
 # Standard cells with logic, so taps and fillers are left out and the count
-# does not change when fill is added
-set cells_target 50000
+# does not change when fill is added. The planned size is what the function
+# measures routed, and the band holds the clock tree and the hold and repair
+# buffers, which each run builds anew.
+set cells_target 24000
 set cells_tolerance 0.10
 set slvt_limit 35.0
 set cell_count 0

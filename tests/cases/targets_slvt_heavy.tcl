@@ -7,7 +7,8 @@ set index 0
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if { ![regexp {^(.+_ASAP7_75t_)(L|R)$} $master_name -> stem] || [string match TAPCELL* $master_name] } {
+  if { ![regexp {^(.+_ASAP7_75t_)(L|R)$} $master_name -> stem] || [string match TAPCELL* $master_name] \
+      || [$inst isDoNotTouch] } {
     continue
   }
   set twin [$db findMaster ${stem}SL]
