@@ -65,8 +65,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE          = constraints/func.sdc
 
 # REPAIR
+# Hold is repaired at the tree and at global route. From global route to the
+# routed design the worst hold paths lost about 6 ps, and flat timing at the
+# chip top reads hold in a block 4 to 6 ps worse than alone, hence 12 ps.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN  = 10
+export HOLD_SLACK_MARGIN  = 12
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -1,6 +1,7 @@
-# MACRO CLOCKS
+# CLOCK GATES AND MACRO CLOCKS
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] cts_macros.tcl]
+source [file join [file dirname [info script]] cts_balance.tcl]
 foreach inst [[ord::get_db_block] getInsts] {
   if { [string match macro_clock_* [$inst getName]] } {
     $inst setDoNotTouch 1
@@ -9,10 +10,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # CONSTRAINTS ON THE TREE
 # With the tree built, at_mean_arrival gives every port budget a reference
-# register, so the budgets count from the mean clock arrival.
+# register, so the budgets count from the mean clock arrival. It picks the
+# register when the SDC is read, so parasitics come first.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
-estimate_parasitics -placement
 
 # REPAIR AT BOTH CORNERS
 repair_timing_helper

@@ -40,9 +40,9 @@ FLOW_PLACE_INPUTS     = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorp
 	$(FLOW_CONFIG) flow/scan_stitch.tcl flow/connect_supplies.tcl
 FLOW_REPORT_SCRIPTS   = flow/stage_report.tcl flow/clock_report.tcl
 FLOW_CTS_INPUTS       = $(PLACED_ODB) $(FLOW_RESULTS)/3_place.sdc $(FLOW_CONFIG) $(FLOW_SDC_FILES) \
-	flow/cts_pre.tcl flow/cts_macros.tcl flow/cts_post.tcl flow/connect_supplies.tcl \
+	flow/cts_pre.tcl flow/cts_balance.tcl flow/cts_macros.tcl flow/cts_post.tcl flow/connect_supplies.tcl \
 	$(FLOW_REPORT_SCRIPTS)
-FLOW_GRT_INPUTS       = $(CTS_ODB) $(FLOW_CONFIG) $(FLOW_SDC_FILES) flow/route_global.tcl flow/eco_hold.tcl \
+FLOW_GRT_INPUTS       = $(CTS_ODB) $(FLOW_CONFIG) $(FLOW_SDC_FILES) flow/route_global.tcl \
 	$(FLOW_REPORT_SCRIPTS)
 FLOW_ROUTE_INPUTS     = $(GRT_ODB) $(FLOW_CONFIG) $(FLOW_SDC_FILES)
 FLOW_FINAL_INPUTS     = $(ROUTED_ODB) $(FLOW_CONFIG) $(FLOW_SDC_FILES) flow/final_pre.tcl
@@ -153,9 +153,13 @@ $(FLOW_WORK)/placed.png: $(PLACED_ODB) flow/place_image.tcl
 # CLOCK TREE
 # From the tree on, every SDC that a stage writes is replaced by one that
 # sets clock_tree_built and sources the committed SDC. Each later stage then
-# reads the port budgets against the built tree, as the sign-off does.
+# reads the port budgets against the built tree, as the sign-off does. The
+# stages read the SDC before any parasitics, and the budgets take their
+# reference register when they are read, so the copy estimates them first.
 define flow_tree_sdc
-	printf '%s\n' 'set ::clock_tree_built 1' 'source $(FLOW_FUNC_SDC)' > $(FLOW_RESULTS)/$(1)
+	printf '%s\n' 'set ::clock_tree_built 1' 'source $(FLOW_PLATFORM)/setRC.tcl' \
+		'set_wire_rc -clock -layer M5' 'estimate_parasitics -placement' \
+		'source $(FLOW_FUNC_SDC)' > $(FLOW_RESULTS)/$(1)
 endef
 
 cts: $(FLOW_WORK)/place_check.log $(CTS_ODB)
@@ -180,7 +184,7 @@ $(ROUTED_ODB): $(GRT_ODB) $(FLOW_STAMPS)/route.sha
 # The stock final report extracts the routed database into 6_final.spef and
 # writes 6_final.odb and 6_final.v. final_report.tcl then times it with the
 # SPEF read for each corner.
-final: $(FLOW_WORK)/final_summary.txt $(FLOW_WORK)/routed.png $(FINAL_GDS)
+final: $(FLOW_WORK)/final_summary.txt $(FLOW_WORK)/final_shift_summary.txt $(FLOW_WORK)/routed.png $(FINAL_GDS)
 
 $(FINAL_ODB): $(ROUTED_ODB) $(FLOW_STAMPS)/final.sha
 	$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -201,24 +205,171 @@ $(FINAL_GDS): $(FINAL_ODB)
 signoff: $(FINAL_GDS) $(FLOW_WORK)/final_summary.txt
 
 # HAND-OFF VIEWS
-# Liberty for each corner in a session of its own, the abstract LEF, the
-# extracted SPEF, the final netlist, the GDS and the committed SDC of each
-# mode, which counts port budgets from the mean clock arrival by the
-# sign-off's own sdc.tcl.
-FLOW_VIEWS := $(FLOW_WORK)/views
+# Liberty for each corner in sessions of its own, the abstract LEF, the
+# extracted SPEF, the final netlist, the GDS and an SDC of each mode that
+# reads without the sign-off's sdc.tcl. A snapshot of the final results can
+# stand in for the flow's own with VIEWS_WORK (results, views and logs in
+# the flow's layout).
+VIEWS_WORK    ?= $(FLOW_WORK)
+VIEWS_RESULTS  = $(VIEWS_WORK)/results/asap7/risk_gate/base
+FLOW_VIEWS     = $(VIEWS_WORK)/views
+VIEWS_CHECKS   = $(VIEWS_WORK)/handoff
+VIEWS_LIBERTY  = $(VIEWS_CHECKS)/liberty
+VIEWS_ORFS     = $(FLOW_ORFS) WORK_HOME=$(VIEWS_WORK)
+VIEWS_STA      = sta -no_init -no_splash -exit -threads $(FLOW_THREADS)
+VIEWS_SIGNOFF ?= build/signoff/full
+VIEWS_FILES    = $(addprefix $(FLOW_VIEWS)/risk_gate,.spef .v .gds _slow.lib _fast.lib _func.sdc _shift.sdc)
 
-views: $(FLOW_VIEWS)/risk_gate_slow.lib $(FLOW_VIEWS)/risk_gate_fast.lib
-	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/risk_gate.spef
-	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/risk_gate.v
-	cp $(FINAL_GDS) $(FLOW_VIEWS)/risk_gate.gds
-	cp constraints/func.sdc $(FLOW_VIEWS)/risk_gate_func.sdc
-	cp constraints/shift.sdc $(FLOW_VIEWS)/risk_gate_shift.sdc
+.PHONY: check-abstract check-abstract-bad check-handoff check-handoff-bad
+
+views: $(VIEWS_FILES) check-abstract
 	@ls -l $(FLOW_VIEWS)
 
-$(FLOW_VIEWS)/risk_gate_%.lib: $(FINAL_ODB) $(FINAL_GDS) flow/views.tcl
+$(FLOW_VIEWS)/risk_gate.spef: $(VIEWS_RESULTS)/6_final.odb
 	@mkdir -p $(FLOW_VIEWS)
-	$(FLOW_ORFS) CORNERS=$* run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$*
+	cp $(VIEWS_RESULTS)/6_final.spef $@
+
+$(FLOW_VIEWS)/risk_gate.v: $(VIEWS_RESULTS)/6_final.odb
+	@mkdir -p $(FLOW_VIEWS)
+	cp $(VIEWS_RESULTS)/6_final.v $@
+
+$(FLOW_VIEWS)/risk_gate.gds: $(VIEWS_RESULTS)/6_final.gds
+	@mkdir -p $(FLOW_VIEWS)
+	cp $< $@
+
+# The first session keeps the slew of the specification's driver at each
+# input, the second writes the view.
+$(FLOW_VIEWS)/risk_gate_%.lib: $(VIEWS_RESULTS)/6_final.odb $(VIEWS_RESULTS)/6_final.gds flow/views.tcl \
+	constraints/func.sdc
+	@mkdir -p $(FLOW_VIEWS) $(VIEWS_CHECKS)
+	@rm -f $@
+	VIEWS_STEP=slews HANDOFF_WORK=$(VIEWS_CHECKS) FLOW_VIEWS=$(FLOW_VIEWS) $(VIEWS_ORFS) CORNERS=$* \
+		run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$*_slews
+	VIEWS_STEP=model HANDOFF_WORK=$(VIEWS_CHECKS) FLOW_VIEWS=$(FLOW_VIEWS) $(VIEWS_ORFS) CORNERS=$* \
+		run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$*
 	@test -s $@ || { echo "ERROR: $@ was not written"; exit 1; }
+
+# Liberty that the platform lists for the slow and fast corners, with a
+# copy of each sequential library whose ICG clock arc has no when
+# condition. With SE held at 1 (shift) the condition disables the ICG's
+# rising arc in OpenSTA, and the gated registers lose their clock, which
+# the sign-off times.
+$(VIEWS_LIBERTY)/.complete: $(FLOW_PLATFORM_DONE) $(FLOW_CONFIG)
+	@rm -rf $(VIEWS_LIBERTY) && mkdir -p $(VIEWS_LIBERTY)
+	@for corner in slow fast; do \
+		list=$$($(FLOW_ORFS) print-$${corner^^}_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p'); \
+		test -n "$$list" || { echo "ERROR: the platform lists no $$corner Liberty"; exit 1; }; \
+		for library in $$list; do \
+			case $$library in \
+			*_SEQ_*.lib) copy=$(VIEWS_LIBERTY)/$$(basename $$library); \
+				sed '/when : "(ENA) + (!ENA \* SE)";/d' $$library > $$copy; \
+				if cmp -s $$library $$copy; then echo "ERROR: no ICG condition in $$library" >&2; exit 1; fi; \
+				echo $$copy;; \
+			*) echo $$library;; \
+			esac; \
+		done > $(VIEWS_LIBERTY)/$$corner.txt || exit 1; \
+	done
+	@touch $@
+
+# FINAL REPORT OF SHIFT
+# The shift mode holds SE at 1, so its report reads the same Liberty copies
+FLOW_FINAL_LIBERTY = $(FLOW_WORK)/handoff/liberty
+
+$(FLOW_WORK)/final_shift_summary.txt: $(FINAL_ODB) flow/final_report.tcl $(FLOW_FINAL_LIBERTY)/.complete
+	FLOW_FINAL_MODE=shift timeout 1800 $(FLOW_ORFS) \
+		"SLOW_LIB_FILES=$$(cat $(FLOW_FINAL_LIBERTY)/slow.txt)" "FAST_LIB_FILES=$$(cat $(FLOW_FINAL_LIBERTY)/fast.txt)" \
+		run RUN_SCRIPT=flow/final_report.tcl RUN_LOG_NAME_STEM=6_final_check_shift
+	@test -s $@ || { echo "ERROR: the final report wrote no summary of shift"; exit 1; }
+
+$(FLOW_VIEWS)/risk_gate_%.sdc: constraints/%.sdc flow/handoff_sdc.tcl $(VIEWS_RESULTS)/6_final.odb \
+	$(VIEWS_LIBERTY)/.complete
+	@mkdir -p $(FLOW_VIEWS)
+	@rm -f $@
+	HANDOFF_MODE=$* FLOW_VIEWS=$(FLOW_VIEWS) $(VIEWS_ORFS) \
+		"SLOW_LIB_FILES=$$(cat $(VIEWS_LIBERTY)/slow.txt)" "FAST_LIB_FILES=$$(cat $(VIEWS_LIBERTY)/fast.txt)" \
+		run RUN_SCRIPT=flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$*
+	@test -s $@ || { echo "ERROR: $@ was not written"; exit 1; }
+
+# HAND-OFF SDC AGAINST SIGN-OFF
+# Each mode and corner in a fresh sta session of the hand-off netlist, SPEF
+# and SDC, against the sign-off's port slacks of the current run. It reads
+# that run's reports, so it runs after make signoff.
+# Mode $(1), sign-off corner $(2) on Liberty list $(3), views in $(4), log $(5)
+views_handoff_check = HANDOFF_VIEWS=$(4) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SIGNOFF=$(VIEWS_SIGNOFF)/timing \
+	HANDOFF_LIBERTY="$$(cat $(VIEWS_LIBERTY)/$(3).txt)" \
+	timeout 1200 $(VIEWS_STA) scripts/handoff_check.tcl > $(5) 2>&1; status=$$?; \
+	grep -E '^(FAIL|HANDOFF CHECK|mode)|^$(1) ' $(5) | head -40; \
+	test $$status -eq 0 && test "$$(tail -1 $(5))" = "HANDOFF CHECK PASS $(1) $(2)"
+
+check-handoff: $(FLOW_VIEWS)/risk_gate_func.sdc $(FLOW_VIEWS)/risk_gate_shift.sdc \
+	$(FLOW_VIEWS)/risk_gate.v $(FLOW_VIEWS)/risk_gate.spef $(VIEWS_LIBERTY)/.complete scripts/handoff_check.tcl
+	@mkdir -p $(VIEWS_CHECKS)
+	@signed=$$(grep -o '"[^"]*/6_final.odb": "[0-9a-f]*"' $(VIEWS_SIGNOFF)/report.json | sed 's/.*: "//; s/"$$//'); \
+		test -n "$$signed" && test "$$signed" = "$$(sha256sum < $(VIEWS_RESULTS)/6_final.odb | cut -d' ' -f1)" || \
+		{ echo "ERROR: $(VIEWS_SIGNOFF) does not sign off $(VIEWS_RESULTS)/6_final.odb"; exit 1; }
+	@$(call views_handoff_check,func,SS,slow,$(FLOW_VIEWS),$(VIEWS_CHECKS)/func_SS.log)
+	@$(call views_handoff_check,func,FF,fast,$(FLOW_VIEWS),$(VIEWS_CHECKS)/func_FF.log)
+	@$(call views_handoff_check,shift,SS,slow,$(FLOW_VIEWS),$(VIEWS_CHECKS)/shift_SS.log)
+	@$(call views_handoff_check,shift,FF,fast,$(FLOW_VIEWS),$(VIEWS_CHECKS)/shift_FF.log)
+
+# A copy of the func SDC with a verdict budget 10 ps longer and a port name
+# that matches nothing must fail on both.
+HANDOFF_BAD_CASE := tests/cases/handoff_sdc_damaged.sed
+
+check-handoff-bad: $(FLOW_VIEWS)/risk_gate_func.sdc $(FLOW_VIEWS)/risk_gate.v $(FLOW_VIEWS)/risk_gate.spef \
+	$(VIEWS_LIBERTY)/.complete scripts/handoff_check.tcl
+	@rm -rf $(VIEWS_CHECKS)/bad_sdc && mkdir -p $(VIEWS_CHECKS)/bad_sdc
+	@ln -s $(abspath $(FLOW_VIEWS))/risk_gate.v $(abspath $(FLOW_VIEWS))/risk_gate.spef $(VIEWS_CHECKS)/bad_sdc/
+	@sed -f $(HANDOFF_BAD_CASE) $(FLOW_VIEWS)/risk_gate_func.sdc > $(VIEWS_CHECKS)/bad_sdc/risk_gate_func.sdc
+	@if ( $(call views_handoff_check,func,SS,slow,$(VIEWS_CHECKS)/bad_sdc,$(VIEWS_CHECKS)/bad_sdc/func_SS.log) ) \
+		> /dev/null; then echo "ERROR: the hand-off check passed $(HANDOFF_BAD_CASE)"; exit 1; fi
+	@grep -m1 "not found" $(VIEWS_CHECKS)/bad_sdc/func_SS.log && \
+		grep -m1 "^FAIL: vd_data.* max slack" $(VIEWS_CHECKS)/bad_sdc/func_SS.log || \
+		{ echo "ERROR: the hand-off check failed $(HANDOFF_BAD_CASE) for another reason"; exit 1; }
+	@echo "the hand-off check rejects $(HANDOFF_BAD_CASE) as expected"
+
+# TIMING ABSTRACT AGAINST FLAT TIMING
+# Flat timing of the final netlist and SPEF under the func SDC, then the
+# Liberty view in a top that holds one instance of it, at each corner.
+VIEWS_ABSTRACT = $(VIEWS_CHECKS)/abstract
+views_abstract_env = ABSTRACT_VIEWS=$(FLOW_VIEWS) ABSTRACT_SLEWS=$(VIEWS_CHECKS) \
+	ABSTRACT_LIBERTY="$$(cat $(VIEWS_LIBERTY)/$(1).txt)" ABSTRACT_CORNER=$(1)
+
+$(VIEWS_ABSTRACT)/flat_%.tcl: $(FLOW_VIEWS)/risk_gate_func.sdc $(FLOW_VIEWS)/risk_gate.v \
+	$(FLOW_VIEWS)/risk_gate.spef $(FLOW_VIEWS)/risk_gate_%.lib $(VIEWS_LIBERTY)/.complete scripts/abstract_check.tcl
+	@mkdir -p $(VIEWS_ABSTRACT)
+	@rm -f $@
+	@ABSTRACT_SIDE=flat ABSTRACT_WORK=$(VIEWS_ABSTRACT) $(call views_abstract_env,$*) \
+		timeout 1200 $(VIEWS_STA) scripts/abstract_check.tcl > $(VIEWS_ABSTRACT)/flat_$*.log 2>&1 || \
+		{ grep -E '^(FAIL|Error)' $(VIEWS_ABSTRACT)/flat_$*.log; echo "ERROR: flat timing failed," \
+			"see $(VIEWS_ABSTRACT)/flat_$*.log"; exit 1; }
+	@test -s $@ || { echo "ERROR: $@ was not written"; exit 1; }
+
+# Corner $(1), Liberty view $(2), flat results and log in folder $(3)
+views_abstract_check = ABSTRACT_SIDE=abstract ABSTRACT_WORK=$(3) ABSTRACT_VIEW=$(2) $(call views_abstract_env,$(1)) \
+	timeout 600 $(VIEWS_STA) scripts/abstract_check.tcl > $(3)/abstract_$(1).log 2>&1; status=$$?; \
+	grep -E '^(FAIL|ABSTRACT CHECK|corner)|^$(1) ' $(3)/abstract_$(1).log | head -40; \
+	test $$status -eq 0 && test "$$(tail -1 $(3)/abstract_$(1).log)" = "ABSTRACT CHECK PASS $(1)"
+
+check-abstract: $(VIEWS_ABSTRACT)/flat_slow.tcl $(VIEWS_ABSTRACT)/flat_fast.tcl
+	@$(call views_abstract_check,slow,$(FLOW_VIEWS)/risk_gate_slow.lib,$(VIEWS_ABSTRACT))
+	@$(call views_abstract_check,fast,$(FLOW_VIEWS)/risk_gate_fast.lib,$(VIEWS_ABSTRACT))
+
+# A copy of the slow view whose late clock to vd_valid table has its load
+# axis moved must fail on vd_valid.
+ABSTRACT_BAD_CASE := tests/cases/abstract_shifted_arc.sed
+
+check-abstract-bad: $(VIEWS_ABSTRACT)/flat_slow.tcl
+	@rm -rf $(VIEWS_CHECKS)/bad_view && mkdir -p $(VIEWS_CHECKS)/bad_view
+	@sed -f $(ABSTRACT_BAD_CASE) $(FLOW_VIEWS)/risk_gate_slow.lib > $(VIEWS_CHECKS)/bad_view/risk_gate_slow.lib
+	@if cmp -s $(FLOW_VIEWS)/risk_gate_slow.lib $(VIEWS_CHECKS)/bad_view/risk_gate_slow.lib; then \
+		echo "ERROR: $(ABSTRACT_BAD_CASE) changed nothing"; exit 1; fi
+	@cp $(VIEWS_ABSTRACT)/flat_slow.tcl $(VIEWS_CHECKS)/bad_view/
+	@if ( $(call views_abstract_check,slow,$(VIEWS_CHECKS)/bad_view/risk_gate_slow.lib,$(VIEWS_CHECKS)/bad_view) ) \
+		> /dev/null; then echo "ERROR: the abstract check passed $(ABSTRACT_BAD_CASE)"; exit 1; fi
+	@grep -m1 "^FAIL: vd_valid max" $(VIEWS_CHECKS)/bad_view/abstract_slow.log || \
+		{ echo "ERROR: the abstract check failed $(ABSTRACT_BAD_CASE) for another reason"; exit 1; }
+	@echo "the abstract check rejects $(ABSTRACT_BAD_CASE) as expected"
 
 # Each fault goes into a copy of the placed results or of the SDC, and the
 # placement checks must fail on every one with its own message.
