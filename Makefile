@@ -7,6 +7,7 @@ JOBS ?= 8
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/latency.mk
 -include model/model.mk
 
 .PHONY: ci function early check-floorplan signoff
