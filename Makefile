@@ -21,10 +21,12 @@ function:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(JOBS) --out build/signoff/early
 
-# Sign-off of the routed design in both modes, then the project's own scripts.
+# Sign-off of the routed design in both modes, then the project's own scripts and the
+# hand-off SDCs against the sign-off's port slacks.
 # Each part runs even when an earlier one fails, and any failure fails the target.
 signoff: views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory check-own CHECK_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory check-handoff || status=1; \
 	exit $$status

@@ -7,7 +7,7 @@ drives its own matching engine and order book on the east. The four instances ar
 share nothing inside the block. Each has its own clocks, resets, register port, scan chains and
 bump sites, and they are built from the same views. Port behaviour is given in Interface of
 risk_gate, and the design and its budgets in Specification of risk_gate. Figures come from run
-eco-01 (commit a647506), the database that sign-off passed, unless another run is named.
+full-03 (commit 34ffcab), the database that sign-off passed, unless another run is named.
 
 Clocks
 ------
@@ -26,15 +26,15 @@ sources. The four ``clk`` pins may share one chip clock, and so may the four ``r
 block has no clock output and no divided clock. A register access needs both clocks running,
 since the core executes it.
 
-The block's own trees give these clock arrivals at its registers (sign-off of eco-01). Port
+The block's own trees give these clock arrivals at its registers (sign-off of full-03). Port
 budgets count from the mean arrival (Port budgets), so the chip's registers that talk to an
 instance should see their clock at about the same time.
 
 ==========  ====================  ==========  ==========  ==========================
 clock       mean arrival at SS    TT          FF          latest at SS, skew at SS
 ==========  ====================  ==========  ==========  ==========================
-``clk``     252.3 ps              188.2 ps    152.9 ps    306.4 ps, 66.3 ps
-``rp_clk``  146.9 ps              109.0 ps    87.9 ps     166.0 ps, 14.2 ps
+``clk``     258.5 ps              192.6 ps    156.8 ps    308.7 ps, 48.7 ps
+``rp_clk``  148.1 ps              110.2 ps    89.1 ps     167.1 ps, 13.7 ps
 ==========  ====================  ==========  ==========  ==========================
 
 Resets and start-up
@@ -109,7 +109,7 @@ Pins
 Pins are 0.024 um wide and reach 0.2 um into the die, and ``flow/pins.tcl`` places and locks
 them. West and east pins are on M4, north and south pins on M5, and no pin is on another layer.
 Positions are pin centres in um from the die's lower-left corner, read from the routed database
-of eco-01, which the abstract LEF matches pin for pin. Ports follow one another in name order
+of full-03, which the abstract LEF matches pin for pin. Ports follow one another in name order
 along each edge, and the bits of a bus run in ascending order from the south or west end.
 
 =============  ==================================  =====  =====  ====================  ==========  ====
@@ -163,9 +163,9 @@ ports                                     clock       input delay    output dela
 These are the ``func`` budgets. The scan ports are idle there but stay timed at 40% of their
 chain's clock. ``scan_en`` and ``test_mode`` are held at 0 in ``func`` and at 1 in ``shift`` and
 have no timing in either mode. Each reset is bounded at one ``clk`` period from its pin to its
-synchronizer, with no hold check. In eco-01 every port path passed at every corner, and the
-tightest was the hold of ``rp_wdata[4]`` into ``u_regport.cross_write_data[4]`` at FF, with
-1.0 ps of slack. A chip path into an input should therefore keep some hold margin of its own.
+synchronizer, with no hold check. In full-03 every port path passed at every corner, and the
+tightest was the hold of ``rp_wdata[23]`` into ``u_regport.cross_write_data[23]`` at FF, with
+4.0 ps of slack. A chip path into an input should therefore keep some hold margin of its own.
 
 Modes
 -----
@@ -210,7 +210,7 @@ chain    input            output            clock       flops   pattern
 
 The 3,178 flops of the block are all on a chain. The order of each chain is in the netlist's
 scan connections, and the flow also lists it in ``build/flow/scan_chains.txt``. The shift
-simulation of eco-01 passed every chain with no mismatch.
+simulation of full-03 passed every chain with no mismatch.
 
 The tester works to ``constraints/shift.sdc``:
 
@@ -227,8 +227,8 @@ outputs, ``scan_out`` and functional       valid from 6 ns after the mean clock 
 Ports of chains 0 to 7 and the gateway, verdict and cancel ports count from ``clk``, and chain 8
 and the register port from ``rp_clk``. While ``test_mode`` is high every macro's chip enable is
 low, so neither shift nor capture reads or writes a memory. The project's macro models give an
-unknown read word in that state, so capture patterns must mask the macro outputs. In eco-01
-shift had 816.8 ps of setup slack at SS and 1.0 ps of hold slack at FF.
+unknown read word in that state, so capture patterns must mask the macro outputs. In full-03
+shift had 819.9 ps of setup slack at SS and 4.0 ps of hold slack at FF.
 
 Power and bumps
 ---------------
@@ -264,7 +264,7 @@ instance placed mirrored. The sites keep their own grid, not a chip pitch. Betwe
 instances the columns are 44.4 um apart and the rows 62 um.
 
 ================================  ==================  ==================
-figure (eco-01, TT, 0.70 V)       VDD                 VSS
+figure (full-03, TT, 0.70 V)      VDD                 VSS
 ================================  ==================  ==================
 static drop, worst point          1.57% (11.0 mV)     1.89% (13.2 mV)
 share of the 2% limit             79%                 94%
@@ -276,13 +276,13 @@ Both worst points are at the session macro, whose supply bars reach M6 only thro
 ir-01). Sign-off takes ideal supplies at the bump points, so these figures cover the block from
 its bump landing down to its cells. At the chip the drops add, and the package, the bumps and any
 chip metal above the landing must stay within the last row, or the block's share must be
-budgeted again. The drop rests on 86.5 mW per instance on the testbench workload, about 346 mW
+budgeted again. The drop rests on 86.4 mW per instance on the testbench workload, about 346 mW
 for four instances, and most of it is estimated macro power (Estimates).
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the final routed database of eco-01 into
+``make views`` builds every view from the final routed database of full-03 into
 ``build/flow/views``.
 
 ===========================  ================================================  ====================
@@ -297,24 +297,23 @@ view                         how it is built                                   c
                              on the final database. 353 signal pins, VDD
                              and VSS on M9, obstructions on M1 to M9 over
                              the whole outline.
-``risk_gate_slow.lib``       ``write_timing_model`` in an OpenROAD run of      SS, 0.63 V, 100 C
-                             its own, with only the slow corner loaded
+``risk_gate_slow.lib``       ``write_timing_model`` in OpenROAD runs of its    SS, 0.63 V, 100 C
+                             own, with only the slow corner loaded
 ``risk_gate_fast.lib``       the same, with only the fast corner loaded        FF, 0.77 V, 0 C
-``risk_gate.v``              the final netlist, flat, after scan stitching,    none
-                             repair and the hold ECO, without supply pins,
-                             fill or tap cells
+``risk_gate.v``              the final netlist, flat, after scan stitching     none
+                             and repair, without supply pins, fill or tap
+                             cells
 ``risk_gate.spef``           one OpenRCX extraction with the platform's RC     one for all corners
                              rules, which both Liberty views read
-``risk_gate_func.sdc``,      ``constraints/func.sdc`` and                      every corner
-``risk_gate_shift.sdc``      ``constraints/shift.sdc``, copied unchanged
+``risk_gate_func.sdc``,      ``flow/handoff_sdc.tcl`` from the committed SDC   every corner
+``risk_gate_shift.sdc``      of each mode and the final database (Hand-off
+                             constraints)
 ===========================  ================================================  ====================
 
-Each Liberty view is written from the final database and SPEF with ``constraints/func.sdc`` on
+Each Liberty view is written from the final database and SPEF with the ``func`` constraints on
 the built tree, so it models the ``func`` mode only. With several corners loaded the fast view
-takes the slow clock to output and hides hold misses at the chip top, so each corner has an
-OpenROAD run of its own. The clock ports are driven ideally with no source latency, because the
-timing model otherwise counts the clock port's driver into every arc and shows the top a better
-hold than flat timing does. The kit's fakeram views are typical only, so both Liberty views take
+takes the slow clock to output and hides hold misses at the chip top, so each corner has
+OpenROAD runs of its own. The kit's fakeram views are typical only, so both Liberty views take
 the same macro delays. ``shift`` has no Liberty view and is timed on the netlist and SPEF with
 its SDC.
 
@@ -325,11 +324,10 @@ The fakeram views of the memory release are typical only (0.70 V, 25 C), and the
 characterized per shape. These figures therefore rest on them and are estimates:
 
 - Every path through a macro at SS and FF, with the SDC's 10% derate on the macro's own delays.
-  That includes the worst setup path of the block, the CK loop at +34.8 ps at SS, and hold at the
-  macro inputs at FF.
+  That includes the CK loop and hold at the macro inputs at FF.
 - The clock offset of the macro clock pins, sized from the macros' 50 ps hold.
 - Every arc of the Liberty views that passes a macro.
-- The workload power of 86.5 mW. Of it, 83.5 mW is the 21 macros and 3.0 mW the standard cells.
+- The workload power of 86.4 mW. Of it, 83.5 mW is the 21 macros and 3.0 mW the standard cells.
   The macros' part is 50.9 mW from the fakeram Liberty, 2.4 mW for each instance whatever its
   shape or access rate, and 32.6 mW that sign-off adds as the requirements' per-macro figures
   (1.8 mW per ``fakeram_256x64``, 0.9 mW per ``fakeram7_256x32``, 0.197 mW for the
@@ -343,18 +341,88 @@ of the block, since the GDS holds them empty.
 Hand-off constraints
 --------------------
 
-Results of the comparison follow.
+We hand over one SDC per mode (``risk_gate_func.sdc``, ``risk_gate_shift.sdc``), written by
+``flow/handoff_sdc.tcl`` from the committed constraints on the final database, so they read
+without the sign-off tool's helper. Times are in ps and capacitances in fF, and every exception
+keeps its comment. Each port budget counts from the clock pin of one register per clock, the one
+nearest the mean clock arrival at the slow and fast corners, and the clocks are propagated.
+
+``make check-handoff`` reads each SDC in a fresh OpenSTA session that holds only the hand-off
+netlist, the SPEF and the kit's Liberty, with ``check_setup`` clean and no name that matches
+nothing, and compares the worst setup and hold slack of every port with sign-off's. In both
+modes at SS and FF every port was within 0.87 ps of sign-off (full-03). The rest comes from
+sign-off picking its reference register for each corner alone. A copy with a misspelt port and a
+verdict budget 10 ps longer fails the check (``make check-handoff-bad``).
+
+With SE held at 1 (``shift``), the kit's sequential Liberty stops the ICG's clock arc in OpenSTA
+through its ``when`` condition, and the gated registers are left untimed. The timer must read
+that arc without the condition, as sign-off does. The checks read run-time copies of the
+sequential Liberty with that one line removed.
 
 Timing abstract
 ---------------
 
-Results of the comparison follow.
+``risk_gate_slow.lib`` and ``risk_gate_fast.lib`` are each written in OpenROAD runs of their
+own, without a driver on any input and with the specification driver's slew at each input.
+Their setup and hold arcs carry the block's 5% OCV (10% on the SRAM arcs), and each output has a
+late and an early clock-to-output arc. The chip top therefore gives the block's cell a derate of
+1.0 (``set_timing_derate -cell_delay -early/-late 1.0 [get_lib_cells risk_gate/risk_gate]``).
+
+``make views`` ends with ``check-abstract``, which times the final netlist and SPEF flat, then
+the Liberty view as one instance in a top with the same ports and budgets, at each corner, and
+fails on a difference over 5 ps. Worst slack per port group in full-03, flat against abstract:
+
+======  =====  ==========  ===================  ===================  =========
+corner  check  group       flat                 abstract             max diff
+======  =====  ==========  ===================  ===================  =========
+SS      setup  gw_*        146.41 ps            148.51 ps            2.10 ps
+SS      hold   gw_*        55.95 ps             56.34 ps             1.10 ps
+SS      setup  vd_*        194.88 ps            194.88 ps            1.92 ps
+SS      hold   vd_*        50.83 ps             52.95 ps             2.12 ps
+SS      setup  cx_*        157.34 ps            157.34 ps            1.85 ps
+SS      hold   cx_*        55.17 ps             56.85 ps             1.68 ps
+SS      setup  rp_*        5,687.38 ps          5,687.38 ps          4.31 ps
+SS      hold   rp_*        10.16 ps             10.38 ps             2.79 ps
+SS      setup  scan_*      451.84 ps            452.45 ps            1.59 ps
+SS      hold   scan_*      33.24 ps             34.64 ps             1.40 ps
+FF      setup  gw_*        252.48 ps            254.10 ps            1.62 ps
+FF      hold   gw_*        10.56 ps             10.80 ps             1.13 ps
+FF      setup  vd_*        400.11 ps            400.11 ps            1.32 ps
+FF      hold   vd_*        14.56 ps             15.84 ps             1.28 ps
+FF      setup  cx_*        412.39 ps            417.14 ps            4.75 ps
+FF      hold   cx_*        18.93 ps             19.96 ps             1.03 ps
+FF      setup  rp_*        5,810.57 ps          5,810.57 ps          4.39 ps
+FF      hold   rp_*        2.20 ps              2.50 ps              3.68 ps
+FF      setup  scan_*      550.11 ps            550.70 ps            1.16 ps
+FF      hold   scan_*      6.72 ps              7.12 ps              0.62 ps
+======  =====  ==========  ===================  ===================  =========
+
+Both sides take the driver's slew at each input rather than the driver itself, and ideal clock
+pins, so these slacks are not sign-off's (``rp_*`` hold at FF reads +2.2 ps here and +4.0 ps in
+sign-off). The resets are left out, since a timing model cannot hold their
+``set_max_delay -ignore_clock_latency``. A view with one arc's table shifted fails the check
+(``make check-abstract-bad``).
+
+The first views differed from flat timing by up to 70 ps. The causes, each fixed in
+``flow/views.tcl``:
+
+- ``write_timing_model`` counted the SDC's driving cell, the clock port's too, into every arc
+  (25 to 35 ps). The views read a copy of the SDC without ``set_driving_cell`` and ``set_load``.
+- It set the SDC's derates aside (14 to 24 ps). The derates now go into an annotated SDF of
+  early and late delays.
+- Its clock-to-output arcs came from late paths only, which made output hold about 60 ps
+  optimistic. A second model from early delays adds an early arc beside each late one.
+- The input slews (4 to 7 ps) are taken from a first session with the driver in place.
+
+A Liberty pin lumps its net into one capacitance, so a chip driver on a long port net is not
+timed as it would be flat (``rp_req`` has 16 fF of wire, 8 ps at SS with the specification's
+driver). Flat timing at the chip top stays the reference for the ports.
 
 Open items
 ----------
 
-- Hold at FF passes by 1.0 ps at ``rp_wdata[4]``, and sign-off reads input-port hold paths some
-  ps worse than the flow's own timer, for a reason not yet found (run eco-01).
-- The ``clk`` skew is 66.3 ps against the project's own target of 50 ps (run eco-01). The port
-  registers lie within 16.2 ps of the mean arrival, so the port budgets are not affected.
+- Hold at FF passes by 4.0 ps at ``rp_wdata[23]`` (full-03), less than the 4 to 6 ps that flat
+  timing at a chip top can take off a block's hold. The chip's paths into the register port
+  should keep some hold margin of their own.
+- The ``clk`` skew of 48.7 ps meets the project's 50 ps with 1.3 ps to spare (full-03).
 - The macro timing and power are estimates until the memory release ships characterized views.

@@ -38,8 +38,9 @@ different groups share a slot.
 **N_CHECKERS = 4.** The function synthesizes to 20,709 cells at 4 checkers, with 3,178 flops and
 50 clock gates, and places at 20,931 cells (run place-04). A quick synthesis of the same RTL gave
 18,042 cells at 4 and 17,806 at 2, so fewer checkers save little and cost four-leg orders a slot.
-The planned size of about 50,000 cells is not reached by the function at any setting. We take 4,
-the setting nearest that size, and add no logic to reach it.
+The requirements' estimate of about 50,000 cells is not reached by the function at any setting.
+We take 4, the top of the range, and add no logic to reach a size. The planned size is corrected
+to what the function measures (Budgets, Planned size).
 
 Pipeline
 --------
@@ -278,7 +279,7 @@ Floorplan
 
 ::
 
-                 north edge: rp_* pins over the row on M5 and M7
+                 north edge: rp_* pins over the row on M5
      +------------------------------------------------------------------+
      | TL0 TL1 | T0lo T0hi | T1lo T1hi | T2lo T2hi | T3lo T3hi          |
      +------------------------------------------------------------------+
@@ -298,12 +299,12 @@ because they are read a stage early. The session macro sits in the band beside t
 
 Macro signal pins are on the left edge on M4, and the macros block M1 to M4 only, so M5 to M7
 route over the rows. The gateway pins spread over the band on the west edge, with the ingress
-flops against them, and the verdict and cancel flops hug the east edge. West and east pins use M4
-and M6, and north and south pins M5 and M7.
+flops against them, and the verdict and cancel flops hug the east edge. West and east pins are on
+M4, and north and south pins on M5.
 
 Power grid
-  Rails run on M1 and M2, with straps of 0.12 um on M5 and 0.288 um on M6, both at a 5.4 um
-  pitch, and the M5 straps join the macros' M4 supply bars. The mesh has 1.6 um straps on M8 at a
+  Rails run on M1 and M2, with straps of 0.216 um on M5 and 0.288 um on M6, both at a 5.4 um
+  pitch, and the M5 straps join the macros' M4 supply bars. The mesh has 2 um straps on M8 at a
   10.8 um pitch, in the gaps between M6 pairs, and on M9 at an 8 um pitch, so that two straps of
   each rail lie under every bump pad. M7 carries power only in the via stacks from M6 to M9, of
   two cuts a side. The bumps are given in Integration notes (Power and bumps).
@@ -368,6 +369,35 @@ Clock tree
   registers, so insertion delay does not reduce them. The macros hang on the register tree ahead
   of the registers (Hold at macro inputs), and their clock pins are not counted in the skew.
 
+  The tree builder balances the 48 clock gates' subtrees against the ungated register tree by
+  its own delay model, which left the gates' register groups up to 52 ps apart while each group
+  was tight inside itself. Once the tree is built, we move each gate whose group lies more than
+  4 ps off the mean arrival to the net of the ungated tree that brings the group closest to it,
+  chosen by trial in three passes.
+
+  **Clock tree at SS (run full-03):** ``clk`` skew 48.7 ps and insertion delay 308.7 ps, against
+  66.3 ps and 306.4 ps before the gates were balanced (eco-01). ``rp_clk`` skew 13.7 ps and
+  insertion delay 167.1 ps. Two further balance trials gained nothing (runs, clock-02).
+
+Hold margin
+  The flow repairs hold at the tree and at global route with a 12 ps margin. From global route to
+  the routed design the worst hold endpoint at FF lost 6 to 9 ps (eco-01, full-03), and flat timing
+  at a chip top reads hold inside a block some ps worse than alone. The flow reads its parasitics
+  before the SDC in every session, since each port budget takes its reference register when the
+  SDC is read, so its final hold figures equal sign-off's within 0.6 ps in both modes at SS and
+  FF (full-03). Hold at FF is +4.0 ps in sign-off, at ``rp_wdata[23]``.
+
+Planned size
+  The requirements estimated about 50,000 cells as placed, before the function was written. The
+  whole function measures 20,567 cells after synthesis with ``N_CHECKERS`` at 4, the top of its
+  range, and 23,615 routed (run eco-01), so we plan 24,000 cells, the routed count rounded up.
+  Nothing is added to reach the first estimate and nothing of the function is left out. The
+  targets script holds the routed count within 10% of the plan (21,600 to 26,400), since the clock
+  tree (about 700 buffers) and the hold buffers (about 2,100, most on scan inputs) are built anew
+  in every run and move with the tree and the hold margin. The locked limits allow twice the plan.
+  With fewer cells the core at 52% is about half the planned size, which gives the 7.9 um pin
+  channels below and about 2.9 W/mm2 over the core (Power and IR drop).
+
 Outline and utilization
   The core is sized at 52% as initialize_floorplan counts it, that is the standard-cell area of
   the synthesized netlist after the scan swap plus the macros, over the core area. The macros
@@ -401,8 +431,20 @@ Power and IR drop
   grid dropped 2.74% on VSS (run full-01). The trials of run ir-01 led to M5 straps of
   0.216 um, M8 and M9 straps of 2 um and bump rows that alternate their starting rail (bump map
   in Integration notes, Power and bumps). The static drop is then 1.57% on VDD and 1.89% on
-  VSS, both worst at the session macro, whose supply bars reach M6 only through M5. The macros'
-  power is the estimate above, so these drop figures are estimates too.
+  VSS, both worst at the session macro, whose supply bars reach M6 only through M5.
+
+  **What the drop rests on (run eco-01):** sign-off's static analysis of the routed database at
+  TT (0.7 V). Each cell draws its Liberty power for the workload run of the testbench on the final
+  netlist, with extracted parasitics, 3.0 mW in all, far below the 25 mW first estimated. Each
+  macro draws its typical-only Liberty power, 2.29 mW of clock-pin power and 0.13 mW of leakage
+  for every shape whether it is accessed or not, and sign-off adds the requirements' figure above
+  on top (``power.macro_mw``). Of the 83.5 mW of macro power, 50.9 mW therefore comes from the
+  views and 32.6 mW from the requirements. Each instance's current is spread over its supply
+  pins, and the grid is fed at the 88 VDD and 80 VSS points of the bump map. With the
+  requirements' macro power alone, OpenROAD's own analysis of the same database and sources
+  (``make ir-macro-power``), scaled to sign-off's figure for the full power, gives about 0.58% on
+  VDD and 0.75% on VSS. We keep the signed-off analysis, which is the harder one. Every drop
+  figure here rests on macro power that is an estimate.
 
 Throughput and latency
   The targets are one message every two cycles and a verdict latency of seven cycles, from the
@@ -430,8 +472,8 @@ core                         190.080 x 157.680 um, at (2.16, 2.16)
 utilization                  51.68%, as the plan counts it (Outline and utilization)
 ===========================  ==================================================
 
-The locked limits have no outline entry, so the sign-off configuration holds the die and core
-area to these figures with goals on ``die_area_um2`` and ``core_area_um2``.
+The locked limits hold the die area to this outline, and the sign-off configuration holds the
+core area with a goal on ``core_area_um2``.
 
 Models
 ------

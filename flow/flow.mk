@@ -54,8 +54,9 @@ FLOW_FINAL_INPUTS     = $(ROUTED_ODB) $(FLOW_CONFIG) $(FLOW_SDC_FILES) flow/fina
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
 # reruns on new content and never on a new date alone. Settings given on
 # make's command line count as inputs, except the thread count, the folder
-# and the list of faults.
-FLOW_UNSTAMPED := FLOW_THREADS FLOW_WORK FLOW_FAULTS
+# the list of faults and the folders and runs that the checks read.
+FLOW_UNSTAMPED := FLOW_THREADS FLOW_WORK FLOW_FAULTS VIEWS_WORK VIEWS_SIGNOFF CHECK_ODB CHECK_WORK \
+	LATENCY_RUN
 FLOW_SETTINGS = $(strip $(foreach variable,$(sort $(.VARIABLES)),$(if $(filter command line,\
 	$(origin $(variable))),$(if $(filter $(FLOW_UNSTAMPED),$(variable)),,$(variable)=$($(variable))))))
 

@@ -17,11 +17,16 @@ full-01    99346d2   GDS, sign-off   +35.1    0         +1.5  0            311  
 ir-01      99346d2   IR trials       n/a      n/a       n/a   n/a          n/a   n/a           mesh and bump trials on full-01's layout
 full-02    ca9b267   GDS, sign-off   +29.9    0         -8.4  0            0     3,111 um2     one hold miss at FF in sign-off, IR met
 eco-01     a647506   GDS, sign-off   +34.8    0         +1.0  0            0     3,111 um2     SIGNOFF PASS; hold ECO at global route
+full-03    34ffcab   GDS, sign-off   +32.7    0         +4.0  0            0     3,145 um2     SIGNOFF PASS; clk skew 48.7 ps, flow and
+                                                                                             sign-off hold within 0.6 ps
+clock-02   34ffcab   clock tree      +19.0    0         n/a   n/a          n/a   3,143 um2     two balance trials, skew 42.2 and 41.9 ps
+                                                                                             at CTS against 36.7, not taken
 =========  ========  ==============  =======  ========  ====  ===========  ====  ============  ===========================================
 
 Records: ``place_01_grid_stall.rst``, ``place_02_density.rst``, ``place_03_sdc_copies.rst``,
 ``place_04_trial.rst``, ``full_01_first_pass.rst``, ``ir_01_mesh.rst``,
-``full_02_second_pass.rst``, ``eco_01_hold.rst``.
+``full_02_second_pass.rst``, ``eco_01_hold.rst``, ``full_03_closure.rst``,
+``clock_02_balance_trials.rst``.
 From full-01 on, WNS is sign-off's setup slack at SS and hold its worst hold slack over every
 corner and mode, on the routed SPEF with propagated clocks. The DRC count is the sign-off deck's
 count of rules that stock blocks do not break, over the windows it drew. The overflow figure of place-04 is the placer's routability estimate
