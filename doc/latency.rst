@@ -14,7 +14,7 @@ One message through the pipeline
 .. figure:: latency.svg
 
    Accept #0 of the workload, one slot, in the RTL and in the routed netlist. Run bench
-   latency-01, commit 2cabbf2.
+   latency-02, commit 9f64ab2.
 
 The figure follows the first message of the workload (accept #0, order_id 0x00010000, legs in
 four different groups, so one slot). The rows are the port levels that the testbench samples at
@@ -36,7 +36,7 @@ The table counts every message of the workload by what its verdict waited for. T
 ``vd_valid`` is counted from the accept edge to the edge at which ``vd_valid`` rises with the
 verdict, and the latency to transfer to the edge of the verdict's transfer. A verdict is behind
 another output item when that item still held the output at the edge its own ``vd_valid`` was due.
-Run bench latency-01, commit 2cabbf2, RTL and routed netlist alike.
+Run bench latency-02, commit 9f64ab2, RTL and routed netlist alike.
 
 =======================  ========  ===========  ===========
 verdict                  messages  to vd_valid  to transfer
@@ -79,8 +79,8 @@ runs use two testbench options that are off by default: ``+trace`` prints every 
 ``+ports`` prints the handshake levels and order_id fields at every ``clk`` edge. The script
 ``scripts/latency_figure.py`` reads the logs, refuses a log without BENCH PASS or with a line it
 cannot parse, and writes ``latency.svg`` and ``latency_table.rst`` into ``build/latency/``. The
-figure here is that file from run latency-01. The run name is set with ``LATENCY_RUN``, and the
-commit is the checkout's HEAD at the time of the run.
+figure here is that file from run latency-02, on the routed netlist of run full-03. The run name
+is set with ``LATENCY_RUN``, and the commit is the checkout's HEAD at the time of the run.
 
 The netlist runs with cell models that Yosys writes from the slow Liberty files of the platform
 copy, with the project's ICG model and the macro models of the testbench. The kit's own Verilog

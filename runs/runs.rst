@@ -21,12 +21,14 @@ full-03    34ffcab   GDS, sign-off   +32.7    0         +4.0  0            0    
                                                                                              sign-off hold within 0.6 ps
 clock-02   34ffcab   clock tree      +19.0    0         n/a   n/a          n/a   3,143 um2     two balance trials, skew 42.2 and 41.9 ps
                                                                                              at CTS against 36.7, not taken
+rel-1.0    9f64ab2   GDS, sign-off   +32.7    0         +4.0  0            0     3,145 um2     clean checkout, make signoff and
+                                                                                             --release: SIGNOFF PASS, own scripts pass
 =========  ========  ==============  =======  ========  ====  ===========  ====  ============  ===========================================
 
 Records: ``place_01_grid_stall.rst``, ``place_02_density.rst``, ``place_03_sdc_copies.rst``,
 ``place_04_trial.rst``, ``full_01_first_pass.rst``, ``ir_01_mesh.rst``,
 ``full_02_second_pass.rst``, ``eco_01_hold.rst``, ``full_03_closure.rst``,
-``clock_02_balance_trials.rst``.
+``clock_02_balance_trials.rst``, ``release_1_0.rst``.
 From full-01 on, WNS is sign-off's setup slack at SS and hold its worst hold slack over every
 corner and mode, on the routed SPEF with propagated clocks. The DRC count is the sign-off deck's
 count of rules that stock blocks do not break, over the windows it drew. The overflow figure of place-04 is the placer's routability estimate

@@ -22,7 +22,13 @@ The installed sign-off gives **SIGNOFF PASS** on the routed design of run full-0
 to judge. The project's own scripts pass as well: the scan shift through all nine chains, the
 four-state reset simulation, the search for 256x128 views, and every target that sign-off does
 not measure (utilization, cell count, SLVT share, clock skew and insertion delay).
-`signoff/pending` is empty. Release 1.0 is not cut yet.
+`signoff/pending` is empty.
+
+**Release 1.0 is commit 9f64ab2.** One `make signoff` from a clean checkout of it rebuilt every
+result in 53 minutes on 8 threads and gave SIGNOFF PASS with every own script passing, and
+`signoff run signoff/risk_gate.toml --release` on that build gave SIGNOFF PASS too (runs,
+release-1.0). The clean build is identical to run full-03, whose figures the table gives. The
+DRC deck covers 68 of the die's 340 windows in every run, the release included.
 
 RTL freeze is declared at commit 2045c4f with `N_CHECKERS` = 4, 20,567 cells after synthesis and
 an outline of 194.400 x 162.000 um (core 190.080 x 157.680 um) at 51.68% utilization, which the
