@@ -1,7 +1,8 @@
 # SCAN CHAINS
-# Eight chains on clk and one on rp_clk, stitched by location after global
-# placement. SDFH has only QN, so every stage inverts: SI of each flop takes
-# QN of the one before, and scan_out takes QN of the last.
+# Eight chains on clk and one on rp_clk, stitched after global placement by
+# clock group and, inside each group, by location. SDFH has only QN, so
+# every stage inverts: SI of each flop takes QN of the one before, and
+# scan_out takes QN of the last.
 set block [ord::get_db_block]
 
 # Flops of rg_sync and rg_reset_sync instances never end a chain, so no
@@ -24,23 +25,82 @@ proc location { inst } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-# Up the west half of a group and back down the east half, so that both
-# ends of the chain lie near its scan pins on the south edge
-proc order_chain { flops } {
-  set located {}
-  foreach inst $flops {
-    lappend located [concat [list $inst] [location $inst]]
-  }
-  set by_x [lsort -integer -index 1 $located]
-  set half [expr { [llength $by_x] / 2 }]
-  set west [lsort -integer -increasing -index 2 [lrange $by_x 0 [expr { $half - 1 }]]]
-  set east [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
-  set order {}
-  foreach entry [concat $west $east] {
-    lappend order [lindex $entry 0]
-  }
+# CLOCK GROUPS
+# The flops behind one clock gate share a subtree of the clock tree, and the
+# flops on the clock itself share the ungated tree, so their clock arrivals
+# lie close together, while the groups' means lie up to some tens of ps
+# apart. A link between two groups carries that skew as hold at FF, and
+# hold repair pads it with buffers. So each chain runs through one group
+# after another, and a link crosses groups only where a group ends.
+source [file join [file dirname [info script]] clock_groups.tcl]
 
-  # Move a synchronizer flop off the end
+proc clock_group { inst } {
+  set group [clock_group_of $inst]
+  if { $group == "" } {
+    error "scan stitch: [$inst getName] has no clock gate or clock port above it"
+  }
+  return $group
+}
+
+proc distance { a b } {
+  return [expr { abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2]) }]
+}
+
+# A path through a group's flops by nearest neighbour, from the flop nearest
+# to the point where the chain stands
+proc order_group { located from } {
+  set order {}
+  set here $from
+  while { [llength $located] > 0 } {
+    set best 0
+    set best_distance [distance $here [lindex $located 0]]
+    for { set index 1 } { $index < [llength $located] } { incr index } {
+      set this_distance [distance $here [lindex $located $index]]
+      if { $this_distance < $best_distance } {
+        set best $index
+        set best_distance $this_distance
+      }
+    }
+    set here [lindex $located $best]
+    lappend order $here
+    set located [lreplace $located $best $best]
+  }
+  return $order
+}
+
+# All flops of one clock in shift order: the groups from west to east by
+# the centre of their flops, each group as one path. Returns entries of
+# {inst x y group}.
+proc group_sequence { flops } {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [clock_group $inst] [concat [list $inst] [location $inst]]
+  }
+  set centres {}
+  dict for { name located } $groups {
+    set x 0
+    set y 0
+    foreach entry $located {
+      incr x [lindex $entry 1]
+      incr y [lindex $entry 2]
+    }
+    set count [llength $located]
+    lappend centres [list $name [expr { $x / $count }] [expr { $y / $count }]]
+  }
+  set sequence {}
+  set here {start 0 0}
+  foreach centre [lsort -integer -index 1 $centres] {
+    set name [lindex $centre 0]
+    foreach entry [order_group [dict get $groups $name] $here] {
+      lappend sequence [concat $entry [list $name]]
+      set here $entry
+    }
+  }
+  return $sequence
+}
+
+# Move a synchronizer flop off the end of a chain
+proc end_off_synchronizer { order } {
   set last [expr { [llength $order] - 1 }]
   set swap $last
   while { $swap >= 0 && [regexp $::sync_pattern [[lindex $order $swap] getName]] } {
@@ -55,6 +115,22 @@ proc order_chain { flops } {
     lappend order $keep
   }
   return $order
+}
+
+# Chains cut from a sequence, in equal counts
+proc cut_chains { sequence first_index count clock_name } {
+  set chains {}
+  set total [llength $sequence]
+  for { set chain 0 } { $chain < $count } { incr chain } {
+    set first [expr { $chain * $total / $count }]
+    set last [expr { ($chain + 1) * $total / $count - 1 }]
+    set order {}
+    foreach entry [lrange $sequence $first $last] {
+      lappend order [lindex $entry 0]
+    }
+    lappend chains [list [expr { $first_index + $chain }] $clock_name [end_off_synchronizer $order]]
+  }
+  return $chains
 }
 
 proc output_net { inst } {
@@ -137,24 +213,10 @@ if { [llength $clk_flops] + [llength $rp_flops] != $all_scan } {
 }
 
 # PARTITION
-# clk flops are cut into eight groups of equal count by x, one per chain
-set located {}
-foreach inst $clk_flops {
-  lappend located [concat [list $inst] [location $inst]]
-}
-set by_x [lsort -integer -index 1 $located]
-set chains {}
-set count [llength $by_x]
-for { set chain 0 } { $chain < 8 } { incr chain } {
-  set first [expr { $chain * $count / 8 }]
-  set last [expr { ($chain + 1) * $count / 8 - 1 }]
-  set group {}
-  foreach entry [lrange $by_x $first $last] {
-    lappend group [lindex $entry 0]
-  }
-  lappend chains [list $chain clk [order_chain $group]]
-}
-lappend chains [list 8 rp_clk [order_chain $rp_flops]]
+# The clk flops in group order are cut into eight chains of equal count,
+# and the rp_clk flops form the ninth
+set chains [concat [cut_chains [group_sequence $clk_flops] 0 8 clk] \
+  [cut_chains [group_sequence $rp_flops] 8 1 rp_clk]]
 
 # STITCH
 set report [open $::env(WORK_HOME)/scan_chains.txt w]
@@ -170,12 +232,18 @@ foreach chain $chains {
   drive_scan_out "scan_out\[$index\]" $net
 
   set length [llength $order]
+  set crossings 0
+  for { set position 1 } { $position < $length } { incr position } {
+    if { [clock_group [lindex $order $position]] != [clock_group [lindex $order [expr { $position - 1 }]]] } {
+      incr crossings
+    }
+  }
   set polarity [expr { $length % 2 == 0 ? "true" : "inverted" }]
   puts $report "chain $index $clock_name scan_in\[$index\] scan_out\[$index\] $length $polarity"
   foreach inst $order {
     puts $report "  [$inst getName]"
   }
-  puts "scan stitch: chain $index on $clock_name, $length flops"
+  puts "scan stitch: chain $index on $clock_name, $length flops, $crossings links between clock groups"
 }
 close $report
 

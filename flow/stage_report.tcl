@@ -39,14 +39,43 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# Hold buffers by the pins that their chain ends on
-set hold_ends {}
+# Hold buffers by the pins that their chain ends on and the pin it starts
+# from: macro inputs, scan links inside one clock group, other scan links
+# (between groups or from a scan port), data paths from input ports and
+# data paths from registers
+source [file join [file dirname [info script]] clock_groups.tcl]
+proc hold_chain_from_port { inst } {
+  for { set depth 0 } { $depth < 256 } { incr depth } {
+    set net [group_input_net $inst]
+    if { $net == "NULL" } {
+      return 0
+    }
+    if { [llength [$net getBTerms]] > 0 } {
+      return 1
+    }
+    set driver [group_driver_inst $net]
+    if { $driver == "NULL" } {
+      return 0
+    }
+    if { [string match hold* [$driver getName]] } {
+      set inst $driver
+      continue
+    }
+    # a port buffer in front of the chain
+    set driver_input [group_input_net $driver]
+    return [expr { [string match BUF* [[$driver getMaster] getName]] && $driver_input != "NULL" \
+      && [llength [$driver_input getBTerms]] > 0 }]
+  }
+  return 0
+}
+set hold_ends [dict create macro 0 scan_inside 0 scan_other 0 port 0 register 0]
 foreach inst [$block getInsts] {
   if { ![string match hold* [$inst getName]] } {
     continue
   }
   set pending [list $inst]
-  set end other
+  set end data
+  set scan_flop ""
   while { [llength $pending] > 0 } {
     set current [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -65,11 +94,20 @@ foreach inst [$block getInsts] {
           set end macro
         } elseif { [[$load getMTerm] getName] == "SI" && $end != "macro" } {
           set end scan
-        } elseif { $end == "other" } {
-          set end data
+          set scan_flop $load_inst
         }
       }
     }
+  }
+  if { $end == "scan" } {
+    set source [scan_source_of $scan_flop]
+    if { $source != "NULL" && [clock_group_of $source] == [clock_group_of $scan_flop] } {
+      set end scan_inside
+    } else {
+      set end scan_other
+    }
+  } elseif { $end == "data" } {
+    set end [expr { [hold_chain_from_port $inst] ? "port" : "register" }]
   }
   dict incr hold_ends $end
 }
@@ -77,10 +115,10 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr { double([$core dx]) * [$core dy] / ($dbu * $dbu) }]
 lappend summary_lines [format "cells %d, cell area %.1f um2, fill cells %d" $cell_count $cell_area $fill_count]
-lappend summary_lines [format "hold buffers %d, on chains to macro inputs %d, scan inputs %d, other data inputs %d" \
-  $hold_count [expr { [dict exists $hold_ends macro] ? [dict get $hold_ends macro] : 0 }] \
-  [expr { [dict exists $hold_ends scan] ? [dict get $hold_ends scan] : 0 }] \
-  [expr { [dict exists $hold_ends data] ? [dict get $hold_ends data] : 0 }]]
+lappend summary_lines [format "hold buffers %d, on chains to macro inputs %d, scan inputs %d (%d inside a clock group), other data inputs %d (%d from input ports)" \
+  $hold_count [dict get $hold_ends macro] \
+  [expr { [dict get $hold_ends scan_inside] + [dict get $hold_ends scan_other] }] [dict get $hold_ends scan_inside] \
+  [expr { [dict get $hold_ends port] + [dict get $hold_ends register] }] [dict get $hold_ends port]]
 lappend summary_lines [format "utilization %.1f%% (cells, taps and macros over the core)" \
   [expr { 100.0 * ($cell_area + $tap_area + $macro_area) / $core_area }]]
 
