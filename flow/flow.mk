@@ -421,3 +421,33 @@ check-floorplan-bad: $(PLACED_ODB)
 		{ echo "ERROR: check_floorplan failed on $(FLOW_BAD_CASE) for another reason," \
 			"see $(FLOW_WORK)/check_floorplan_bad.log"; exit 1; }
 	@echo "check_floorplan rejects $(FLOW_BAD_CASE) as expected"
+
+# HOLD ENDPOINTS BY CLASS
+# After make final: the routed database's worst hold path of every endpoint
+# in both modes at SS and FF, and in func at FF as the global route stage
+# estimated it, each sorted into classes by scripts/hold_classes.py.
+HOLD_WORK = $(FLOW_WORK)/hold
+hold_paths = HOLD_ODB=$(FINAL_ODB) HOLD_SPEF=$(FLOW_RESULTS)/6_final.spef HOLD_MODE=$(1) \
+	HOLD_LIBERTY=$(FLOW_FINAL_LIBERTY)/$(2).txt HOLD_OUT=$(HOLD_WORK)/$(1)_$(2).json \
+	timeout 1200 $(FLOW_OPENROAD) scripts/hold_paths.tcl > $(HOLD_WORK)/$(1)_$(2).log 2>&1 || \
+	{ tail -5 $(HOLD_WORK)/$(1)_$(2).log; echo "ERROR: hold paths of $(1) at $(2) failed"; exit 1; }
+
+.PHONY: hold-classes
+
+hold-classes: $(FINAL_ODB) $(FLOW_FINAL_LIBERTY)/.complete scripts/hold_paths.tcl scripts/hold_classes.py
+	@rm -rf $(HOLD_WORK) && mkdir -p $(HOLD_WORK)
+	@$(call hold_paths,func,fast)
+	@$(call hold_paths,func,slow)
+	@$(call hold_paths,shift,fast)
+	@$(call hold_paths,shift,slow)
+	@HOLD_GLOBAL_ROUTE=1 HOLD_ODB=$(GRT_ODB) HOLD_MODE=func HOLD_LIBERTY=none HOLD_OUT=$(abspath $(HOLD_WORK))/func_fast_grt.json \
+		timeout 1200 $(FLOW_ORFS) CORNERS=fast run RUN_SCRIPT=scripts/hold_paths.tcl RUN_LOG_NAME_STEM=hold_paths_grt \
+		> $(HOLD_WORK)/func_fast_grt.log 2>&1 || { tail -5 $(HOLD_WORK)/func_fast_grt.log; \
+		echo "ERROR: hold paths at global route failed"; exit 1; }
+	@for report in func_fast func_slow shift_fast shift_slow; do \
+		echo "== $$report"; python3 scripts/hold_classes.py $(HOLD_WORK)/$$report.json || exit 1; done \
+		> $(HOLD_WORK)/classes.txt
+	@echo "== func_fast against global route" >> $(HOLD_WORK)/classes.txt
+	@python3 scripts/hold_classes.py $(HOLD_WORK)/func_fast.json --before $(HOLD_WORK)/func_fast_grt.json \
+		>> $(HOLD_WORK)/classes.txt
+	@cat $(HOLD_WORK)/classes.txt
