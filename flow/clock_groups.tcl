@@ -60,3 +60,24 @@ proc scan_source_of { inst } {
   }
   return "NULL"
 }
+
+# The scan port that drives a scan input across buffers, or ""
+proc scan_port_of { inst } {
+  set net [[$inst findITerm SI] getNet]
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    if { $net == "NULL" } {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if { [string match scan_in* [$bterm getName]] } {
+        return [$bterm getName]
+      }
+    }
+    set driver [group_driver_inst $net]
+    if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+      return ""
+    }
+    set net [group_input_net $driver]
+  }
+  return ""
+}

@@ -18,6 +18,7 @@ read_sdc $::env(FLOW_SDC_FILE)
 
 # REPAIR AT BOTH CORNERS
 repair_timing_helper
+source [file join [file dirname [info script]] hold_groups.tcl]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
