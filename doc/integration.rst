@@ -7,7 +7,8 @@ drives its own matching engine and order book on the east. The four instances ar
 share nothing inside the block. Each has its own clocks, resets, register port, scan chains and
 bump sites, and they are built from the same views. Port behaviour is given in Interface of
 risk_gate, and the design and its budgets in Specification of risk_gate. Figures come from run
-full-03 (commit 34ffcab), the database that sign-off passed, unless another run is named.
+full-04 (commit da6512d), the database of release 1.1 that sign-off passed, unless another run is
+named.
 
 Clocks
 ------
@@ -26,15 +27,15 @@ sources. The four ``clk`` pins may share one chip clock, and so may the four ``r
 block has no clock output and no divided clock. A register access needs both clocks running,
 since the core executes it.
 
-The block's own trees give these clock arrivals at its registers (sign-off of full-03). Port
+The block's own trees give these clock arrivals at its registers (sign-off of full-04). Port
 budgets count from the mean arrival (Port budgets), so the chip's registers that talk to an
 instance should see their clock at about the same time.
 
 ==========  ====================  ==========  ==========  ==========================
 clock       mean arrival at SS    TT          FF          latest at SS, skew at SS
 ==========  ====================  ==========  ==========  ==========================
-``clk``     258.5 ps              192.6 ps    156.8 ps    308.7 ps, 48.7 ps
-``rp_clk``  148.1 ps              110.2 ps    89.1 ps     167.1 ps, 13.7 ps
+``clk``     256.2 ps              191.0 ps    155.3 ps    301.4 ps, 39.2 ps
+``rp_clk``  148.4 ps              110.1 ps    88.8 ps     168.0 ps, 15.0 ps
 ==========  ====================  ==========  ==========  ==========================
 
 Resets and start-up
@@ -109,7 +110,8 @@ Pins
 Pins are 0.024 um wide and reach 0.2 um into the die, and ``flow/pins.tcl`` places and locks
 them. West and east pins are on M4, north and south pins on M5, and no pin is on another layer.
 Positions are pin centres in um from the die's lower-left corner, read from the routed database
-of full-03, which the abstract LEF matches pin for pin. Ports follow one another in name order
+of full-04 (the same as full-03's, since the pins are locked), which the abstract LEF matches pin
+for pin. Ports follow one another in name order
 along each edge, and the bits of a bus run in ascending order from the south or west end.
 
 =============  ==================================  =====  =====  ====================  ==========  ====
@@ -163,9 +165,11 @@ ports                                     clock       input delay    output dela
 These are the ``func`` budgets. The scan ports are idle there but stay timed at 40% of their
 chain's clock. ``scan_en`` and ``test_mode`` are held at 0 in ``func`` and at 1 in ``shift`` and
 have no timing in either mode. Each reset is bounded at one ``clk`` period from its pin to its
-synchronizer, with no hold check. In full-03 every port path passed at every corner, and the
-tightest was the hold of ``rp_wdata[23]`` into ``u_regport.cross_write_data[23]`` at FF, with
-4.0 ps of slack. A chip path into an input should therefore keep some hold margin of its own.
+synchronizer, with no hold check. In full-04 every port path passed at every corner. The
+tightest port hold was ``gw_valid`` into ``u_ingress.alloc_valid`` at FF, with 12.9 ps of slack,
+and ``rp_wdata[31]`` into ``u_regport.cross_write_data[31]`` at SS, with 25.3 ps. The flow repairs
+every port path to a 16 ps hold margin (Specification of risk_gate, Hold margin), which leaves
+room for the 4 to 6 ps that flat timing at the chip top can read worse than the block alone.
 
 Modes
 -----
@@ -190,8 +194,9 @@ built.
 Scan chains
 -----------
 
-Scan is full. Every flop is an ``SDFH``, stitched by location after global placement into nine
-chains, none of which mixes clocks. ``SDFH`` has only a QN output, so every stage inverts, and a
+Scan is full. Every flop is an ``SDFH``, stitched after global placement into nine chains, none
+of which mixes clocks. Each chain runs through the flops of one clock group (the registers behind
+one clock gate) after another, so that few links join two groups. ``SDFH`` has only a QN output, so every stage inverts, and a
 chain of odd length gives its pattern out inverted.
 
 =======  ===============  ================  ==========  ======  ==========
@@ -210,7 +215,7 @@ chain    input            output            clock       flops   pattern
 
 The 3,178 flops of the block are all on a chain. The order of each chain is in the netlist's
 scan connections, and the flow also lists it in ``build/flow/scan_chains.txt``. The shift
-simulation of full-03 passed every chain with no mismatch.
+simulation of full-04 passed every chain with no mismatch.
 
 The tester works to ``constraints/shift.sdc``:
 
@@ -227,8 +232,8 @@ outputs, ``scan_out`` and functional       valid from 6 ns after the mean clock 
 Ports of chains 0 to 7 and the gateway, verdict and cancel ports count from ``clk``, and chain 8
 and the register port from ``rp_clk``. While ``test_mode`` is high every macro's chip enable is
 low, so neither shift nor capture reads or writes a memory. The project's macro models give an
-unknown read word in that state, so capture patterns must mask the macro outputs. In full-03
-shift had 819.9 ps of setup slack at SS and 4.0 ps of hold slack at FF.
+unknown read word in that state, so capture patterns must mask the macro outputs. In full-04
+shift had 816.5 ps of setup slack at SS and 10.4 ps of hold slack at FF.
 
 Power and bumps
 ---------------
@@ -264,7 +269,7 @@ instance placed mirrored. The sites keep their own grid, not a chip pitch. Betwe
 instances the columns are 44.4 um apart and the rows 62 um.
 
 ================================  ==================  ==================
-figure (full-03, TT, 0.70 V)      VDD                 VSS
+figure (full-04, TT, 0.70 V)      VDD                 VSS
 ================================  ==================  ==================
 static drop, worst point          1.57% (11.0 mV)     1.89% (13.2 mV)
 share of the 2% limit             79%                 94%
@@ -282,7 +287,7 @@ for four instances, and most of it is estimated macro power (Estimates).
 Hand-off views
 --------------
 
-``make views`` builds every view from the final routed database of full-03 into
+``make views`` builds every view from the final routed database of full-04 into
 ``build/flow/views``.
 
 ===========================  ================================================  ====================
@@ -350,7 +355,7 @@ nearest the mean clock arrival at the slow and fast corners, and the clocks are 
 ``make check-handoff`` reads each SDC in a fresh OpenSTA session that holds only the hand-off
 netlist, the SPEF and the kit's Liberty, with ``check_setup`` clean and no name that matches
 nothing, and compares the worst setup and hold slack of every port with sign-off's. In both
-modes at SS and FF every port was within 0.87 ps of sign-off (full-03). The rest comes from
+modes at SS and FF every port was within 1.83 ps of sign-off (full-04). The rest comes from
 sign-off picking its reference register for each corner alone. A copy with a misspelt port and a
 verdict budget 10 ps longer fails the check (``make check-handoff-bad``).
 
@@ -370,35 +375,35 @@ late and an early clock-to-output arc. The chip top therefore gives the block's 
 
 ``make views`` ends with ``check-abstract``, which times the final netlist and SPEF flat, then
 the Liberty view as one instance in a top with the same ports and budgets, at each corner, and
-fails on a difference over 5 ps. Worst slack per port group in full-03, flat against abstract:
+fails on a difference over 5 ps. Worst slack per port group in full-04, flat against abstract:
 
 ======  =====  ==========  ===================  ===================  =========
 corner  check  group       flat                 abstract             max diff
 ======  =====  ==========  ===================  ===================  =========
-SS      setup  gw_*        146.41 ps            148.51 ps            2.10 ps
-SS      hold   gw_*        55.95 ps             56.34 ps             1.10 ps
-SS      setup  vd_*        194.88 ps            194.88 ps            1.92 ps
-SS      hold   vd_*        50.83 ps             52.95 ps             2.12 ps
-SS      setup  cx_*        157.34 ps            157.34 ps            1.85 ps
-SS      hold   cx_*        55.17 ps             56.85 ps             1.68 ps
-SS      setup  rp_*        5,687.38 ps          5,687.38 ps          4.31 ps
-SS      hold   rp_*        10.16 ps             10.38 ps             2.79 ps
-SS      setup  scan_*      451.84 ps            452.45 ps            1.59 ps
-SS      hold   scan_*      33.24 ps             34.64 ps             1.40 ps
-FF      setup  gw_*        252.48 ps            254.10 ps            1.62 ps
-FF      hold   gw_*        10.56 ps             10.80 ps             1.13 ps
-FF      setup  vd_*        400.11 ps            400.11 ps            1.32 ps
-FF      hold   vd_*        14.56 ps             15.84 ps             1.28 ps
-FF      setup  cx_*        412.39 ps            417.14 ps            4.75 ps
-FF      hold   cx_*        18.93 ps             19.96 ps             1.03 ps
-FF      setup  rp_*        5,810.57 ps          5,810.57 ps          4.39 ps
-FF      hold   rp_*        2.20 ps              2.50 ps              3.68 ps
-FF      setup  scan_*      550.11 ps            550.70 ps            1.16 ps
-FF      hold   scan_*      6.72 ps              7.12 ps              0.62 ps
+SS      setup  gw_*        114.44 ps            114.44 ps            2.02 ps
+SS      hold   gw_*        61.08 ps             61.68 ps             1.02 ps
+SS      setup  vd_*        175.76 ps            175.76 ps            2.10 ps
+SS      hold   vd_*        71.52 ps             73.59 ps             2.07 ps
+SS      setup  cx_*        139.79 ps            139.79 ps            2.01 ps
+SS      hold   cx_*        72.20 ps             73.86 ps             1.66 ps
+SS      setup  rp_*        5,686.95 ps          5,686.95 ps          3.73 ps
+SS      hold   rp_*        21.68 ps             22.07 ps             2.39 ps
+SS      setup  scan_*      425.35 ps            426.46 ps            1.80 ps
+SS      hold   scan_*      38.22 ps             38.95 ps             0.83 ps
+FF      setup  gw_*        249.99 ps            249.99 ps            1.55 ps
+FF      hold   gw_*        14.12 ps             14.47 ps             1.07 ps
+FF      setup  vd_*        387.72 ps            387.72 ps            1.45 ps
+FF      hold   vd_*        23.81 ps             24.97 ps             1.17 ps
+FF      setup  cx_*        405.90 ps            410.69 ps            4.79 ps
+FF      hold   cx_*        26.73 ps             27.66 ps             0.93 ps
+FF      setup  rp_*        5,810.97 ps          5,810.97 ps          4.34 ps
+FF      hold   rp_*        12.54 ps             12.78 ps             3.65 ps
+FF      setup  scan_*      536.75 ps            537.48 ps            1.33 ps
+FF      hold   scan_*      14.09 ps             14.50 ps             0.77 ps
 ======  =====  ==========  ===================  ===================  =========
 
 Both sides take the driver's slew at each input rather than the driver itself, and ideal clock
-pins, so these slacks are not sign-off's (``rp_*`` hold at FF reads +2.2 ps here and +4.0 ps in
+pins, so these slacks are not sign-off's (``rp_*`` hold at FF reads +12.5 ps here and +15.2 ps in
 sign-off). The resets are left out, since a timing model cannot hold their
 ``set_max_delay -ignore_clock_latency``. A view with one arc's table shifted fails the check
 (``make check-abstract-bad``).
@@ -421,8 +426,8 @@ driver). Flat timing at the chip top stays the reference for the ports.
 Open items
 ----------
 
-- Hold at FF passes by 4.0 ps at ``rp_wdata[23]`` (full-03), less than the 4 to 6 ps that flat
-  timing at a chip top can take off a block's hold. The chip's paths into the register port
-  should keep some hold margin of their own.
-- The ``clk`` skew of 48.7 ps meets the project's 50 ps with 1.3 ps to spare (full-03).
+- Hold at FF passes by 10.4 ps in full-04, at a scan link inside one clock group
+  (``u_arbiter.g_bank[3].entry[95]`` into ``entry[113]``), and every port by 12.9 ps or more. A
+  chip top whose flat timing reads the block's hold 4 to 6 ps worse keeps at least 4 ps.
+- The ``clk`` skew of 39.2 ps meets the project's 50 ps with 10.8 ps to spare (full-04).
 - The macro timing and power are estimates until the memory release ships characterized views.

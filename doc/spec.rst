@@ -262,12 +262,21 @@ Design for test
 ---------------
 
 Scan is full. Synthesis maps every flop to ``DFFHQN``, and a flow step swaps each for ``SDFH``
-before placement. After global placement the flops are stitched by location into eight ``clk``
-chains (``scan_in[7:0]`` to ``scan_out[7:0]``) and one ``rp_clk`` chain (``scan_in[8]`` to
+before placement. After global placement the flops are stitched into eight ``clk`` chains
+(``scan_in[7:0]`` to ``scan_out[7:0]``) and one ``rp_clk`` chain (``scan_in[8]`` to
 ``scan_out[8]``), whose lengths are given in Integration notes (Scan chains). No chain mixes
-clocks, so no lockup latch is needed. ``SDFH`` has only QN, so each chain inverts at every flop.
-No chain ends on a synchronizer flop. ``scan_out`` is tied low in the RTL and driven after
-stitching.
+clocks, so no lockup latch is needed.
+
+The stitch follows the clock groups: the flops behind one clock gate, or on one clock with no
+gate, share a subtree of the clock tree and arrive within a few ps of each other, while the
+groups' mean arrivals lie up to some tens of ps apart. The flops of each clock are ordered group
+by group, the groups from west to east by the centre of their flops and each group by nearest
+neighbour, and the sequence is cut into chains of equal length. A link then crosses groups only
+where a group ends: 50 of the 3,169 links between flops, against 1,577 when the chains were
+stitched by location alone (full-03), which had put 1,889 hold buffers on those links.
+
+``SDFH`` has only QN, so each chain inverts at every flop. No chain ends on a synchronizer flop.
+``scan_out`` is tied low in the RTL and driven after stitching.
 
 In ``shift`` both clocks run at 10 ns with ``scan_en`` and ``test_mode`` held at 1, and in
 ``func`` both are held at 0. ``scan_en`` selects the scan input of every flop and opens every
@@ -375,17 +384,38 @@ Clock tree
   4 ps off the mean arrival to the net of the ungated tree that brings the group closest to it,
   chosen by trial in three passes.
 
-  **Clock tree at SS (run full-03):** ``clk`` skew 48.7 ps and insertion delay 308.7 ps, against
-  66.3 ps and 306.4 ps before the gates were balanced (eco-01). ``rp_clk`` skew 13.7 ps and
-  insertion delay 167.1 ps. Two further balance trials gained nothing (runs, clock-02).
+  **Clock tree at SS (run full-04, release 1.1):** ``clk`` skew 39.2 ps and insertion delay
+  301.4 ps, 10.8 ps inside the skew target. Release 1.0 (full-03) had 48.7 ps and 308.7 ps, and
+  66.3 ps and 306.4 ps before the gates were balanced (eco-01). The tree's scripts are the same in
+  both releases; the placement under the tree changed with the scan stitch (Design for test), and
+  which difference narrowed the skew was not traced. ``rp_clk`` skew 15.0 ps and insertion delay
+  168.0 ps. Two further balance trials on full-03 gained nothing (runs, clock-02), and with 10.8 ps
+  to spare the balance was not taken up again.
 
 Hold margin
-  The flow repairs hold at the tree and at global route with a 12 ps margin. From global route to
-  the routed design the worst hold endpoint at FF lost 6 to 9 ps (eco-01, full-03), and flat timing
-  at a chip top reads hold inside a block some ps worse than alone. The flow reads its parasitics
-  before the SDC in every session, since each port budget takes its reference register when the
-  SDC is read, so its final hold figures equal sign-off's within 0.6 ps in both modes at SS and
-  FF (full-03). Hold at FF is +4.0 ps in sign-off, at ``rp_wdata[23]``.
+  The flow repairs hold at the tree and at global route, first every endpoint to a 12 ps margin
+  and then, in ``flow/hold_groups.tcl``, every path but the scan links inside one clock group to
+  16 ps and the nine paths from the scan ports to 28 ps. The margin covers what the estimate
+  before routing misses. From global route to the routed design, the endpoints under 20 ps there
+  lost at most 3.9 ps at FF on the scan links inside a group, whose two flops hang on one
+  subtree, but up to 11.7 ps on paths between groups, since the estimate misplaces each group's
+  mean arrival by a few ps (full-03, scan-01). The scan ports reach their first flop from a buffer
+  at the pin over up to 100 um of wire, whose capacitance the estimate doubled, and one lost
+  18.2 ps (hold-02). Each margin leaves about 6 ps or more once routed, which covers the 4 to 6 ps
+  that flat timing at a chip top can read a block's hold worse than alone. A uniform 16 ps margin
+  would also pad the scan links inside a group, about 11 to 14 ps at FF on their own, and took
+  1,683 hold buffers against 1,247 (runs, hold-01).
+
+  The flow reads its parasitics before the SDC in every session, since each port budget takes its
+  reference register when the SDC is read, so its final hold figures equal sign-off's within
+  0.6 ps in both modes at SS and FF (full-03; in full-04 both read +10.4 ps at FF).
+
+  **Hold (run full-04, release 1.1):** sign-off reads +25.3 ps at SS, +18.2 ps at TT and +10.4 ps
+  at FF in both modes, against +12.8, +9.2 and +4.0 ps in release 1.0. 1,259 of the 22,772 routed
+  cells are hold buffers, against 2,598 of 24,110: 13 on chains into macro inputs, 136 on scan
+  inputs (75 of them on links inside a group), 465 on paths from input ports and 645 on paths
+  between registers. At FF the scan links inside a group are the tightest class (+10.4 ps); the
+  port inputs keep +12.9 ps and the paths between registers +11.0 ps (``make hold-classes``).
 
 Planned size
   The requirements estimated about 50,000 cells as placed, before the function was written. The
@@ -393,7 +423,8 @@ Planned size
   range, and 23,615 routed (run eco-01), so we plan 24,000 cells, the routed count rounded up.
   Nothing is added to reach the first estimate and nothing of the function is left out. The
   targets script holds the routed count within 10% of the plan (21,600 to 26,400), since the clock
-  tree (about 700 buffers) and the hold buffers (about 2,100, most on scan inputs) are built anew
+  tree (about 700 buffers) and the hold buffers (about 1,260 in release 1.1, most on port inputs
+and between registers) are built anew
   in every run and move with the tree and the hold margin. The locked limits allow twice the plan.
   With fewer cells the core at 52% is about half the planned size, which gives the 7.9 um pin
   channels below and about 2.9 W/mm2 over the core (Power and IR drop).

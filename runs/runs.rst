@@ -5,31 +5,43 @@ One row per flow run that decided something. Slack is at the slow corner (SS, 0.
 100 C) with 5% OCV, 10% on the macros and 35 ps setup uncertainty, ideal clocks and
 estimated parasitics until the clock tree exists. Hold is not timed before the tree.
 
-=========  ========  ==============  =======  ========  ====  ===========  ====  ============  ===========================================
-run        commit    stage reached   WNS ps   TNS ps    hold  overflow     DRC   cell area     result
-=========  ========  ==============  =======  ========  ====  ===========  ====  ============  ===========================================
-place-01   (none)    power grid      n/a      n/a       n/a   n/a          n/a   n/a           stopped after 25 min in pdngen, see record
-place-02   (none)    global place    n/a      n/a       n/a   n/a          n/a   2,867 um2     GPL-0305 divergence at density 0.38 and up
-place-03   (none)    detailed place  -3,143   -257,496  n/a   n/a          n/a   2,853 um2     written SDC copies lost cell exceptions
-place-04   8e45fc3   detailed place  -24.2    -24.2     n/a   1.31% est.   n/a   2,822 um2     trial netlist placed, WNS within -59 ps
-full-01    99346d2   GDS, sign-off   +35.1    0         +1.5  0            311   3,113 um2     routed clean; scan_en unbuffered, VSS drop
-                                                                                             2.74%, M7 pad width; see record
-ir-01      99346d2   IR trials       n/a      n/a       n/a   n/a          n/a   n/a           mesh and bump trials on full-01's layout
-full-02    ca9b267   GDS, sign-off   +29.9    0         -8.4  0            0     3,111 um2     one hold miss at FF in sign-off, IR met
-eco-01     a647506   GDS, sign-off   +34.8    0         +1.0  0            0     3,111 um2     SIGNOFF PASS; hold ECO at global route
-full-03    34ffcab   GDS, sign-off   +32.7    0         +4.0  0            0     3,145 um2     SIGNOFF PASS; clk skew 48.7 ps, flow and
-                                                                                             sign-off hold within 0.6 ps
-clock-02   34ffcab   clock tree      +19.0    0         n/a   n/a          n/a   3,143 um2     two balance trials, skew 42.2 and 41.9 ps
-                                                                                             at CTS against 36.7, not taken
-rel-1.0    9f64ab2   GDS, sign-off   +32.7    0         +4.0  0            0     3,145 um2     clean checkout, make signoff and
-                                                                                             --release: SIGNOFF PASS, own scripts pass
-=========  ========  ==============  =======  ========  ====  ===========  ====  ============  ===========================================
+=========  ========  ==============  =======  ========  =====  ===========  ====  ============  ===========================================
+run        commit    stage reached   WNS ps   TNS ps    hold   overflow     DRC   cell area     result
+=========  ========  ==============  =======  ========  =====  ===========  ====  ============  ===========================================
+place-01   (none)    power grid      n/a      n/a       n/a    n/a          n/a   n/a           stopped after 25 min in pdngen, see record
+place-02   (none)    global place    n/a      n/a       n/a    n/a          n/a   2,867 um2     GPL-0305 divergence at density 0.38 and up
+place-03   (none)    detailed place  -3,143   -257,496  n/a    n/a          n/a   2,853 um2     written SDC copies lost cell exceptions
+place-04   8e45fc3   detailed place  -24.2    -24.2     n/a    1.31% est.   n/a   2,822 um2     trial netlist placed, WNS within -59 ps
+full-01    99346d2   GDS, sign-off   +35.1    0         +1.5   0            311   3,113 um2     routed clean; scan_en unbuffered, VSS drop
+                                                                                              2.74%, M7 pad width; see record
+ir-01      99346d2   IR trials       n/a      n/a       n/a    n/a          n/a   n/a           mesh and bump trials on full-01's layout
+full-02    ca9b267   GDS, sign-off   +29.9    0         -8.4   0            0     3,111 um2     one hold miss at FF in sign-off, IR met
+eco-01     a647506   GDS, sign-off   +34.8    0         +1.0   0            0     3,111 um2     SIGNOFF PASS; hold ECO at global route
+full-03    34ffcab   GDS, sign-off   +32.7    0         +4.0   0            0     3,145 um2     SIGNOFF PASS; clk skew 48.7 ps, flow and
+                                                                                              sign-off hold within 0.6 ps
+clock-02   34ffcab   clock tree      +19.0    0         n/a    n/a          n/a   3,143 um2     two balance trials, skew 42.2 and 41.9 ps
+                                                                                              at CTS against 36.7, not taken
+rel-1.0    9f64ab2   GDS, sign-off   +32.7    0         +4.0   0            0     3,145 um2     clean checkout, make signoff and
+                                                                                              --release: SIGNOFF PASS, own scripts pass
+scan-01    de317fa   routed, final   +35.9    0         +6.6   0            n/a   3,026 um2     chains by clock group, 12 ps margin: 953
+           report                                                                             hold buffers, clk skew 40.9 ps; flow figures
+hold-01    (none)    global route    n/a      n/a       n/a    0            n/a   see record    margins 16 on all, 14, 16 and 18 between
+                                                                                              groups: 1,683, 1,081, 1,247, 1,429 buffers
+hold-02    (none)    routed, slack   +35.9    0         +0.5   0            n/a   3,047 um2     16 ps between groups: 1,247 buffers, scan
+                     sign-off                                                                 port path lost 18.2 ps; see record
+hold-03    (none)    routed, final   +26.4    0         +2.9   0            n/a   3,036 um2     14 ps between groups: 1,081 buffers, port
+                     report                                                                   inputs +4.1 ps at FF; flow figures
+full-04    da6512d   GDS, sign-off   +33.1    0         +10.4  0            0     3,048 um2     clean checkout: all passed but the record
+                                                                                              check (full-03's figures); 1,259 buffers
+=========  ========  ==============  =======  ========  =====  ===========  ====  ============  ===========================================
 
 Records: ``place_01_grid_stall.rst``, ``place_02_density.rst``, ``place_03_sdc_copies.rst``,
 ``place_04_trial.rst``, ``full_01_first_pass.rst``, ``ir_01_mesh.rst``,
 ``full_02_second_pass.rst``, ``eco_01_hold.rst``, ``full_03_closure.rst``,
-``clock_02_balance_trials.rst``, ``release_1_0.rst``.
+``clock_02_balance_trials.rst``, ``release_1_0.rst``, ``scan_01_groups.rst``,
+``hold_01_margins.rst``, ``release_1_1.rst``.
 From full-01 on, WNS is sign-off's setup slack at SS and hold its worst hold slack over every
 corner and mode, on the routed SPEF with propagated clocks. The DRC count is the sign-off deck's
 count of rules that stock blocks do not break, over the windows it drew. The overflow figure of place-04 is the placer's routability estimate
-(1.31% of its tiles), not a global route.
+(1.31% of its tiles), not a global route. scan-01 ran no sign-off: its WNS and hold are the
+flow's final report. hold-02 ran sign-off's slack and clock checks alone, hold-03 no sign-off.

@@ -1,0 +1,104 @@
+full-04 and release 1.1: hold margin for the chip top
+=====================================================
+
+Run full-04 is one ``make signoff`` on 8 threads from a clean clone of commit da6512d, with an
+empty ``build/`` and an empty HOME: synthesis to GDS, the views and their abstract check, every
+check of ``signoff/risk_gate.toml``, the project's own scripts and the hand-off SDC check. It
+took 55 min 52 s (detailed routing 26 min 24 s), while a trial routing ran beside it for its
+first 20 minutes, together with its reports.
+
+Sign-off passed every check but one::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  record       16 of 17 items passed
+            fail cell_area_um2: 3047.9, recorded as 3144.7 (within 62.9)
+    SIGNOFF FAIL risk_gate (not signed off): 29 passed; failed: record; not applicable: frozen,
+    antenna, levels, faults
+
+The record check compares the run's figures with ``runs/signoff.csv``, which still held full-03's.
+The cell area fell with the hold buffers. ``signoff run signoff/risk_gate.toml --record`` on the
+same build (9 min 49 s) renewed ``runs/signoff.csv``, which this record's commit carries, and
+gave ``SIGNOFF PASS risk_gate: 29 passed; not applicable: frozen, antenna, levels, faults,
+record``. The own scripts and hand-off checks of full-04::
+
+    SCAN SHIFT PASS                 (nine chains, 0 mismatches)
+    RESET SIM PASS
+    NO 256x128 PASS: searched build/flow, build/platform/asap7
+    standard cells                       22772                21600 to 26400     PASS
+    SLVT share of cells                  8.5 % (1935)         <= 35.0 %          PASS
+    clk skew                             39.2 ps              <= 50.0 ps         PASS
+    clk insertion delay                  301.4 ps             <= 350.0 ps        PASS
+    TARGETS PASS
+    ABSTRACT CHECK PASS slow        (within 3.73 ps per port group)
+    ABSTRACT CHECK PASS fast        (within 4.79 ps)
+    HANDOFF CHECK PASS func SS, func FF, shift SS, shift FF (within 1.83 ps of sign-off)
+
+Against release 1.0
+-------------------
+
+===========================================  =====================  =====================
+figure                                       full-03 (release 1.0)  full-04 (release 1.1)
+===========================================  =====================  =====================
+hold WNS at SS, ``func`` / ``shift``         +12.8 / +12.8 ps       +25.3 / +25.3 ps
+hold WNS at TT, ``func`` / ``shift``         +9.2 / +9.2 ps         +18.2 / +18.2 ps
+hold WNS at FF, ``func`` / ``shift``         +4.0 / +4.0 ps         +10.4 / +10.4 ps
+hold buffers                                 2,598                  1,259
+  on chains into macro inputs                0                      13
+  on scan inputs (inside a group)            1,937 (not split)      136 (75)
+  on paths from input ports                  661 on all data        465
+  on paths between registers                 inputs                 645
+cells, routed                                24,110                 22,772
+cell area                                    3,144.7 um2            3,047.9 um2
+setup WNS at SS                              +32.7 ps               +33.1 ps
+``clk`` skew / insertion at SS, latest       48.7 / 308.7 ps        39.2 / 301.4 ps
+``clk`` skew / mean at SS, midway            45.5 / 258.5 ps        35.0 / 256.2 ps
+``clk`` skew / mean at FF, midway            32.7 / 156.8 ps        27.1 / 155.3 ps
+``rp_clk`` skew / insertion at SS            13.7 / 167.1 ps        15.0 / 168.0 ps
+port skew at SS, sign-off                    25.5 ps                19.6 ps
+workload power                               86.4 mW                86.4 mW
+VDD / VSS drop                               1.57% / 1.89%          1.57% / 1.89%
+wire length                                  307,514 um             309,598 um
+``make signoff``, clean checkout, 8 threads  53 min 20 s (rel-1.0)  55 min 52 s
+===========================================  =====================  =====================
+
+Hold and setup are sign-off's. The hold buffers and their classes are the flow's stage report;
+full-03's report split them into macro, scan and data only. The latest-arrival skew and insertion
+are the targets script's, at SS with the derate; the midway figures are the flow's clock report,
+which has no TT corner. The ``clk`` skew at FF by latest arrivals (full-03's 35.1 ps) has no
+script in the repository and was not measured.
+
+Hold by class
+-------------
+
+``make hold-classes`` on full-04, at FF in ``func`` (``shift`` reads the same, but for the 21 macro
+chip enables that ``test_mode`` holds low), with each endpoint's loss from global route::
+
+    class                endpoints on buffers buffers worst ps  below 20: n  lost most  median
+    scan inside group         3119         66      75     10.4           1765      -3.3    -0.6
+    scan between groups         50         39      59     14.6              8      -3.2     0.3
+    scan port                    9          8      21     14.6              0         -       -
+    data from port             186        182     603     12.9             58      -6.7     4.2
+    data from register        2953        166     243     11.0             90      -8.5    -0.3
+    macro input               1388        235     315     17.6             20      -2.3     4.7
+    output port                148          0       0     34.7              0         -       -
+
+The worst endpoint at FF is a scan link inside a group, ``u_arbiter.g_bank[3].entry[95]`` into
+``entry[113]``, at +10.4 ps, the same in the flow and in sign-off. At SS it is a port input,
+``rp_wdata[31]`` into ``u_regport.cross_write_data[31]`` (+25.3 ps), and at TT a scan link inside a
+group (+18.2 ps).
+
+What the release does not cover
+-------------------------------
+
+- The DRC deck ran on 68 of the die's 340 windows, with 23,901 markers in the 14 rules that stock
+  blocks break as well. The fakeram macros are black boxes taken as their LEF pins, in DRC and
+  LVS alike.
+- The macro timing and power rest on typical-only fakeram views and are estimates.
+- The Murphi models (``make model``) and ``make latency-figure`` were not run for this release;
+  the RTL and the bench are unchanged since release 1.0.
+- ``make check-own-bad``, ``make check-handoff-bad`` and ``make check-abstract-bad`` were not
+  run on the release build.
+- The margins rest on the losses seen in four routed runs (full-03, scan-01, hold-02, hold-03).

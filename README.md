@@ -10,47 +10,68 @@ ASAP7 at 850 MHz with 21 SRAM macros of the current memory release (16 `fakeram_
 
 ![routed risk_gate](runs/routed.png)
 
-The picture is the routed design of run full-03: macro rows on the north (trader limits and
-counters) and south (trader limits and firm positions) edges, the pipeline in the band between
-them, the gateway pins on the west edge, verdict and cancel pins on the east edge and the
+The picture is the routed design of run full-04 (release 1.1): macro rows on the north (trader
+limits and counters) and south (trader limits and firm positions) edges, the pipeline in the band
+between them, the gateway pins on the west edge, verdict and cancel pins on the east edge and the
 register port on the north edge.
 
 ## Status
 
-The installed sign-off gives **SIGNOFF PASS** on the routed design of run full-03 (commit
-34ffcab): every check of both modes at every corner passed, 30 checks, and the rest had nothing
-to judge. The project's own scripts pass as well: the scan shift through all nine chains, the
-four-state reset simulation, the search for 256x128 views, and every target that sign-off does
-not measure (utilization, cell count, SLVT share, clock skew and insertion delay).
-`signoff/pending` is empty.
+The installed sign-off gives **SIGNOFF PASS** on the routed design of run full-04 (commit
+da6512d) with the run records of this commit: every check of both modes at every corner passed,
+30 checks, and the rest had nothing to judge. The project's own scripts pass as well: the scan
+shift through all nine chains, the four-state reset simulation, the search for 256x128 views, and
+every target that sign-off does not measure (utilization, cell count, SLVT share, clock skew and
+insertion delay), and so do the hand-off checks. `signoff/pending` is empty.
+
+| release | commit | what it brought | clean-checkout run |
+|---|---|---|---|
+| 1.0 | 9f64ab2 | the block signed off at its targets | release-1.0: 53 min, SIGNOFF PASS, `--release` PASS |
+| 1.1 | see below | hold margin for the chip top, the scan hold buffers recovered at their cause | full-04 and rel-1.1 (runs) |
 
 **Release 1.0 is commit 9f64ab2.** One `make signoff` from a clean checkout of it rebuilt every
 result in 53 minutes on 8 threads and gave SIGNOFF PASS with every own script passing, and
 `signoff run signoff/risk_gate.toml --release` on that build gave SIGNOFF PASS too (runs,
-release-1.0). The clean build is identical to run full-03, whose figures the table gives. The
-DRC deck covers 68 of the die's 340 windows in every run, the release included.
+release-1.0). It stays buildable from its own commit.
+
+**Release 1.1** stitches each scan chain through one clock group after another and repairs hold
+by class: 12 ps on the scan links inside a group, 16 ps on every other path and 28 ps from the
+scan ports. Run full-04, a `make signoff` from a clean checkout of da6512d, rebuilt every result in
+56 minutes on 8 threads. Every check passed but the record check, whose figures were still
+release 1.0's (cell area 3,047.9 against 3,144.7 um2); `signoff run --record` on that build
+renewed `runs/signoff.csv`. The table gives full-04's figures against release 1.0's. The DRC deck
+covers 68 of the die's 340 windows in every run, the releases included.
+
+| figure (release 1.1 target) | release 1.0 (full-03) | release 1.1 (full-04) | state |
+|---|---|---|---|
+| hold WNS at FF, `func` and `shift` (at least +6.0 ps) | +4.0 ps | +10.4 ps, a scan link inside a group | met |
+| hold WNS at SS and TT (at least +6.0 ps) | +12.8 / +9.2 ps | +25.3 / +18.2 ps | met |
+| hold buffers (at most 1,300, with where they sit) | 2,598 | 1,259: 13 macro inputs, 136 scan inputs (75 inside a group), 465 from input ports, 645 between registers | met |
+| setup WNS at SS (at least +25 ps) | +32.7 ps | +33.1 ps | met |
+| `clk` skew at SS, all flops (within 50 ps) | 48.7 ps | 39.2 ps, 10.8 ps to spare | met |
+| static IR drop (within 2%) | 1.57% / 1.89% | 1.57% / 1.89% | met |
 
 RTL freeze is declared at commit 2045c4f with `N_CHECKERS` = 4, 20,567 cells after synthesis and
 an outline of 194.400 x 162.000 um (core 190.080 x 157.680 um) at 51.68% utilization, which the
-locked limits now hold. Figures below come from full-03 (runs, full-03).
+locked limits now hold. Figures below come from full-04 (runs, full-04), release 1.1.
 
 | target (Requirements, Targets) | measured | state |
 |---|---|---|
-| core clock 850 MHz at SS, 35 ps setup uncertainty, 5% OCV | setup WNS +32.7 ps at SS, routed, in both modes | met |
-| hold at SS and FF, 8 ps uncertainty | hold WNS +12.8 ps at SS, +9.2 ps at TT, +4.0 ps at FF (`rp_wdata[23]`) | met |
-| gateway 765 ps, verdicts 530 ps, cancels 470 ps, register port 4 ns | port budgets from the mean clock arrival; every port path met in sign-off, port registers within 25.5 ps of the mean (at most 58.8) | met |
+| core clock 850 MHz at SS, 35 ps setup uncertainty, 5% OCV | setup WNS +33.1 ps at SS, routed (`func`; +816.5 ps in `shift`) | met |
+| hold at SS and FF, 8 ps uncertainty | hold WNS +25.3 ps at SS, +18.2 ps at TT, +10.4 ps at FF, in both modes | met |
+| gateway 765 ps, verdicts 530 ps, cancels 470 ps, register port 4 ns | port budgets from the mean clock arrival; every port path met in sign-off, port registers within 19.6 ps of the mean (at most 58.8) | met |
 | one message every two cycles | 2.0 cycles per message, bench workload | met |
 | verdict latency at most 7 cycles | 7 cycles to `vd_valid` on RTL and routed netlist (doc, Verdict latency) | met |
-| starting utilization 52% | 51.68% as the plan counts it, 53.4% routed | met |
+| starting utilization 52% | 51.68% as the plan counts it, 53.1% routed | met |
 | outline 1.2 to 1 | die 194.400 x 162.000 um | met |
-| about 50,000 cells as placed, corrected to 24,000 routed | 24,110 routed at `N_CHECKERS` = 4 (20,567 after synthesis) | met, corrected plan |
+| about 50,000 cells as placed, corrected to 24,000 routed | 22,772 routed at `N_CHECKERS` = 4 (20,567 after synthesis) | met, corrected plan |
 | 21 macros, no 256x128 instance | 21 macros; no 256x128 view or instance in any netlist, DEF, LEF, Liberty, database or GDS of the build | met |
-| SLVT at most 35% of cells | 8.2% | met |
+| SLVT at most 35% of cells | 8.5% | met |
 | static IR drop within 2% on VDD and VSS | 1.57% VDD, 1.89% VSS at 86.4 mW (macro power is an estimate) | met |
 | signal routing M1 to M7, power M8 and M9 | routed on M2 to M7, 0 router violations, DRC clean beyond stock classes, LVS passed | met |
 | line and branch coverage 90% | 100% and 100%; mutants 30 of 30 and 20 of 20 caught | met |
-| clock skew (the project's own target, 50 ps) | 48.7 ps for `clk` at SS, latest arrivals with the derate; 13.7 ps for `rp_clk` | met |
-| insertion delay (the project's own target, 350 ps) | 308.7 ps `clk`, 167.1 ps `rp_clk` | met |
+| clock skew (the project's own target, 50 ps) | 39.2 ps for `clk` at SS, latest arrivals with the derate; 15.0 ps for `rp_clk` | met |
+| insertion delay (the project's own target, 350 ps) | 301.4 ps `clk`, 168.0 ps `rp_clk` | met |
 
 The requirements planned about 50,000 cells as placed, before the function was written. The
 whole function measures 20,567 cells after synthesis and about 24,000 routed, so the planned
@@ -59,7 +80,19 @@ that, and no logic is added to reach the first estimate. With fewer cells the co
 about half the planned size, the macro pin channels are 7.9 um instead of about 11 um, and the
 mesh carries about 2.9 W/mm2.
 
-What closed the skew and the hold correlation (runs, full-03):
+What release 1.1 changed (runs, scan-01, hold-01 and full-04):
+
+- the scan chains were stitched by location, so half of the links between flops joined two
+  clock groups, whose arrivals lie tens of ps apart, and those links carried 1,889 of the 2,598
+  hold buffers. `flow/scan_stitch.tcl` now runs each chain through one clock group after another,
+  with the same chain lengths, and 50 links cross groups;
+- from global route to the routed design, hold on paths between groups fell by up to 11.7 ps
+  and on the scan links inside a group by at most 3.9 ps. `flow/hold_groups.tcl` repairs the
+  first to 16 ps and leaves the second at 12 ps, and the scan ports, whose long first wire the
+  estimate doubled, to 28 ps;
+- `make hold-classes` shows every hold endpoint by class, routed and against global route.
+
+What closed the skew and the hold correlation in release 1.0 (runs, full-03):
 
 - the tree builder balanced the 48 clock gates coarsely, so their register groups lay up to
   52 ps apart. `flow/cts_balance.tcl` moves each gate to the tree net that brings its group to
@@ -70,10 +103,15 @@ What closed the skew and the hold correlation (runs, full-03):
 
 Open items and known weaknesses:
 
-- the `clk` skew meets 50 ps with 1.3 ps to spare, and two further balance trials gained
-  nothing (runs, clock-02);
-- hold at FF passes by 4.0 ps, less than the 4 to 6 ps that flat timing at a chip top can take
-  off a block's hold (Integration notes, Open items);
+- hold at FF passes by 10.4 ps, so a chip top whose flat timing reads 4 to 6 ps worse keeps at
+  least 4 ps (Integration notes, Open items). The margins rest on the losses of four routed runs
+  (full-03, scan-01, hold-02, hold-03); a run whose estimate misses by more would show it in
+  `make hold-classes`;
+- 1,259 hold buffers remain, most on paths from input ports (465) and between registers (645),
+  which the port budgets and the group margin call for. ASAP7's delay cells (HB*), which the
+  platform's don't-use list bars, were not freed or tried;
+- the skew balance is judged on placement parasitics; with 10.8 ps to spare it was not taken up
+  again;
 - the macro timing and power rest on typical-only fakeram views and are estimates. With the
   requirements' macro power alone the drop would be about 0.58% and 0.75% (Specification,
   Power and IR drop);
@@ -97,11 +135,12 @@ KLayout, jq and, for `make model` only, rumur. A full `make signoff` takes about
 | `make check-own-bad` | each own script seen to fail on its bad input; `make check-handoff-bad` and `make check-abstract-bad` do the same for the hand-off checks |
 | `make latency-figure` | the verdict latency figure and table of Verdict latency, from the bench on the RTL and the routed netlist |
 | `make ir-macro-power` | after `make signoff`: OpenROAD's own drop analysis with and without the macro views' power, for comparison |
+| `make hold-classes` | after `make final`: every hold endpoint's worst path by class in both modes at SS and FF, and at FF against the global route estimate |
 | `make model` | the Murphi models, outside CI |
 
-`build/` holds every result and is never committed. The figures above come from run full-03,
+`build/` holds every result and is never committed. The figures above come from run full-04,
 which `runs/runs.rst` lists with the other runs and their records, and `runs/signoff.csv` holds
-the figures of full-03 that sign-off's record check compares against.
+the figures of full-04 that sign-off's record check compares against.
 
 ## Layout of the repository
 
