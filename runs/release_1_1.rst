@@ -36,6 +36,11 @@ record``. The own scripts and hand-off checks of full-04::
     ABSTRACT CHECK PASS fast        (within 4.79 ps)
     HANDOFF CHECK PASS func SS, func FF, shift SS, shift FF (within 1.83 ps of sign-off)
 
+On full-04's build, ``make check-own-bad``, ``make check-handoff-bad`` and ``make
+check-abstract-bad`` then saw each check reject its bad input: the cut chain, the lost reset, the
+SLVT-heavy and buffer-heavy copies, the stray 256x128 macro, the damaged hand-off SDC and the
+shifted Liberty arc.
+
 Against release 1.0
 -------------------
 
@@ -90,6 +95,27 @@ The worst endpoint at FF is a scan link inside a group, ``u_arbiter.g_bank[3].en
 ``rp_wdata[31]`` into ``u_regport.cross_write_data[31]`` (+25.3 ps), and at TT a scan link inside a
 group (+18.2 ps).
 
+rel-1.1: clean checkout of d801284
+----------------------------------
+
+Release 1.1 is commit d801284, which carries full-04's figures in ``runs/signoff.csv``. A fresh
+clone of it, with an empty ``build/`` and an empty HOME, ran ``make signoff`` on 8 threads in
+62 min 1 s and exited 0; CI (``.ci/run``) on another clean clone of d801284, and the bad-input
+runs on full-04's build, ran beside it for part of that time. ``signoff run
+signoff/risk_gate.toml --release`` then ran on that build in 9 min 2 s. Both gave::
+
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS risk_gate: 30 passed; not applicable: frozen, antenna, levels, faults
+
+and ``make signoff`` went on to ``SCAN SHIFT PASS``, ``RESET SIM PASS`` (each order of the
+resets), ``NO 256x128 PASS``, ``TARGETS PASS`` and ``HANDOFF CHECK PASS`` in both modes at SS
+and FF. The synthesized netlist, the final database and the final netlist of the clean build are
+byte for byte those of full-04, as are the final summary and clock report; the SPEF differs in
+its date line alone. So full-04's figures stand for the release. CI (``.ci/run``) ran green on a
+clean clone of d801284 with an empty HOME in 8 min 4 s.
+
 What the release does not cover
 -------------------------------
 
@@ -99,6 +125,4 @@ What the release does not cover
 - The macro timing and power rest on typical-only fakeram views and are estimates.
 - The Murphi models (``make model``) and ``make latency-figure`` were not run for this release;
   the RTL and the bench are unchanged since release 1.0.
-- ``make check-own-bad``, ``make check-handoff-bad`` and ``make check-abstract-bad`` were not
-  run on the release build.
 - The margins rest on the losses seen in four routed runs (full-03, scan-01, hold-02, hold-03).

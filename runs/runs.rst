@@ -33,6 +33,8 @@ hold-03    (none)    routed, final   +26.4    0         +2.9   0            n/a 
                      report                                                                   inputs +4.1 ps at FF; flow figures
 full-04    da6512d   GDS, sign-off   +33.1    0         +10.4  0            0     3,048 um2     clean checkout: all passed but the record
                                                                                               check (full-03's figures); 1,259 buffers
+rel-1.1    d801284   GDS, sign-off   +33.1    0         +10.4  0            0     3,048 um2     clean checkout, make signoff and
+                                                                                              --release: SIGNOFF PASS, own scripts pass
 =========  ========  ==============  =======  ========  =====  ===========  ====  ============  ===========================================
 
 Records: ``place_01_grid_stall.rst``, ``place_02_density.rst``, ``place_03_sdc_copies.rst``,

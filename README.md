@@ -17,9 +17,9 @@ register port on the north edge.
 
 ## Status
 
-The installed sign-off gives **SIGNOFF PASS** on the routed design of run full-04 (commit
-da6512d) with the run records of this commit: every check of both modes at every corner passed,
-30 checks, and the rest had nothing to judge. The project's own scripts pass as well: the scan
+The installed sign-off gives **SIGNOFF PASS** on the routed design of release 1.1 (commit
+d801284, whose clean build is identical to run full-04): every check of both modes at every
+corner passed, 30 checks, and the rest had nothing to judge. The project's own scripts pass as well: the scan
 shift through all nine chains, the four-state reset simulation, the search for 256x128 views, and
 every target that sign-off does not measure (utilization, cell count, SLVT share, clock skew and
 insertion delay), and so do the hand-off checks. `signoff/pending` is empty.
@@ -27,20 +27,24 @@ insertion delay), and so do the hand-off checks. `signoff/pending` is empty.
 | release | commit | what it brought | clean-checkout run |
 |---|---|---|---|
 | 1.0 | 9f64ab2 | the block signed off at its targets | release-1.0: 53 min, SIGNOFF PASS, `--release` PASS |
-| 1.1 | see below | hold margin for the chip top, the scan hold buffers recovered at their cause | full-04 and rel-1.1 (runs) |
+| 1.1 | d801284 | hold margin for the chip top, the scan hold buffers recovered at their cause | rel-1.1: 62 min, SIGNOFF PASS, `--release` PASS |
 
 **Release 1.0 is commit 9f64ab2.** One `make signoff` from a clean checkout of it rebuilt every
 result in 53 minutes on 8 threads and gave SIGNOFF PASS with every own script passing, and
 `signoff run signoff/risk_gate.toml --release` on that build gave SIGNOFF PASS too (runs,
 release-1.0). It stays buildable from its own commit.
 
-**Release 1.1** stitches each scan chain through one clock group after another and repairs hold
-by class: 12 ps on the scan links inside a group, 16 ps on every other path and 28 ps from the
-scan ports. Run full-04, a `make signoff` from a clean checkout of da6512d, rebuilt every result in
-56 minutes on 8 threads. Every check passed but the record check, whose figures were still
-release 1.0's (cell area 3,047.9 against 3,144.7 um2); `signoff run --record` on that build
-renewed `runs/signoff.csv`. The table gives full-04's figures against release 1.0's. The DRC deck
-covers 68 of the die's 340 windows in every run, the releases included.
+**Release 1.1 is commit d801284.** It stitches each scan chain through one clock group after
+another and repairs hold by class: 12 ps on the scan links inside a group, 16 ps on every other
+path and 28 ps from the scan ports. Run full-04, a `make signoff` from a clean checkout of
+da6512d, passed every check but the record check, whose figures were still release 1.0's (cell
+area 3,047.9 against 3,144.7 um2), and `signoff run --record` on that build renewed
+`runs/signoff.csv` in d801284. One `make signoff` from a clean checkout of d801284 then rebuilt
+every result in 62 minutes on 8 threads and gave SIGNOFF PASS with every own script and hand-off
+check passing, and `signoff run signoff/risk_gate.toml --release` on that build gave SIGNOFF PASS
+(runs, release_1_1). Its database and netlists are identical to full-04's, whose figures the
+table gives against release 1.0's. The DRC deck covers 68 of the die's 340 windows in every run,
+the releases included.
 
 | figure (release 1.1 target) | release 1.0 (full-03) | release 1.1 (full-04) | state |
 |---|---|---|---|
