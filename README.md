@@ -116,6 +116,13 @@ Open items and known weaknesses:
   platform's don't-use list bars, were not freed or tried;
 - the skew balance is judged on placement parasitics; with 10.8 ps to spare it was not taken up
   again;
+- the estimate before routing put about twice the extracted capacitance on a long scan port net
+  (hold-02), which is what the margins cover; the estimate's layer values were not calibrated
+  against the extraction. `make hold-classes` takes the global route figures from a session that
+  routes the stage's database again, not from the stage's own session;
+- setup at SS came out between +26.4 and +35.9 ps in the routed trials (scan-01, hold-02,
+  hold-03), which differ only in their hold margins, so the +33.1 ps of release 1.1 is one draw
+  of that spread above the +25 ps target;
 - the macro timing and power rest on typical-only fakeram views and are estimates. With the
   requirements' macro power alone the drop would be about 0.58% and 0.75% (Specification,
   Power and IR drop);
