@@ -452,3 +452,27 @@ hold-classes: $(FINAL_ODB) $(FLOW_FINAL_LIBERTY)/.complete scripts/hold_paths.tc
 	@python3 scripts/hold_classes.py $(HOLD_WORK)/func_fast.json --before $(HOLD_WORK)/func_fast_grt.json \
 		>> $(HOLD_WORK)/classes.txt
 	@cat $(HOLD_WORK)/classes.txt
+
+# CLOCK ARRIVALS BY CORNER
+# After make final: the late clock arrivals at the flops of clk and rp_clk,
+# at SS and at FF, each in a session of its own corner with the routed SPEF.
+# The targets script judges skew and insertion at SS; this reports both
+# corners and judges nothing.
+CLOCK_WORK = $(FLOW_WORK)/clock
+clock_arrivals = CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	CLOCK_LIBERTY=$(FLOW_FINAL_LIBERTY)/$(1).txt CLOCK_CORNER=$(1) \
+	timeout 1200 $(FLOW_OPENROAD) scripts/clock_arrivals.tcl > $(CLOCK_WORK)/$(1).log 2>&1 || \
+	{ tail -5 $(CLOCK_WORK)/$(1).log; echo "ERROR: clock arrivals at $(1) failed"; exit 1; }
+
+.PHONY: clock-arrivals
+
+clock-arrivals: $(FINAL_ODB) $(FLOW_FINAL_LIBERTY)/.complete scripts/clock_arrivals.tcl
+	@rm -rf $(CLOCK_WORK) && mkdir -p $(CLOCK_WORK)
+	@$(call clock_arrivals,slow)
+	@$(call clock_arrivals,fast)
+	@{ grep -m1 '^corner ' $(CLOCK_WORK)/slow.log; \
+		for corner in slow fast; do grep -E "^$$corner +(clk|rp_clk) " $(CLOCK_WORK)/$$corner.log; done; } \
+		> $(CLOCK_WORK)/arrivals.txt
+	@test $$(grep -cE '^(slow|fast) ' $(CLOCK_WORK)/arrivals.txt) -eq 4 || \
+		{ echo "ERROR: clock arrivals: a corner or clock is missing from $(CLOCK_WORK)/arrivals.txt"; exit 1; }
+	@cat $(CLOCK_WORK)/arrivals.txt

@@ -147,6 +147,7 @@ KLayout, jq and, for `make model` only, rumur. A full `make signoff` takes about
 | `make latency-figure` | the verdict latency figure and table of Verdict latency, from the bench on the RTL and the routed netlist |
 | `make ir-macro-power` | after `make signoff`: OpenROAD's own drop analysis with and without the macro views' power, for comparison |
 | `make hold-classes` | after `make final`: every hold endpoint's worst path by class in both modes at SS and FF, and at FF against the global route estimate |
+| `make clock-arrivals` | after `make final`: the late clock arrivals at the flops of `clk` and `rp_clk` at SS and at FF, each corner in a session of its own; skew, insertion and mean, judged by nothing (the targets script judges SS) |
 | `make model` | the Murphi models, outside CI |
 
 `build/` holds every result and is never committed. The figures above come from run full-04,
