@@ -31,12 +31,16 @@ The block's own trees give these clock arrivals at its registers (sign-off of fu
 budgets count from the mean arrival (Port budgets), so the chip's registers that talk to an
 instance should see their clock at about the same time.
 
-==========  ====================  ==========  ==========  ==========================
-clock       mean arrival at SS    TT          FF          latest at SS, skew at SS
-==========  ====================  ==========  ==========  ==========================
-``clk``     256.2 ps              191.0 ps    155.3 ps    301.4 ps, 39.2 ps
-``rp_clk``  148.4 ps              110.1 ps    88.8 ps     168.0 ps, 15.0 ps
-==========  ====================  ==========  ==========  ==========================
+==========  ====================  ==========  ==========  ==========================  ==========================
+clock       mean arrival at SS    TT          FF          latest at SS, skew at SS    latest at FF, skew at FF
+==========  ====================  ==========  ==========  ==========================  ==========================
+``clk``     256.2 ps              191.0 ps    155.3 ps    301.4 ps, 39.2 ps           187.5 ps, 29.9 ps
+``rp_clk``  148.4 ps              110.1 ps    88.8 ps     168.0 ps, 15.0 ps           101.6 ps, 11.7 ps
+==========  ====================  ==========  ==========  ==========================  ==========================
+
+The latest arrivals and skews are late arrivals at the flops' clock pins with the derate; at FF
+they come from ``make clock-arrivals`` on the release 1.1 build (runs, clock-03), one corner a
+session.
 
 Resets and start-up
 -------------------

@@ -389,7 +389,8 @@ Clock tree
   66.3 ps and 306.4 ps before the gates were balanced (eco-01). The tree's scripts are the same in
   both releases; the placement under the tree changed with the scan stitch (Design for test), and
   which difference narrowed the skew was not traced. ``rp_clk`` skew 15.0 ps and insertion delay
-  168.0 ps. Two further balance trials on full-03 gained nothing (runs, clock-02), and with 10.8 ps
+  168.0 ps. At FF, by the same latest arrivals, ``clk`` skew is 29.9 ps and insertion delay
+  187.5 ps (35.1 and 193.3 ps in release 1.0), ``rp_clk`` 11.7 and 101.6 ps (runs, clock-03). Two further balance trials on full-03 gained nothing (runs, clock-02), and with 10.8 ps
   to spare the balance was not taken up again.
 
 Hold margin

@@ -62,6 +62,8 @@ setup WNS at SS                              +32.7 ps               +33.1 ps
 ``clk`` skew / mean at SS, midway            45.5 / 258.5 ps        35.0 / 256.2 ps
 ``clk`` skew / mean at FF, midway            32.7 / 156.8 ps        27.1 / 155.3 ps
 ``rp_clk`` skew / insertion at SS            13.7 / 167.1 ps        15.0 / 168.0 ps
+``clk`` skew / insertion at FF, latest       35.1 / 193.3 ps        29.9 / 187.5 ps
+``rp_clk`` skew / insertion at FF, latest    10.7 / 101.4 ps        11.7 / 101.6 ps
 port skew at SS, sign-off                    25.5 ps                19.6 ps
 workload power                               86.4 mW                86.4 mW
 VDD / VSS drop                               1.57% / 1.89%          1.57% / 1.89%
@@ -72,8 +74,8 @@ wire length                                  307,514 um             309,598 um
 Hold and setup are sign-off's. The hold buffers and their classes are the flow's stage report;
 full-03's report split them into macro, scan and data only. The latest-arrival skew and insertion
 are the targets script's, at SS with the derate; the midway figures are the flow's clock report,
-which has no TT corner. The ``clk`` skew at FF by latest arrivals (full-03's 35.1 ps) has no
-script in the repository and was not measured.
+which has no TT corner. The latest-arrival figures at FF come from run clock-03 (below), which
+was made after the release and reads both releases' routed databases.
 
 Hold by class
 -------------
@@ -126,3 +128,29 @@ What the release does not cover
 - The Murphi models (``make model``) and ``make latency-figure`` were not run for this release;
   the RTL and the bench are unchanged since release 1.0.
 - The margins rest on the losses seen in four routed runs (full-03, scan-01, hold-02, hold-03).
+
+clock-03: skew and insertion at FF by latest arrivals
+------------------------------------------------------
+
+The targets script judges ``clk`` and ``rp_clk`` skew and insertion at SS, and no script of
+release 1.1 gave them at FF by the same measure. ``make clock-arrivals`` (commit 35fee49, after
+the release; it changes no result of the flow) reads the routed database and SPEF in one
+session per corner, with that corner's Liberty alone and the ``func`` SDC, and reports the late
+rise arrivals at the flops' clock pins, macros left out as in the targets script. It ran on the
+clean-checkout builds of release 1.0 (9f64ab2) and of release 1.1 (d801284, identical to
+full-04)::
+
+    release 1.0   corner  clock   flops  earliest    latest      skew      mean
+                  slow    clk      3084     260.0     308.7      48.7     280.6
+                  slow    rp_clk     94     153.4     167.1      13.7     160.9
+                  fast    clk      3084     158.2     193.3      35.1     169.2
+                  fast    rp_clk     94      90.6     101.4      10.7      96.0
+    release 1.1   slow    clk      3084     262.2     301.4      39.2     278.0
+                  slow    rp_clk     94     153.0     168.0      15.0     161.1
+                  fast    clk      3084     157.6     187.5      29.9     167.5
+                  fast    rp_clk     94      89.8     101.6      11.7      95.7
+
+At SS both equal the targets script's figures of their runs, which loads both corners in one
+session. The report was seen to fail on a bad input: with empty Liberty lists it stopped with
+``clock arrivals: ... lists no Liberty`` and ``make`` exited non-zero. It judges nothing; the
+FF figures are given for the chip top and have no target of their own.

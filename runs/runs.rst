@@ -13,28 +13,30 @@ place-02   (none)    global place    n/a      n/a       n/a    n/a          n/a 
 place-03   (none)    detailed place  -3,143   -257,496  n/a    n/a          n/a   2,853 um2     written SDC copies lost cell exceptions
 place-04   8e45fc3   detailed place  -24.2    -24.2     n/a    1.31% est.   n/a   2,822 um2     trial netlist placed, WNS within -59 ps
 full-01    99346d2   GDS, sign-off   +35.1    0         +1.5   0            311   3,113 um2     routed clean; scan_en unbuffered, VSS drop
-                                                                                              2.74%, M7 pad width; see record
+                                                                                                2.74%, M7 pad width; see record
 ir-01      99346d2   IR trials       n/a      n/a       n/a    n/a          n/a   n/a           mesh and bump trials on full-01's layout
 full-02    ca9b267   GDS, sign-off   +29.9    0         -8.4   0            0     3,111 um2     one hold miss at FF in sign-off, IR met
 eco-01     a647506   GDS, sign-off   +34.8    0         +1.0   0            0     3,111 um2     SIGNOFF PASS; hold ECO at global route
 full-03    34ffcab   GDS, sign-off   +32.7    0         +4.0   0            0     3,145 um2     SIGNOFF PASS; clk skew 48.7 ps, flow and
-                                                                                              sign-off hold within 0.6 ps
+                                                                                                sign-off hold within 0.6 ps
 clock-02   34ffcab   clock tree      +19.0    0         n/a    n/a          n/a   3,143 um2     two balance trials, skew 42.2 and 41.9 ps
-                                                                                              at CTS against 36.7, not taken
+                                                                                                at CTS against 36.7, not taken
 rel-1.0    9f64ab2   GDS, sign-off   +32.7    0         +4.0   0            0     3,145 um2     clean checkout, make signoff and
-                                                                                              --release: SIGNOFF PASS, own scripts pass
+                                                                                                --release: SIGNOFF PASS, own scripts pass
 scan-01    de317fa   routed, final   +35.9    0         +6.6   0            n/a   3,026 um2     chains by clock group, 12 ps margin: 953
-           report                                                                             hold buffers, clk skew 40.9 ps; flow figures
+           report                                                                               hold buffers, clk skew 40.9 ps; flow figures
 hold-01    (none)    global route    n/a      n/a       n/a    0            n/a   see record    margins 16 on all, 14, 16 and 18 between
-                                                                                              groups: 1,683, 1,081, 1,247, 1,429 buffers
+                                                                                                groups: 1,683, 1,081, 1,247, 1,429 buffers
 hold-02    (none)    routed, slack   +35.9    0         +0.5   0            n/a   3,047 um2     16 ps between groups: 1,247 buffers, scan
-                     sign-off                                                                 port path lost 18.2 ps; see record
+                     sign-off                                                                   port path lost 18.2 ps; see record
 hold-03    (none)    routed, final   +26.4    0         +2.9   0            n/a   3,036 um2     14 ps between groups: 1,081 buffers, port
-                     report                                                                   inputs +4.1 ps at FF; flow figures
+                     report                                                                     inputs +4.1 ps at FF; flow figures
 full-04    da6512d   GDS, sign-off   +33.1    0         +10.4  0            0     3,048 um2     clean checkout: all passed but the record
-                                                                                              check (full-03's figures); 1,259 buffers
+                                                                                                check (full-03's figures); 1,259 buffers
 rel-1.1    d801284   GDS, sign-off   +33.1    0         +10.4  0            0     3,048 um2     clean checkout, make signoff and
-                                                                                              --release: SIGNOFF PASS, own scripts pass
+                                                                                                --release: SIGNOFF PASS, own scripts pass
+clock-03   35fee49   report only     n/a      n/a       n/a    n/a          n/a   n/a           clk skew at FF by latest arrivals on the
+                                                                                                releases' builds: 35.1 (1.0), 29.9 ps (1.1)
 =========  ========  ==============  =======  ========  =====  ===========  ====  ============  ===========================================
 
 Records: ``place_01_grid_stall.rst``, ``place_02_density.rst``, ``place_03_sdc_copies.rst``,
