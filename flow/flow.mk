@@ -435,7 +435,8 @@ hold_paths = HOLD_ODB=$(FINAL_ODB) HOLD_SPEF=$(FLOW_RESULTS)/6_final.spef HOLD_M
 
 .PHONY: hold-classes
 
-hold-classes: $(FINAL_ODB) $(FLOW_FINAL_LIBERTY)/.complete scripts/hold_paths.tcl scripts/hold_classes.py
+hold-classes: $(FINAL_ODB) $(FLOW_FINAL_LIBERTY)/.complete scripts/hold_paths.tcl scripts/routed_session.tcl \
+	scripts/hold_classes.py
 	@rm -rf $(HOLD_WORK) && mkdir -p $(HOLD_WORK)
 	@$(call hold_paths,func,fast)
 	@$(call hold_paths,func,slow)
@@ -466,7 +467,8 @@ clock_arrivals = CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef 
 
 .PHONY: clock-arrivals
 
-clock-arrivals: $(FINAL_ODB) $(FLOW_FINAL_LIBERTY)/.complete scripts/clock_arrivals.tcl
+clock-arrivals: $(FINAL_ODB) $(FLOW_FINAL_LIBERTY)/.complete scripts/clock_arrivals.tcl \
+	scripts/routed_session.tcl
 	@rm -rf $(CLOCK_WORK) && mkdir -p $(CLOCK_WORK)
 	@$(call clock_arrivals,slow)
 	@$(call clock_arrivals,fast)

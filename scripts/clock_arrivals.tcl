@@ -16,19 +16,8 @@ foreach input [list $::env(CLOCK_ODB) $::env(CLOCK_SPEF) $::env(CLOCK_LIBERTY)] 
     error "clock arrivals: $input is missing"
   }
 }
-set stream [open $::env(CLOCK_LIBERTY)]
-set libraries [split [string trim [read $stream]] "\n"]
-close $stream
-if { [llength $libraries] == 0 } {
-  error "clock arrivals: $::env(CLOCK_LIBERTY) lists no Liberty"
-}
-foreach library $libraries {
-  read_liberty $library
-}
-read_db $::env(CLOCK_ODB)
-read_spef $::env(CLOCK_SPEF)
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+source [file join [file dirname [info script]] routed_session.tcl]
+load_routed_session "clock arrivals" $::env(CLOCK_LIBERTY) $::env(CLOCK_ODB) $::env(CLOCK_SPEF) func
 set_propagated_clock [all_clocks]
 
 set lines {}

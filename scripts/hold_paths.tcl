@@ -18,21 +18,9 @@ if { [info exists ::env(HOLD_GLOBAL_ROUTE)] } {
   set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing
 } else {
-  set stream [open $::env(HOLD_LIBERTY)]
-  set libraries [split [string trim [read $stream]] "\n"]
-  close $stream
-  if { [llength $libraries] == 0 } {
-    error "hold paths: $::env(HOLD_LIBERTY) lists no Liberty"
-  }
-  foreach library $libraries {
-    read_liberty $library
-  }
-  read_db $::env(HOLD_ODB)
-  read_spef $::env(HOLD_SPEF)
-  # The port budgets take their reference register when the SDC is read, so
-  # the parasitics come first
-  set ::clock_tree_built 1
-  read_sdc constraints/$::env(HOLD_MODE).sdc
+  source [file join [file dirname [info script]] routed_session.tcl]
+  load_routed_session "hold paths" $::env(HOLD_LIBERTY) $::env(HOLD_ODB) $::env(HOLD_SPEF) \
+    $::env(HOLD_MODE)
 }
 report_checks -path_delay min -format json -group_path_count 1000000 -endpoint_path_count 1 \
   > $::env(HOLD_OUT)
