@@ -151,3 +151,62 @@ names of their records in runs. R13 to R16 are further failing cases of the plan
        states that a cancel leaves the counts as they are, and that software kills the key,
        rewrites the counts from the book and then clears the kill.
      - limits (recount_after_cancel)
+
+Release 1.2 ECO
+---------------
+
+The plan for the reserved-field ECO was read once against the requirements for faults, before
+the patch and the ECO stage were written. Each row is a failing case of that plan, with the fix
+as built and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 34 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The new case would never run. The testbench compiles only the cases it includes and ends
+       any run whose test name it does not know, and the released bench and design.json name
+       eleven runs.
+     - high
+     - The bench patch includes the case file, adds the test name to the known names with a
+       run block of its own, and the ECO's design.json adds ``+test=reserved_field`` as the
+       twelfth run.
+     - reserved_field on the patched RTL, and gatesim on its synthesized and ECO netlists
+   * - E2
+     - The scan shift simulation and the floorplan check read the chain list of release 1.1, so
+       one chain would be a flop longer than its listed length, and a new flop added to a long
+       chain would leave the clk chains two flops apart.
+     - medium
+     - The ECO stage traces every chain in its own database and writes its own chain list. The
+       new flop joins the shortest clk chain, which goes from 385 to 386 flops, so the eight clk
+       chains stay within one flop of each other.
+     - scan shift and the floorplan and scan check on the ECO database
+   * - E3
+     - Copying the changed registers' cones from the resynthesized netlist would bring in the
+       256-to-1 kill-bit select, since the patched RTL synthesizes to 499 cells more than
+       release 1.1 with the cone restructured, and would break the cell goal and the placement
+       keep.
+     - high
+     - Nothing of the start netlist is copied or removed. One OR2 joins the held bit to the
+       output of the OR gate that forms the format error, ahead of the buffer that carries it
+       to the held reason, and an inverter turns the flop's QN into the held bit.
+     - equiv, frozen and the cells_added goal of the ECO sign-off
+   * - E4
+     - The ungated clk leaf beside the gateway pins clocks ``gw_ready``. A new flop there would
+       load on every edge, also while ``gw_ready`` is low, so it would not hold the bits of the
+       message that ``in_data`` holds, and equiv would fail.
+     - high
+     - The new flop takes its clock from a leaf buffer below ``u_ingress.u_in_gate``, the gate of
+       ``in_data``, on the leaf net of the two chain neighbours it is stitched between.
+     - equiv, and gatesim of every run on the ECO netlist
+   * - E5
+     - Every row of the routed database is filled, so there is no free site for a new cell.
+     - medium
+     - The ECO stage takes out the fill, legalizes the new cells with every start cell locked,
+       puts back each filler that overlaps no new cell under its own name, and fills the rest.
+     - the frozen placement keep and the placement check of the ECO sign-off

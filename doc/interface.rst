@@ -59,7 +59,7 @@ bits        field        meaning
 17:8        trader       trader, 0 to 1023
 25:18       firm         firm, 0 to 255
 27:26       legs         number of legs minus one
-31:28       (reserved)   ignored
+31:28       (reserved)   zero, see below
 63:32       order_id     echoed in the verdict
 79:64       leg 0        see below
 95:80       leg 1
@@ -69,6 +69,12 @@ bits        field        meaning
 
 Each leg is 16 bits: ``[15:14]`` product group, ``[13]`` side (0 buy, 1 sell) and ``[12:0]``
 quantity in lots. Legs beyond the leg count are ignored.
+
+Bits 31:28 are reserved for fields that the gateway will add later, and the gateway must send
+them as zero. From release 1.2 a message with any of these bits set is rejected for format, for
+every kind, order cancels included, so that no order passes whose new fields were never
+checked. Releases 1.0 and 1.1 ignore the four bits and check such a message as if they were
+zero.
 
 Verdict
 -------
@@ -90,7 +96,7 @@ bits        field        meaning
 code    reason          cause
 ======  ==============  ========================================================
 0       accepted
-1       format          kind 2 or 3, or a leg in use with quantity 0
+1       format          kind 2 or 3, a leg in use with quantity 0, or a reserved bit set
 2       kill            the firm or the whole gate is killed
 3       throttle        the session's token bucket is empty
 4       purge           squashed by an older message's breach

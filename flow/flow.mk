@@ -55,9 +55,10 @@ FLOW_FINAL_INPUTS     = $(ROUTED_ODB) $(FLOW_CONFIG) $(FLOW_SDC_FILES) flow/fina
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
 # reruns on new content and never on a new date alone. Settings given on
 # make's command line count as inputs, except the thread count, the folder
-# the list of faults and the folders and runs that the checks read.
-FLOW_UNSTAMPED := FLOW_THREADS FLOW_WORK FLOW_FAULTS VIEWS_WORK VIEWS_SIGNOFF CHECK_ODB CHECK_WORK \
-	LATENCY_RUN
+# the list of faults, the folders, runs and files that the checks and views
+# read, and the ECO's patch list.
+FLOW_UNSTAMPED := FLOW_THREADS FLOW_WORK FLOW_FAULTS VIEWS_WORK VIEWS_VARIANT VIEWS_SIGNOFF CHECK_ODB CHECK_WORK \
+	LATENCY_RUN SCAN_CHAINS RESET_DESIGN NO_256X128_ROOTS ECO_PATCHES
 FLOW_SETTINGS = $(strip $(foreach variable,$(sort $(.VARIABLES)),$(if $(filter command line,\
 	$(origin $(variable))),$(if $(filter $(FLOW_UNSTAMPED),$(variable)),,$(variable)=$($(variable))))))
 
@@ -211,13 +212,14 @@ signoff: $(FINAL_GDS) $(FLOW_WORK)/final_summary.txt
 # extracted SPEF, the final netlist, the GDS and an SDC of each mode that
 # reads without the sign-off's sdc.tcl. A snapshot of the final results can
 # stand in for the flow's own with VIEWS_WORK (results, views and logs in
-# the flow's layout).
+# the flow's layout), and another variant's with VIEWS_VARIANT.
 VIEWS_WORK    ?= $(FLOW_WORK)
-VIEWS_RESULTS  = $(VIEWS_WORK)/results/asap7/risk_gate/base
+VIEWS_VARIANT ?= base
+VIEWS_RESULTS  = $(VIEWS_WORK)/results/asap7/risk_gate/$(VIEWS_VARIANT)
 FLOW_VIEWS     = $(VIEWS_WORK)/views
 VIEWS_CHECKS   = $(VIEWS_WORK)/handoff
 VIEWS_LIBERTY  = $(VIEWS_CHECKS)/liberty
-VIEWS_ORFS     = $(FLOW_ORFS) WORK_HOME=$(VIEWS_WORK)
+VIEWS_ORFS     = $(FLOW_ORFS) WORK_HOME=$(VIEWS_WORK) FLOW_VARIANT=$(VIEWS_VARIANT)
 VIEWS_STA      = sta -no_init -no_splash -exit -threads $(FLOW_THREADS)
 VIEWS_SIGNOFF ?= build/signoff/full
 VIEWS_FILES    = $(addprefix $(FLOW_VIEWS)/risk_gate,.spef .v .gds _slow.lib _fast.lib _func.sdc _shift.sdc)

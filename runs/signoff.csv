@@ -14,3 +14,18 @@ risk_gate,setup_slack_ns,0.033084
 risk_gate,synth_cells,20567
 risk_gate,timed_endpoints,15863
 risk_gate,wire_length_um,309598
+risk_gate_eco,bench_cycles_per_message,2
+risk_gate_eco,bench_latency_cycles,7
+risk_gate_eco,cell_area_um2,3049.04
+risk_gate_eco,core_area_um2,29971.8
+risk_gate_eco,die_area_um2,31492.8
+risk_gate_eco,excepted_endpoints,356
+risk_gate_eco,exceptions,24
+risk_gate_eco,hold_slack_ns,0.009993
+risk_gate_eco,max_delays_ns,1.176
+risk_gate_eco,period_ns,1.176
+risk_gate_eco,power_mw,86.4404
+risk_gate_eco,setup_slack_ns,0.03291
+risk_gate_eco,synth_cells,21066
+risk_gate_eco,timed_endpoints,15867
+risk_gate_eco,wire_length_um,309671

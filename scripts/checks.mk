@@ -70,8 +70,9 @@ check-scan-bad: $(SCAN_CELLS)
 	@echo "check-scan rejects the cut chain as expected"
 
 # FOUR-STATE RESET
-# Icarus on the RTL that design.json lists, from unknown flops, once for
-# each order of the two resets
+# Icarus on the RTL that design.json lists (or RESET_DESIGN), from unknown
+# flops, once for each order of the two resets
+RESET_DESIGN ?= design.json
 RESET_ORDERS := both core port
 RESET_MODELS := scripts/icg_model.v tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv \
 	tb/models/fakeram7_64x28.sv
@@ -80,8 +81,8 @@ RESET_MODELS := scripts/icg_model.v tb/models/fakeram_256x64.sv tb/models/fakera
 # paths), work folder $(2)
 define reset_sim
 	@rm -rf $(2) && mkdir -p $(2)
-	@files=$$(jq -r '.files[]' design.json) && test -n "$$files" || \
-		{ echo "ERROR: design.json lists no RTL"; exit 1; }; \
+	@files=$$(jq -r '.files[]' $(RESET_DESIGN)) && test -n "$$files" || \
+		{ echo "ERROR: $(RESET_DESIGN) lists no RTL"; exit 1; }; \
 	if [ -n "$(1)" ]; then files=$$(for file in $$files; do echo $(1)/$$(basename $$file); done); fi; \
 	iverilog -g2012 -o $(2)/reset_sim.vvp -s reset_sim_tb scripts/reset_sim.sv $$files \
 		$(RESET_MODELS) > $(2)/build.log 2>&1 || \
@@ -101,9 +102,9 @@ RESET_BAD_CASE := tests/cases/reset_sim_lost_reset.sed
 
 check-reset-bad:
 	@rm -rf $(CHECK_WORK)/reset_bad_rtl && mkdir -p $(CHECK_WORK)/reset_bad_rtl
-	@for file in $$(jq -r '.files[]' design.json); do \
+	@for file in $$(jq -r '.files[]' $(RESET_DESIGN)); do \
 		sed -f $(RESET_BAD_CASE) $$file > $(CHECK_WORK)/reset_bad_rtl/$$(basename $$file); done
-	@changed=0; for file in $$(jq -r '.files[]' design.json); do \
+	@changed=0; for file in $$(jq -r '.files[]' $(RESET_DESIGN)); do \
 		cmp -s $$file $(CHECK_WORK)/reset_bad_rtl/$$(basename $$file) || changed=$$((changed + 1)); done; \
 		test $$changed -eq 1 || { echo "ERROR: $(RESET_BAD_CASE) changed $$changed files, not one"; exit 1; }
 	@if $(MAKE) --no-print-directory -f flow/flow.mk -f scripts/checks.mk \
