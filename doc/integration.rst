@@ -10,6 +10,15 @@ risk_gate, and the design and its budgets in Specification of risk_gate. Figures
 full-04 (commit da6512d), the database of release 1.1 that sign-off passed, unless another run is
 named.
 
+Release 1.2 is release 1.1 with one functional ECO on its routed database (runs, eco-02). A
+gateway message with any of bits 31:28 set is now rejected for format (Interface of risk_gate,
+Gateway message), so the gateway must send these bits as zero. Ports, pins, outline and the
+place of every release 1.1 cell are unchanged, and 11 cells are added beside the west pins and
+the ingress. The gateway port keeps its budgets, and ``gw_data[31:28]`` are now read, each
+through a port buffer like every other input. Chain 0 is one flop longer (Scan chains). Release
+1.2's views are built by ``make eco-views`` into ``build/eco/reserved_field/flow/views`` and
+replace release 1.1's.
+
 Clocks
 ------
 
@@ -206,7 +215,7 @@ chain of odd length gives its pattern out inverted.
 =======  ===============  ================  ==========  ======  ==========
 chain    input            output            clock       flops   pattern
 =======  ===============  ================  ==========  ======  ==========
-0        ``scan_in[0]``   ``scan_out[0]``   ``clk``     385     inverted
+0        ``scan_in[0]``   ``scan_out[0]``   ``clk``     386     as sent
 1        ``scan_in[1]``   ``scan_out[1]``   ``clk``     386     as sent
 2        ``scan_in[2]``   ``scan_out[2]``   ``clk``     385     inverted
 3        ``scan_in[3]``   ``scan_out[3]``   ``clk``     386     as sent
@@ -217,9 +226,12 @@ chain    input            output            clock       flops   pattern
 8        ``scan_in[8]``   ``scan_out[8]``   ``rp_clk``  94      as sent
 =======  ===============  ================  ==========  ======  ==========
 
-The 3,178 flops of the block are all on a chain. The order of each chain is in the netlist's
-scan connections, and the flow also lists it in ``build/flow/scan_chains.txt``. The shift
-simulation of full-04 passed every chain with no mismatch.
+The table gives release 1.2. In release 1.1 chain 0 has 385 flops and gives its pattern out
+inverted. Release 1.2's flop ``u_ingress.in_reserved`` stands second in chain 0, between
+``in_data[32]`` and ``in_data[36]``. The 3,179 flops of the block (3,178 in release 1.1) are all
+on a chain. The order of each chain is in the netlist's scan connections, and the flow also lists
+it in ``build/flow/scan_chains.txt`` (release 1.1) and ``build/eco/reserved_field/scan_chains.txt``
+(release 1.2). The shift simulations of full-04 and eco-02 passed every chain with no mismatch.
 
 The tester works to ``constraints/shift.sdc``:
 
@@ -292,7 +304,8 @@ Hand-off views
 --------------
 
 ``make views`` builds every view from the final routed database of full-04 into
-``build/flow/views``.
+``build/flow/views``, and ``make eco-views`` builds release 1.2's from the ECO database in the
+same way into ``build/eco/reserved_field/flow/views``. The table describes both.
 
 ===========================  ================================================  ====================
 view                         how it is built                                   corner

@@ -318,6 +318,30 @@ Power grid
   each rail lie under every bump pad. M7 carries power only in the via stacks from M6 to M9, of
   two cuts a side. The bumps are given in Integration notes (Power and bumps).
 
+Release 1.2 ECO
+---------------
+
+Release 1.2 rejects a message with any reserved bit set (bits 31:28) for format. We made the
+change as an ECO on the routed database of release 1.1, and the released RTL, constraints and
+flow still build release 1.1. ``eco/reserved_field`` holds the RTL and bench patches, which make
+applies to a copy of the sources under ``build/``, and ``eco.tcl``, a flow stage on release
+1.1's ``6_final.odb`` in a variant of its own.
+
+In the RTL, ``in_reserved`` holds the OR of the four bits beside ``in_data``, under the same
+clock gate, and is ORed into the format error, so the check adds no stage. In the layout the
+stage adds 11 cells and moves none:
+
+- four port buffers beside the pins of bits 31:28 on the west edge, an OR4, three hold buffers
+  and the ``SDFH`` of ``in_reserved``, which takes its clock from a leaf buffer below
+  ``u_ingress.u_in_gate``;
+- an inverter on the flop's QN, and an OR2 between the OR gate that forms the format error and
+  the buffer that carries it east to the held reason, about 13 um east of the flop.
+
+The new flop is the second of chain 0, which grows from 385 to 386 flops, so the clk chains are
+still within one flop of each other and only one link was added inside a clock group. The
+``clk`` tree gains the flop as a sink on one leaf, and its skew at SS reads 39.9 ps against
+39.2 ps in release 1.1 (runs, eco-02).
+
 Budgets
 -------
 

@@ -308,7 +308,7 @@ views_handoff_check = HANDOFF_VIEWS=$(4) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) H
 check-handoff: $(FLOW_VIEWS)/risk_gate_func.sdc $(FLOW_VIEWS)/risk_gate_shift.sdc \
 	$(FLOW_VIEWS)/risk_gate.v $(FLOW_VIEWS)/risk_gate.spef $(VIEWS_LIBERTY)/.complete scripts/handoff_check.tcl
 	@mkdir -p $(VIEWS_CHECKS)
-	@signed=$$(grep -o '"[^"]*/6_final.odb": "[0-9a-f]*"' $(VIEWS_SIGNOFF)/report.json | sed 's/.*: "//; s/"$$//'); \
+	@signed=$$(grep -o '"$(VIEWS_RESULTS)/6_final.odb": "[0-9a-f]*"' $(VIEWS_SIGNOFF)/report.json | sed 's/.*: "//; s/"$$//'); \
 		test -n "$$signed" && test "$$signed" = "$$(sha256sum < $(VIEWS_RESULTS)/6_final.odb | cut -d' ' -f1)" || \
 		{ echo "ERROR: $(VIEWS_SIGNOFF) does not sign off $(VIEWS_RESULTS)/6_final.odb"; exit 1; }
 	@$(call views_handoff_check,func,SS,slow,$(FLOW_VIEWS),$(VIEWS_CHECKS)/func_SS.log)

@@ -37,13 +37,15 @@ rel-1.1    d801284   GDS, sign-off   +33.1    0         +10.4  0            0   
                                                                                                 --release: SIGNOFF PASS, own scripts pass
 clock-03   35fee49   report only     n/a      n/a       n/a    n/a          n/a   n/a           clk skew at FF by latest arrivals on the
                                                                                                 releases' builds: 35.1 (1.0), 29.9 ps (1.1)
+eco-02     4743a7e   ECO, sign-off   +32.9    0         +10.0  0            0     3,049 um2     reserved bits ECO on release 1.1's
+                                                                                                database: 11 cells, 199 nets rerouted
 =========  ========  ==============  =======  ========  =====  ===========  ====  ============  ===========================================
 
 Records: ``place_01_grid_stall.rst``, ``place_02_density.rst``, ``place_03_sdc_copies.rst``,
 ``place_04_trial.rst``, ``full_01_first_pass.rst``, ``ir_01_mesh.rst``,
 ``full_02_second_pass.rst``, ``eco_01_hold.rst``, ``full_03_closure.rst``,
 ``clock_02_balance_trials.rst``, ``release_1_0.rst``, ``scan_01_groups.rst``,
-``hold_01_margins.rst``, ``release_1_1.rst``.
+``hold_01_margins.rst``, ``release_1_1.rst``, ``eco_02_reserved_field.rst``.
 From full-01 on, WNS is sign-off's setup slack at SS and hold its worst hold slack over every
 corner and mode, on the routed SPEF with propagated clocks. The DRC count is the sign-off deck's
 count of rules that stock blocks do not break, over the windows it drew. The overflow figure of place-04 is the placer's routability estimate

@@ -100,7 +100,8 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_ODB)
 # base's Liberty copies, since the platform is the same.
 .PHONY: eco-final eco-views eco-check-own eco-check-floorplan eco-check-handoff eco-function eco-signoff
 
-eco-final: $(ECO_FLOW)/final_summary.txt $(ECO_FLOW)/final_shift_summary.txt $(ECO_FLOW)/routed.png $(ECO_FINAL_GDS)
+eco-final: $(ECO_FLOW)/final_summary.txt $(ECO_FLOW)/final_shift_summary.txt $(ECO_FLOW)/routed.png \
+	$(ECO_FLOW)/eco_area.png $(ECO_FINAL_GDS)
 
 $(ECO_FLOW)/final_summary.txt: $(ECO_FINAL_ODB) flow/final_report.tcl $(FLOW_REPORT_SCRIPTS)
 	timeout 1800 $(ECO_ORFS) run RUN_SCRIPT=flow/final_report.tcl RUN_LOG_NAME_STEM=6_final_check
@@ -115,6 +116,11 @@ $(ECO_FLOW)/final_shift_summary.txt: $(ECO_FINAL_ODB) flow/final_report.tcl $(FL
 $(ECO_FLOW)/routed.png: $(ECO_FINAL_ODB)
 	FLOW_RESULTS=$(ECO_RESULTS) FLOW_WORK=$(ECO_FLOW) QT_QPA_PLATFORM=offscreen \
 		timeout 300 $(FLOW_OPENROAD) flow/final_image.tcl
+	@test $$(stat -c %s $@) -lt 204800 || { echo "ERROR: $@ is over 200 kB"; exit 1; }
+
+$(ECO_FLOW)/eco_area.png: $(ECO_FINAL_ODB) $(ECO_DIR)/eco_image.tcl
+	ECO_ODB=$(ECO_FINAL_ODB) ECO_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+		timeout 300 $(FLOW_OPENROAD) $(ECO_DIR)/eco_image.tcl
 	@test $$(stat -c %s $@) -lt 204800 || { echo "ERROR: $@ is over 200 kB"; exit 1; }
 
 # HAND-OFF VIEWS OF THE ECO DATABASE

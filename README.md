@@ -128,6 +128,24 @@ Open items and known weaknesses:
   Power and IR drop);
 - the Murphi models run with `make model` and are not in CI (about four minutes each).
 
+Known weaknesses of the release 1.2 ECO (runs, eco-02):
+
+- the detailed router swept the whole die for the ECO and reworked 188 nets of release 1.1
+  besides the 11 new ones, 129 of them clock-tree nets. They were classed by name and place,
+  and their timing rests on the sign-off as a whole. The 248 violations of the router's first
+  pass were not read, since it reports only at the end, when none were left;
+- hold on the new paths was padded at the placement estimate with the flow's margins, not at
+  global route;
+- none of the 50 mutants that sign-off drew lands on the two new RTL lines. Five hand-made
+  mutants of those lines, each run once in a scratch copy outside the project's scripts, were
+  caught by the `reserved_field` run;
+- the `reserved_field` case does not combine reserved bits with a core reset, a register-port
+  reset or output back-pressure, which the random mix reaches only by chance. Its guard that
+  waits out a refill tick never ran, and a gate that skipped the token of a reserved-bit reject
+  fails its one-token check but was never run as a mutant;
+- the random mix now draws the reserved field for every message, so its seed-1 sequence differs
+  from release 1.1's after the first message.
+
 ## Use
 
 Tools the project needs, all on the build machine: the `signoff` command (the sign-off),
@@ -137,17 +155,22 @@ KLayout, jq and, for `make model` only, rumur. A full `make signoff` takes about
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: signoff lock, design, bench, coverage and mutants; the flow through placement with its checks; `signoff --early` on the placed database; the floorplan and scan targets, and that check failing on a bad input |
+| `make ci` | the test command: signoff lock, design, bench, coverage and mutants of both configurations; the flow through placement with its checks; `signoff --early` on the placed database; the floorplan and scan targets, and that check failing on a bad input |
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow` |
 | `make final` | the clock tree with its gate balance, routing, fill, the final report of both modes, the routed picture and the GDS |
 | `make views` | the hand-off views in `build/flow/views`: GDS, abstract LEF, Liberty for each corner, netlist, SPEF and an SDC per mode, then the abstract against flat timing |
-| `make signoff` | everything above from a clean checkout, every check of `signoff/risk_gate.toml` in both modes at every corner, then the project's own scripts (`make check-own`: scan shift, four-state reset, targets and the 256x128 search) and the hand-off SDC check |
+| `make signoff` | everything above from a clean checkout, every check of `signoff/risk_gate.toml` in both modes at every corner, then the project's own scripts (`make check-own`: scan shift, four-state reset, targets and the 256x128 search) and the hand-off SDC check; then the same for the ECO with `signoff/risk_gate_eco.toml`, `make eco-check-own`, `make eco-check-floorplan` and `make eco-check-handoff` |
 | `make check-handoff` | after `make signoff`: each hand-off SDC read alone in OpenSTA, its port slacks against sign-off's at SS and FF in both modes (`make signoff` runs it) |
 | `make check-own-bad` | each own script seen to fail on its bad input; `make check-handoff-bad` and `make check-abstract-bad` do the same for the hand-off checks |
 | `make latency-figure` | the verdict latency figure and table of Verdict latency, from the bench on the RTL and the routed netlist |
 | `make ir-macro-power` | after `make signoff`: OpenROAD's own drop analysis with and without the macro views' power, for comparison |
 | `make hold-classes` | after `make final`: every hold endpoint's worst path by class in both modes at SS and FF, and at FF against the global route estimate |
 | `make clock-arrivals` | after `make final`: the late clock arrivals at the flops of `clk` and `rp_clk` at SS and at FF, each corner in a session of its own; skew, insertion and mean, judged by nothing (the targets script judges SS) |
+| `make eco-source` | the RTL and bench patches of `eco/reserved_field` applied to a copy of the sources in `build/eco/reserved_field/src` |
+| `make eco-stage` | the ECO stage on release 1.1's routed database, in variant `eco` of `build/eco/reserved_field/flow`, with its own chain list |
+| `make eco-final` | the ECO database's final report of both modes, routed picture and GDS; `make eco-synth` synthesizes the patched RTL, the netlist that equiv compares |
+| `make eco-views` | release 1.2's hand-off views and the abstract check, as `make views` does for release 1.1 |
+| `make eco-function` | signoff lock, design, bench, coverage and mutants of `signoff/risk_gate_eco.toml` (run by `make ci`) |
 | `make model` | the Murphi models, outside CI |
 
 `build/` holds every result and is never committed. The figures above come from run full-04,
@@ -164,7 +187,8 @@ the figures of full-04 that sign-off's record check compares against.
 | `model/` | Murphi models of the protocol and the pipeline |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration and the project's Tcl hooks |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `signoff/` | sign-off configurations of release 1.1 and of the ECO, locked limits, pending list |
+| `eco/reserved_field/` | release 1.2's ECO: RTL and bench patches, design.json, the ECO stage and its make rules |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, design review, memory map, integration notes |
 | `runs/` | table and records of the runs |
