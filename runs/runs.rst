@@ -39,13 +39,15 @@ clock-03   35fee49   report only     n/a      n/a       n/a    n/a          n/a 
                                                                                                 releases' builds: 35.1 (1.0), 29.9 ps (1.1)
 eco-02     4743a7e   ECO, sign-off   +32.9    0         +10.0  0            0     3,049 um2     reserved bits ECO on release 1.1's
                                                                                                 database: 11 cells, 199 nets rerouted
+rel-1.2    4c2247e   GDS, ECO,       +32.9    0         +10.0  0            0     3,049 um2     clean checkout, make signoff and --release
+                     sign-off                                                                   of both configurations: SIGNOFF PASS
 =========  ========  ==============  =======  ========  =====  ===========  ====  ============  ===========================================
 
 Records: ``place_01_grid_stall.rst``, ``place_02_density.rst``, ``place_03_sdc_copies.rst``,
 ``place_04_trial.rst``, ``full_01_first_pass.rst``, ``ir_01_mesh.rst``,
 ``full_02_second_pass.rst``, ``eco_01_hold.rst``, ``full_03_closure.rst``,
 ``clock_02_balance_trials.rst``, ``release_1_0.rst``, ``scan_01_groups.rst``,
-``hold_01_margins.rst``, ``release_1_1.rst``, ``eco_02_reserved_field.rst``.
+``hold_01_margins.rst``, ``release_1_1.rst``, ``eco_02_reserved_field.rst``, ``release_1_2.rst``.
 From full-01 on, WNS is sign-off's setup slack at SS and hold its worst hold slack over every
 corner and mode, on the routed SPEF with propagated clocks. The DRC count is the sign-off deck's
 count of rules that stock blocks do not break, over the windows it drew. The overflow figure of place-04 is the placer's routability estimate

@@ -17,8 +17,9 @@ register port on the north edge.
 
 ## Status
 
-The installed sign-off gives **SIGNOFF PASS** on the routed design of release 1.1 (commit
-d801284, whose clean build is identical to run full-04): every check of both modes at every
+The installed sign-off gives **SIGNOFF PASS** on the routed design of release 1.2 (commit
+4c2247e, run rel-1.2) in both of its configurations, release 1.1's database and the ECO on it.
+For release 1.1 (commit d801284, whose clean build is identical to run full-04): every check of both modes at every
 corner passed, 30 checks, and the rest had nothing to judge. The project's own scripts pass as well: the scan
 shift through all nine chains, the four-state reset simulation, the search for 256x128 views, and
 every target that sign-off does not measure (utilization, cell count, SLVT share, clock skew and
@@ -28,6 +29,35 @@ insertion delay), and so do the hand-off checks. `signoff/pending` is empty.
 |---|---|---|---|
 | 1.0 | 9f64ab2 | the block signed off at its targets | release-1.0: 53 min, SIGNOFF PASS, `--release` PASS |
 | 1.1 | d801284 | hold margin for the chip top, the scan hold buffers recovered at their cause | rel-1.1: 62 min, SIGNOFF PASS, `--release` PASS |
+| 1.2 | 4c2247e | a gateway message with reserved bits 31:28 set is rejected for format, as an ECO on release 1.1's routed database | rel-1.2: 80 min for both configurations, SIGNOFF PASS for each, `--release` PASS for each |
+
+**Release 1.2 is commit 4c2247e.** It changes the block's function by one ECO on the routed
+database of release 1.1: a gateway message with any of bits 31:28 set is rejected for format
+(Interface of risk_gate, Gateway message), where releases 1.0 and 1.1 ignore those bits. The
+released RTL, constraints and flow are untouched and still build release 1.1. `eco/reserved_field`
+holds the RTL and bench patches and the scripted ECO stage, and `signoff/risk_gate_eco.toml`
+signs the ECO off against the same locked limits, with a frozen table on release 1.1's database.
+One `make signoff` from a clean checkout of 4c2247e rebuilt release 1.1 and signed it off
+unchanged, ran the ECO stage (18 minutes) and signed the ECO off, in 80 minutes on 8 threads:
+SIGNOFF PASS for both configurations, with every own script and hand-off check passing on each,
+and `signoff run ... --release` gave SIGNOFF PASS for each (runs, release_1_2). Its figures equal
+run eco-02's (runs, eco_02_reserved_field), which the table gives against release 1.1.
+
+| figure (release 1.2 target) | release 1.1 (full-04) | release 1.2 (eco-02, rel-1.2) | state |
+|---|---|---|---|
+| sign-off of the ECO configuration, same locked limits | SIGNOFF PASS (base) | SIGNOFF PASS, 31 checks, `frozen` and `equiv` included | met |
+| `frozen`: start cells moved / removed | - | 0 / 0 (ports, pins, pin order, outline and placement kept) | met |
+| cells added (at most 60) | - | 11: 4 port buffers, OR4, the `in_reserved` flop, 3 hold buffers, inverter, OR2 | met |
+| nets rerouted (at most 500) | - | 199: 11 new, 7 whose pins changed, 129 clock-tree nets and 52 signal nets that the router reworked | met |
+| setup WNS at SS (at least +25 ps) | +33.1 ps | +32.9 ps | met |
+| hold WNS at SS / TT / FF, both modes (at least +6.0 ps) | +25.3 / +18.2 / +10.4 ps | +25.3 / +18.2 / +10.0 ps | met |
+| `clk` skew at SS, all flops (within 50 ps) | 39.2 ps | 39.9 ps | met |
+| static IR drop (within 2%) | 1.57% / 1.89% | 1.57% / 1.89% | met |
+| own scripts on the ECO netlist | pass | scan shift through all nine chains (386, 386, 385, 386, 385, 386, 385, 386, 94), four-state reset of the patched RTL, targets, no 256x128, floorplan and scan check, abstract and hand-off checks | met |
+
+The bench gains the run `reserved_field` in the ECO's copy (12 runs), which passes on the patched
+RTL, its synthesized netlist and the ECO netlist, and fails with 39 errors on release 1.1's RTL.
+Coverage stays at 100% of lines and branches, and 30 of 30 and 20 of 20 mutants are caught.
 
 **Release 1.0 is commit 9f64ab2.** One `make signoff` from a clean checkout of it rebuilt every
 result in 53 minutes on 8 threads and gave SIGNOFF PASS with every own script passing, and
@@ -150,8 +180,8 @@ Known weaknesses of the release 1.2 ECO (runs, eco-02):
 
 Tools the project needs, all on the build machine: the `signoff` command (the sign-off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang built in), Verilator, Icarus Verilog,
-KLayout, jq and, for `make model` only, rumur. A full `make signoff` takes about an hour on
-8 threads, most of it in detailed routing.
+KLayout, jq and, for `make model` only, rumur. A full `make signoff` takes about 80 minutes on
+8 threads, most of it in the two detailed routings.
 
 | command | what it does |
 |---|---|
@@ -173,9 +203,10 @@ KLayout, jq and, for `make model` only, rumur. A full `make signoff` takes about
 | `make eco-function` | signoff lock, design, bench, coverage and mutants of `signoff/risk_gate_eco.toml` (run by `make ci`) |
 | `make model` | the Murphi models, outside CI |
 
-`build/` holds every result and is never committed. The figures above come from run full-04,
-which `runs/runs.rst` lists with the other runs and their records, and `runs/signoff.csv` holds
-the figures of full-04 that sign-off's record check compares against.
+`build/` holds every result and is never committed. Release 1.1's figures above come from run
+full-04 and release 1.2's from runs eco-02 and rel-1.2, which `runs/runs.rst` lists with the other
+runs and their records. `runs/signoff.csv` holds the figures that sign-off's record check
+compares against: full-04's for `risk_gate` and eco-02's for `risk_gate_eco`.
 
 ## Layout of the repository
 
