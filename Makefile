@@ -10,6 +10,8 @@ include scripts/checks.mk
 include scripts/latency.mk
 -include model/model.mk
 include eco/reserved_field/eco.mk
+include eco/spare_cells/spares.mk
+include eco/spare_cells/checks.mk
 
 .PHONY: ci function early check-floorplan signoff
 
@@ -24,9 +26,10 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(JOBS) --out build/signoff/early
 
 # Sign-off of the routed design of release 1.1 in both modes, then the project's own scripts
-# and the hand-off SDCs against the sign-off's port slacks, then the same for the ECO.
-# Each part runs even when an earlier one fails, and any failure fails the target.
-signoff: views eco-views
+# and the hand-off SDCs against the sign-off's port slacks, then the same for the ECO of
+# release 1.2 and for the spare cells of release 1.3. Each part runs even when an earlier
+# one fails, and any failure fails the target.
+signoff: views eco-views spares-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory check-own CHECK_ODB=$(FINAL_ODB) || status=1; \
@@ -35,4 +38,11 @@ signoff: views eco-views
 	$(MAKE) --no-print-directory eco-check-own || status=1; \
 	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
 	$(MAKE) --no-print-directory eco-check-handoff || status=1; \
+	signoff run $(SPARES_CONFIG) -j $(JOBS) --out $(SPARES_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory spares-check-own || status=1; \
+	$(MAKE) --no-print-directory spare-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory spare-report || status=1; \
+	$(MAKE) --no-print-directory spare-report-bad || status=1; \
+	$(MAKE) --no-print-directory spare-check-floorplan-bad || status=1; \
+	$(MAKE) --no-print-directory spares-check-handoff || status=1; \
 	exit $$status

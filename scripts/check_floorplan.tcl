@@ -287,6 +287,7 @@ foreach clock_name {clk rp_clk} {
 }
 
 set stitched 0
+set chained [dict create]
 set lengths {}
 for { set chain 0 } { $chain < 9 } { incr chain } {
   set clock_name [expr { $chain < 8 ? "clk" : "rp_clk" }]
@@ -303,6 +304,7 @@ for { set chain 0 } { $chain < 9 } { incr chain } {
       break
     }
     set last [lindex $flops 0]
+    dict set chained [$last getName] 1
     if { ![dict exists $domains [$last getName]] \
         || [dict get $domains [$last getName]] != $clock_name } {
       fail "chain $chain holds [$last getName], which is not on $clock_name"
@@ -326,14 +328,59 @@ for { set chain 0 } { $chain < 9 } { incr chain } {
     lappend lengths $length
   }
 }
+
+# Spare flops stay off the chains with D, SI and SE on tie cells, and are
+# left out of the count. Any other scan flop must be on a chain.
+proc tie_net { net } {
+  if { $net == "NULL" } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [regexp {^TIE(HI|LO)} [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc tied_spare { inst } {
+  if { ![string match spare_* [$inst getName]] } {
+    return 0
+  }
+  foreach pin {D SI SE} {
+    set iterm [$inst findITerm $pin]
+    if { $iterm == "NULL" || ![tie_net [$iterm getNet]] } {
+      return 0
+    }
+  }
+  return 1
+}
+
 set scan_flops 0
+set spare_flops 0
+set unstitched {}
 foreach inst [$block getInsts] {
-  if { [string match SDFH* [[$inst getMaster] getName]] } {
-    incr scan_flops
+  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  if { [tied_spare $inst] } {
+    incr spare_flops
+    continue
+  }
+  incr scan_flops
+  if { ![dict exists $chained [$inst getName]] } {
+    lappend unstitched [$inst getName]
   }
 }
+puts "scan flops set aside as spares: $spare_flops"
 if { $stitched != $scan_flops } {
   fail "chains hold $stitched of $scan_flops scan flops"
+}
+foreach name [lrange $unstitched 0 9] {
+  fail "scan flop $name is on no chain"
+}
+if { [llength $unstitched] > 10 } {
+  fail "[expr { [llength $unstitched] - 10 }] more scan flops are on no chain"
 }
 if { [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1 } {
   fail "clk chain lengths $lengths are not balanced"

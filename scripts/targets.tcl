@@ -63,12 +63,15 @@ row "utilization as planned" [format "%.4f" $utilization] \
 # Standard cells with logic, so taps and fillers are left out and the count
 # does not change when fill is added. The planned size is what the function
 # measures routed, and the band holds the clock tree and the hold and repair
-# buffers, which each run builds anew.
+# buffers, which each run builds anew. Spare cells and their tie cells carry
+# no function and are counted apart.
 set cells_target 24000
 set cells_tolerance 0.10
 set slvt_limit 35.0
 set cell_count 0
 set slvt_count 0
+set spare_count 0
+set spare_tie_count 0
 set filled_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -78,12 +81,21 @@ foreach inst [$block getInsts] {
   if { ![logic_cell $master] } {
     continue
   }
-  incr cell_count
   set filled_area [expr { $filled_area + [um2 $master] }]
+  if { [string match spare_* [$inst getName]] } {
+    if { [string match TIE* [$master getName]] } {
+      incr spare_tie_count
+    } else {
+      incr spare_count
+    }
+    continue
+  }
+  incr cell_count
   if { [string match *_ASAP7_75t_SL [$master getName]] } {
     incr slvt_count
   }
 }
+row "spare cells, counted apart" "$spare_count and $spare_tie_count ties" "-" "REPORT"
 row "utilization now (cells and macros)" [format "%.4f" [expr { $filled_area / $core_area }]] "-" "REPORT"
 
 set cells_low [expr { round($cells_target * (1 - $cells_tolerance)) }]

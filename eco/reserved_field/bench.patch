@@ -88,7 +88,7 @@
  task automatic random_access(inout bit global_killed);
 --- /dev/null
 +++ b/tests/cases/reserved_field.svh
-@@ -0,0 +1,157 @@
+@@ -0,0 +1,368 @@
 +function automatic logic [127:0] reserved(input logic [127:0] m, input logic [3:0] bits);
 +  logic [127:0] r = m;
 +  r[31:28] = bits;
@@ -105,11 +105,57 @@
 +    fail($sformatf("%s: %0d mass cancels, expected %0d", what, sb.cancels.size() - first_cancel, count));
 +endfunction
 +
++// Messages 1 and 4 of every six are clean cancels, which the zero counts after a core reset
++// also accept. The others carry reserved bits on an order, a cancel, an invalid kind and a
++// four-leg order, each in one slot.
++function automatic logic [127:0] reserved_mix(input int i, input int session, input int trader, input int firm);
++  logic [3:0] bits = (i % 5 == 4) ? 4'b1111 : 4'(1 << (i % 4));
++  case (i % 6)
++    0: return reserved(order(session, trader, firm, i % 4, 0, 1 + i), bits);
++    2: return reserved(cancel(session, trader, firm, i % 4, 1, 1), bits);
++    3: return reserved(message(2 + i % 2, session, trader, firm, 1, leg(i % 4, 0, 1)), bits);
++    5: return reserved(message(KIND_ORDER, session, trader, firm, 4, leg(0, 0, 1), leg(1, 1, 1), leg(2, 0, 1),
++                               leg(3, 1, 1)), bits);
++    default: return cancel(session, trader, firm, i % 4, i % 2, 1);
++  endcase
++endfunction
++
++function automatic int reserved_mix_reason(input int i);
++  return (i % 6 == 1 || i % 6 == 4) ? REASON_ACCEPT : REASON_FORMAT;
++endfunction
++
++function automatic int reserved_mix_clean(input int count);
++  int clean = 0;
++  for (int i = 0; i < count; i++)
++    clean += (reserved_mix_reason(i) == REASON_ACCEPT);
++  return clean;
++endfunction
++
++function automatic void expect_accept_order(input int first, input int count, input string what);
++  int previous = -1;
++  for (int i = 0; i < count && first + i < sb.accepts.size(); i++) begin
++    int v = verdict_of(first + i);
++    if (v >= 0 && v <= previous)
++      fail($sformatf("%s: verdict of message %0d transferred at edge %0d, out of accept order", what, i,
++                     sb.verdicts[v].transfer));
++    if (v >= 0)
++      previous = v;
++  end
++endfunction
++
 +task automatic case_reserved_field();
 +  logic [3:0] patterns [5] = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b1111};
 +  int first;
 +  int first_cancel;
 +  longint ticks;
++  int tick_phase = -1;
++  int tick_waits = 0;
++  logic [31:0] value;
++  logic [31:0] cancels_before;
++  bit done;
++  int first_verdict;
++  int accepted_at_reset;
++  int verdicts_at_reset;
 +
 +  open_trader(70);
 +  open_trader(72);
@@ -167,9 +213,21 @@
 +  // FORMAT AHEAD OF THROTTLE
 +  // One tick every 2^15 cycles, and the stamps are written at the current tick. Stay clear of
 +  // the next tick, which would put a token back into both buckets before the messages arrive.
++  // +tick_phase=N first waits for phase N of the tick period, so that the wait for the tick
++  // below is taken.
 +  reg_write(16'h0009, 15);
-+  while (((edge_count - cycle_base) & 32767) > 24000)
++  void'($value$plusargs("tick_phase=%d", tick_phase));
++  if (tick_phase >= 0)
++    while (((edge_count - cycle_base) & 32767) < tick_phase)
++      wait_cycles(1);
++  while (((edge_count - cycle_base) & 32767) > 24000) begin
 +    wait_cycles(1000);
++    tick_waits++;
++  end
++  $display("reserved_field: %0d waits of 1000 cycles for the refill tick", tick_waits);
++  if (tick_phase >= 0 && tick_waits == 0)
++    fail($sformatf("reserved bits near a refill tick: started at phase %0d, but the wait for the tick was not taken",
++                   tick_phase));
 +  ticks = (edge_count - cycle_base) >>> 15;
 +  reg_write(16'h0100 + 42, session_word(0, ticks));
 +  reg_write(16'h0100 + 43, session_word(1, ticks));
@@ -245,4 +303,157 @@
 +  expect_reasons(first, '{REASON_FORMAT, REASON_FORMAT, REASON_FORMAT, REASON_FORMAT, REASON_ACCEPT},
 +                 "reserved bits on multi-slot messages");
 +  expect_read(16'h2000 + 4 * 72 + 2, 3, "accepted new orders of trader 72");
++
++  // VERDICTS HELD BACK
++  // Eight verdict entries and the output flops hold nine messages, and the rest wait at the
++  // gateway until vd_ready rises.
++  reg_read(16'h2000 + 4 * 72 + 3, cancels_before);
++  vd_ready_percent = 0;
++  wait_cycles(2);
++  first = sb.accepts.size();
++  first_cancel = sb.cancels.size();
++  for (int i = 0; i < 15; i++)
++    send(reserved_mix(i, 47, 72, 70));
++  queue_fill(first, 9, 200, "reserved bits with vd_ready low");
++  vd_ready_percent = 100;
++  drain();
++  if (sb.accepts.size() - first != 15)
++    fail($sformatf("reserved bits with vd_ready low: %0d of 15 messages accepted", sb.accepts.size() - first));
++  for (int i = 0; i < 15; i++)
++    expect_reason(first + i, reserved_mix_reason(i), $sformatf("reserved bits with vd_ready low, message %0d", i));
++  expect_accept_order(first, 15, "reserved bits with vd_ready low");
++  expect_cancel_count(first_cancel, 0, "reserved bits with vd_ready low");
++  expect_read(16'h2000 + 4 * 72 + 3, cancels_before + reserved_mix_clean(15),
++              "accepted cancels of trader 72 after vd_ready low");
++
++  // REGISTER PORT RESET
++  // The core runs on through a register port reset and keeps its state, so every message keeps
++  // its verdict. The read cut off by the reset may or may not be served, and the scoreboard
++  // alone judges its data.
++  reg_read(16'h2000 + 4 * 72 + 3, cancels_before);
++  first = sb.accepts.size();
++  first_cancel = sb.cancels.size();
++  first_verdict = sb.verdicts.size();
++  fork
++    reg_access(1'b0, 16'h2000 + 4 * 72 + 2, '0, value, done);
++    begin
++      wait (rp_req);
++      for (int i = 0; i < 16; i++)
++        send(reserved_mix(i, 48, 72, 70));
++      @(accept_event);
++      rp_reset(6, 1.3);
++    end
++    begin
++      @(negedge rp_rst_n);
++      accepted_at_reset = sb.accepts.size() - first;
++      verdicts_at_reset = sb.verdicts.size() - first_verdict;
++    end
++  join
++  if (verdicts_at_reset >= accepted_at_reset || accepted_at_reset >= 16)
++    fail($sformatf("reserved bits across a register port reset: %0d messages accepted and %0d verdicts when rp_rst_n fell, expected some in flight and some still to come",
++                   accepted_at_reset, verdicts_at_reset));
++  begin
++    longint release_edge = edge_count;
++    if (stim.gw_queue.size() != 0 || sb.accepts.size() != first + 16)
++      fail($sformatf("reserved bits across a register port reset: %0d of 16 messages accepted before the reset ended",
++                     sb.accepts.size() - first));
++
++    // first transfers after the reset
++    send(reserved(order(48, 72, 70, 1, 0, 1), 4'b1000));
++    expect_read(16'h2000 + 4 * 72 + 3, cancels_before + reserved_mix_clean(16),
++                "accepted cancels of trader 72, read first after the register port reset");
++    drain();
++    if (sb.accepts.size() != first + 17)
++      fail("reserved bits after a register port reset: the message after the reset was not accepted");
++    else if (sb.accepts[first + 16].edge_number > release_edge + 3)
++      fail($sformatf("reserved bits after a register port reset: accepted at edge %0d, expected at the first slot, by edge %0d",
++                     sb.accepts[first + 16].edge_number, release_edge + 3));
++  end
++  for (int i = 0; i < 16; i++)
++    expect_reason(first + i, reserved_mix_reason(i), $sformatf("reserved bits across a register port reset, message %0d", i));
++  expect_reason(first + 16, REASON_FORMAT, "reserved bits, first message after a register port reset");
++  expect_accept_order(first, 17, "reserved bits across a register port reset");
++  expect_cancel_count(first_cancel, 0, "reserved bits across a register port reset");
++
++  // CORE RESET
++  // A message whose verdict has not transferred by edge r + 3 gets none. With vd_ready high
++  // the verdict of a single-slot message transfers at its accept edge + 8, so each round moves
++  // rst_n one cycle later against the last accept and the last round holds vd_ready low. The
++  // monitor records no transfer at edges r to r + 3, so the round records its own.
++  for (int round = 0; round < 9; round++) begin
++    logic [63:0] window_verdict [longint];
++    longint window_edge [longint];
++    bit released = 1'b0;
++    bit held = (round == 8);
++    longint low_edge;
++    first = sb.accepts.size();
++    first_cancel = sb.cancels.size();
++    if (held)
++      vd_ready_percent = 0;
++    fork
++      begin
++        while (!released) begin
++          @(negedge clk);
++          if (vd_valid && vd_ready) begin
++            window_verdict[vd_data[31:0]] = vd_data;
++            window_edge[vd_data[31:0]] = edge_count + 1;
++          end
++        end
++      end
++      begin
++        for (int i = 0; i < 8; i++)
++          send(reserved_mix(i + round, 49, 92, 92));
++        wait_sent();
++        repeat (round % 8) @(posedge clk);
++        core_reset(6, period_ns * (0.1 + 0.2 * real'(round % 4)));
++        released = 1'b1;
++      end
++      begin
++        // offered while rst_n is low, so it is the first transfer after the sweep
++        wait (core_in_reset);
++        repeat (4) @(posedge clk);
++        send(reserved(order(49, 93, 93, 2, 0, 1), 4'b0100));
++        send(order(49, 93, 93, 2, 0, 1));
++      end
++    join
++    low_edge = reset_low_edge;
++    wait_ready();
++    vd_ready_percent = 100;
++    drain();
++
++    // messages in flight
++    for (int i = 0; i < 8 && first + i < sb.accepts.size(); i++) begin
++      accept_rec_t a = sb.accepts[first + i];
++      longint due_edge = a.edge_number + 8 + 2 * (slot_count(a.data) - 1);
++      bit due = !held && due_edge <= low_edge + 3;
++      string what = $sformatf("reserved bits across a core reset, round %0d, message %0d accepted at edge %0d, rst_n low at edge %0d",
++                              round, i, a.edge_number, low_edge);
++      longint id = longint'(a.data[63:32]);
++      if (a.edge_number > low_edge + 2)
++        fail($sformatf("%s: accepted after edge r + 2", what));
++      if (due && !window_verdict.exists(id))
++        fail($sformatf("%s: no verdict, expected its transfer at edge %0d", what, due_edge));
++      else if (due && window_edge[id] != due_edge)
++        fail($sformatf("%s: verdict transferred at edge %0d, expected at edge %0d", what, window_edge[id], due_edge));
++      else if (due && (window_verdict[id][36:33] != 4'(reserved_mix_reason(i + round))
++                       || window_verdict[id][32] != (reserved_mix_reason(i + round) == REASON_ACCEPT)))
++        fail($sformatf("%s: got %s, expected reason %0d", what, verdict_text(window_verdict[id]),
++                       reserved_mix_reason(i + round)));
++      if (!due && (window_verdict.exists(id) || verdict_of(first + i) >= 0))
++        fail($sformatf("%s: got a verdict, expected none since it could not transfer by edge %0d", what, low_edge + 3));
++    end
++
++    // first messages after the sweep
++    if (sb.accepts.size() != first + 10)
++      fail($sformatf("reserved bits after a core reset, round %0d: %0d messages accepted, expected 10", round,
++                     sb.accepts.size() - first));
++    else begin
++      if (sb.accepts[first + 8].cycle != 0)
++        fail($sformatf("reserved bits after a core reset, round %0d: first message accepted %0d cycles after gw_ready rose",
++                       round, sb.accepts[first + 8].cycle));
++      expect_reasons(first + 8, '{REASON_FORMAT, REASON_OPEN},
++                     $sformatf("reserved bits after a core reset, round %0d, zero limits", round));
++    end
++    expect_cancel_count(first_cancel, 1, $sformatf("reserved bits after a core reset, round %0d", round));
++  end
 +endtask

@@ -68,7 +68,7 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=rp_reset",
-      "+test=reserved_field",
+      "+test=reserved_field +tick_phase=24500",
       "+test=random +seed=1"
     ]
   },
