@@ -195,6 +195,170 @@ foreach inst [$block getInsts] {
 remove_fillers
 puts "spares: $fill_count fill and decap cells removed"
 
+# SPARE FLOP SITES
+# SDFH has pins and obstructions on M2, where the start's wires run, and
+# the router never checks a held wire against a cell. So each spare flop
+# takes the nearest free site within 3 um of its island whose M2 shapes
+# clear every start wire on M2 by the M2 spacing, and is placed ahead of
+# the other spares. Where no site is clear, it takes the one that the
+# fewest start nets cross, and those nets are released by name for the
+# first routing round.
+set flop_master [$db findMaster SDFHx1_ASAP7_75t_L]
+set flop_width [$flop_master getWidth]
+set flop_height [$flop_master getHeight]
+set search [expr { 3 * $dbu }]
+set clearance 20
+set flop_boxes {}
+foreach mterm [$flop_master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if { [$box getTechLayer] != "NULL" && [[$box getTechLayer] getName] == "M2" } {
+        lappend flop_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+foreach box [$flop_master getObstructions] {
+  if { [$box getTechLayer] != "NULL" && [[$box getTechLayer] getName] == "M2" } {
+    lappend flop_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if { [llength $flop_boxes] == 0 } {
+  spare_error "SDFHx1_ASAP7_75t_L has no M2 shapes, so the site search has nothing to check"
+}
+
+proc window_of { island } {
+  lassign $island name x y
+  set reach [expr { $::search + $::flop_width + $::flop_height }]
+  return [list [expr { $x - $reach }] [expr { $y - $reach }] [expr { $x + $reach }] [expr { $y + $reach }]]
+}
+
+proc overlaps { a b } {
+  lassign $a a_left a_bottom a_right a_top
+  lassign $b b_left b_bottom b_right b_top
+  return [expr { $a_left < $b_right && $b_left < $a_right && $a_bottom < $b_top && $b_bottom < $a_top }]
+}
+
+# Start wires on M2 in each island's window
+set m2_wires [dict create]
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set windows [lmap island $islands { window_of $island }]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    continue
+  }
+  $path_iterator begin $wire
+  while { [$path_iterator getNextPath $path] } {
+    while { [$path_iterator getNextShape $path_shape] } {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      set boxes {}
+      if { [$shape isVia] } {
+        lassign [$shape getViaXY] via_x via_y
+        set via [$shape getTechVia]
+        if { $via == "NULL" } {
+          set via [$shape getVia]
+        }
+        foreach box [$via getBoxes] {
+          if { [$box getTechLayer] != "NULL" && [[$box getTechLayer] getName] == "M2" } {
+            lappend boxes [list [expr { $via_x + [$box xMin] }] [expr { $via_y + [$box yMin] }] \
+              [expr { $via_x + [$box xMax] }] [expr { $via_y + [$box yMax] }]]
+          }
+        }
+      } elseif { [[odb::dbWirePathShape_layer_get $path_shape] getName] == "M2" } {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+      foreach box $boxes {
+        foreach window $windows island $islands {
+          if { [overlaps $box $window] } {
+            dict lappend m2_wires [lindex $island 0] [list $box [$net getName]]
+          }
+        }
+      }
+    }
+  }
+}
+
+# Cells and rows in each window
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach window $windows island $islands {
+    if { [overlaps $cell $window] } {
+      dict lappend occupied [lindex $island 0] $cell
+    }
+  }
+}
+
+proc flop_site { island } {
+  lassign $island name x y
+  set wires [expr { [dict exists $::m2_wires $name] ? [dict get $::m2_wires $name] : {} }]
+  set cells [expr { [dict exists $::occupied $name] ? [dict get $::occupied $name] : {} }]
+  set candidates {}
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    set row_y [$row_box yMin]
+    if { abs($row_y + $::flop_height / 2 - $y) > $::search } {
+      continue
+    }
+    set band [list [$row_box xMin] [expr { $row_y - $::clearance }] [$row_box xMax] \
+      [expr { $row_y + $::flop_height + $::clearance }]]
+    set row_wires {}
+    foreach wire $wires {
+      if { [overlaps [lindex $wire 0] $band] } {
+        lappend row_wires $wire
+      }
+    }
+    set row_cells {}
+    foreach cell $cells {
+      if { [overlaps $cell $band] } {
+        lappend row_cells $cell
+      }
+    }
+    set site_width [[$row getSite] getWidth]
+    set first [expr { [$row_box xMin] + max(0, ($x - $::search - [$row_box xMin]) / $site_width) * $site_width }]
+    for { set site_x $first } { $site_x + $::flop_width <= min([$row_box xMax], $x + $::search) } \
+        { incr site_x $site_width } {
+      set footprint [list $site_x $row_y [expr { $site_x + $::flop_width }] [expr { $row_y + $::flop_height }]]
+      set free 1
+      foreach cell $row_cells {
+        if { [overlaps $footprint $cell] } {
+          set free 0
+          break
+        }
+      }
+      if { !$free } {
+        continue
+      }
+      set blocking [dict create]
+      foreach box $::flop_boxes {
+        lassign $box left bottom right top
+        if { [$row getOrient] == "MX" } {
+          lassign [list [expr { $::flop_height - $top }] [expr { $::flop_height - $bottom }]] bottom top
+        }
+        set placed [list [expr { $site_x + $left - $::clearance }] [expr { $row_y + $bottom - $::clearance }] \
+          [expr { $site_x + $right + $::clearance }] [expr { $row_y + $top + $::clearance }]]
+        foreach wire $row_wires {
+          if { [overlaps $placed [lindex $wire 0]] } {
+            dict set blocking [lindex $wire 1] 1
+          }
+        }
+      }
+      set distance [expr { abs($site_x + $::flop_width / 2 - $x) + abs($row_y + $::flop_height / 2 - $y) }]
+      lappend candidates [list [dict size $blocking] $distance $site_x $row_y [$row getOrient] [dict keys $blocking]]
+    }
+  }
+  if { [llength $candidates] == 0 } {
+    spare_error "no free site within [um $::search] um of island $name"
+  }
+  lassign [lindex [lsort -integer -index 0 [lsort -integer -index 1 $candidates]] 0] count distance site_x site_y \
+    orient blocking
+  return [list $site_x $site_y $orient $distance $blocking]
+}
+
 # SPARE MIX
 # Type, master and the tie net of every input. NAND and AND-OR inputs sit
 # high and the rest low, so that both tie cells carry load.
@@ -226,6 +390,7 @@ proc new_inst { master name x y } {
 set spares {}
 set ties {}
 set changed_nets {}
+set released [open $::env(SPARES_RELEASED) w]
 foreach island $islands {
   lassign $island name x y
   set tie_high [new_inst TIEHIx1_ASAP7_75t_L spare_${name}_tiehi $x $y]
@@ -241,6 +406,17 @@ foreach island $islands {
     set number [expr { [dict exists $counts $type] ? [dict get $counts $type] : 0 }]
     dict set counts $type [expr { $number + 1 }]
     set spare [new_inst $master spare_${name}_${type}_$number $x $y]
+    if { $type == "sdfh" } {
+      lassign [flop_site $island] site_x site_y orient distance blocking
+      $spare setOrient $orient
+      $spare setLocation $site_x $site_y
+      dict set start_status [$spare getName] PLACED
+      puts "spares: [$spare getName] at [um $site_x] [um $site_y] $orient, [um $distance] um from its island,\
+        [llength $blocking] start nets across its M2 shapes"
+      foreach net_name $blocking {
+        puts $released "$net_name round 0 M2 wire within [expr { $clearance }] nm of the M2 shapes of [$spare getName]"
+      }
+    }
     set tie_net [expr { $level == "hi" ? $net_high : $net_low }]
     foreach iterm [$spare getITerms] {
       if { ![$iterm isInputSignal] } {
@@ -255,6 +431,7 @@ foreach island $islands {
     lappend spares $spare
   }
 }
+close $released
 source flow/connect_supplies.tcl
 
 # LEGALIZE

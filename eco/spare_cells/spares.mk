@@ -54,7 +54,6 @@ $(SPARES_FILL_ODB): $(SPARES_WORK)/stage.sha $(ECO_FINAL_ODB) $(FLOW_PLATFORM_DO
 	cp $(ECO_FINAL_ODB) $(SPARES_RESULTS)/6_0_start.odb
 	for sdc in 6_0_start 6_1_fill 5_route; do cp $(ECO_RESULTS)/6_final.sdc $(SPARES_RESULTS)/$$sdc.sdc; done
 	$(SPARES_ENV) $(SPARES_ORFS) run RUN_SCRIPT=$(SPARES_DIR)/place.tcl RUN_LOG_NAME_STEM=6_0_spares_place
-	@touch $(SPARES_RELEASED)
 	@passes=($(SPARES_ROUTE_PASSES)); for round in $(SPARES_ROUNDS); do \
 		$(SPARES_ENV) SPARES_ROUND=$$round SPARES_LAST_ROUND=$(lastword $(SPARES_ROUNDS)) SPARES_ROUTE_PASSES=$${passes[$$((round - 1))]} \
 			$(SPARES_ORFS) run RUN_SCRIPT=$(SPARES_DIR)/route.tcl \

@@ -1,4 +1,5 @@
-# The routed die with every spare and tie cell highlighted. The display
+# The die's cells without their routing, with every spare and tie cell
+# highlighted. The display
 # controls work only inside the GUI, so the script reopens itself there,
 # offscreen, once the database is read.
 if { ![gui::enabled] } {
@@ -9,9 +10,7 @@ if { ![gui::enabled] } {
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
-  gui::set_display_controls "Nets/*" visible true
-  gui::set_display_controls "Nets/Power" visible false
-  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   foreach inst [[ord::get_db_block] getInsts] {
