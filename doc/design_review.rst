@@ -210,3 +210,64 @@ as built and the test or run that covers it.
      - The ECO stage takes out the fill, legalizes the new cells with every start cell locked,
        puts back each filler that overlaps no new cell under its own name, and fills the rest.
      - the frozen placement keep and the placement check of the ECO sign-off
+
+Release 1.3 spare cells
+-----------------------
+
+The spare plan was read once against the requirements for faults, before the spare stage and its
+checks were written. Each row is a failing case of that plan, with the fix as built and the test or
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 34 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A spare scan flop with its SI tied stops the chain tracer of the release 1.2 stage, and the
+       floorplan and scan check fails once the chains hold fewer flops than the database has
+       ``SDFH`` cells.
+     - serious
+     - The spare stage's tracer and the floorplan and scan check set aside the ``SDFH`` cells
+       named ``spare_*`` whose D, SI and SE are on tie nets, print how many, and still fail on
+       any other scan flop outside the chains.
+     - ``spare-check-floorplan-bad`` (an unstitched flop that is not a spare fails, a tied spare
+       is set aside), the floorplan and scan check on releases 1.1, 1.2 and 1.3
+   * - S2
+     - Islands in the band alone leave the ten pin channels out of reach. The channels are 42 um
+       deep and hold 131 cells, and with the band's 27 islands alone 120 of them lie farther than
+       25 um from an island, the farthest 65.6 um.
+     - serious
+     - Each channel has an island of its own on its centre line, halfway in, so that 37 islands
+       serve the block.
+     - ``spare-report`` (largest distance from a standard cell to a complete island), and its
+       bad case with one island incomplete
+   * - S3
+     - A spare flop on a ``macro_clock_*`` net, the nearest free-running leaf at the south channel
+       mouths, would arrive 57.6 to 82.9 ps early, break the skew target and load a net sized
+       for the macros' hold.
+     - serious
+     - Spare flops never take a macro clock net. Each takes the nearest ``clk`` leaf that keeps
+       it inside the start's clk window at the placement estimate, one spare flop a leaf, and
+       the stage stops before routing if a spare flop or a start flop leaves the window.
+     - the stage's window check, ``spare-report`` (clock of every spare flop), targets (clk
+       skew of all flops)
+   * - S4
+     - Holding every start net as it is leaves the router no way past a held wire over a spare's
+       pin, so the route never gets clean.
+     - serious
+     - A round whose violations name a held net releases that net by name for the next round,
+       which routes it with the spare nets. Each released net is recorded with the violation
+       that released it.
+     - the router's violations of every pass, the ``nets_rerouted`` goal, the routing and drc
+       checks of the spare sign-off
+   * - S5
+     - Spare cells serve no function, against the rule that every cell of the block serves it.
+     - minor
+     - The specification states that the spares are a provision for metal-only fixes and no part
+       of the planned size, and the targets script counts them apart.
+     - equiv of the spare configuration against release 1.2's netlist, targets

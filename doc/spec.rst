@@ -342,6 +342,82 @@ still within one flop of each other and only one link was added inside a clock g
 ``clk`` tree gains the flop as a sink on one leaf, and its skew at SS reads 39.9 ps against
 39.2 ps in release 1.1 (runs, eco-02).
 
+Release 1.3 spare cells
+-----------------------
+
+Release 1.3 carries spare cells, so that a fix after tape-out can be a change of the metal and via
+masks alone. The spares carry no function. They are a provision for metal-only fixes, not part of
+the planned size, and the targets script counts them apart. We added them as a stage on the routed
+database of release 1.2, and the released sources and the release 1.2 ECO still build releases 1.1
+and 1.2. ``eco/spare_cells`` holds the stage, a flow variant of its own that finds every object by
+query.
+
+Spare plan
+  The spares stand in islands in free sites among the logic, so that every standard cell lies
+  within 25 um (Manhattan) of an island with every type of the mix. Of the 22,783 cells of
+  release 1.2, 22,652 lie in the band between the macro rows, 190.08 by 73.68 um, and 131 in the
+  ten pin channels (scan port buffers, macro clock buffers and macro-input hold buffers), which
+  are 7.9 um wide and 42 um deep. On a grid of pitches p and q, no point is farther than
+  (p + q) / 2 from a centre, and an island spreads over about 2 um once legalized, so the pitches
+  must stay near 45 um together. Nine columns of 21.12 um and three rows 23.34 um apart, with the
+  outer rows 13.5 um inside the band's edges, put every band cell within 22.1 um of a centre. Eight
+  columns reach 23.5 um, which leaves no room for the spread, and ten add three islands to gain a
+  micron. The west island of the south row would fall on the session macro, so it moves to the
+  macro's south side, and the band's farthest cell is then 23.7 um from a centre. The band's
+  islands leave 120 channel cells out of reach, so each channel has an island on its centre line,
+  halfway in, and its deepest cell is 22.7 um from it. That gives 37 islands.
+
+  Cell density differs by unit. The band islands serve 107 to 1,161 cells each (the cells nearest
+  them), fewest beside the session macro and at the east end of the north row, most over the
+  checkers and the arbiter. The channel islands serve 1 to 43 cells. Every island holds the same
+  mix, so a dense unit has fewer spares per cell than a sparse one. A fix needs a few gates near
+  its logic rather than a share of its unit's cells, so the plan is judged by reach.
+
+Mix
+  Each island holds 11 spares, chosen from what fixes to this block need. The release 1.2 ECO used
+  a port buffer, an OR4, an OR2, an inverter, a scan flop and hold buffers. The drive strengths and
+  threshold flavours are those that the repair already uses, and none is SLVT.
+
+  ====================  =====  =================================================
+  type                  count  master
+  ====================  =====  =================================================
+  two-input NAND        2      ``NAND2x1_ASAP7_75t_R``
+  two-input NOR         1      ``NOR2x1_ASAP7_75t_R``
+  inverter              2      ``INVx1_ASAP7_75t_R``
+  AND-OR                1      ``AO22x1_ASAP7_75t_R``
+  OR-AND                1      ``OA21x2_ASAP7_75t_R``
+  XOR                   1      ``XOR2x2_ASAP7_75t_R``
+  buffer                2      ``BUFx2_ASAP7_75t_R``, ``BUFx2_ASAP7_75t_L``
+  scan flop             1      ``SDFHx1_ASAP7_75t_L``
+  ====================  =====  =================================================
+
+  The 407 spares are 1.79% of the 22,783 cells. Each island also has a ``TIEHIx1`` and a
+  ``TIELOx1``, 74 tie cells in all. NAND and AND-OR inputs are tied high and all others low, so a
+  fix that needs either level finds a tie cell in the island.
+
+Names and ties
+  Spares are named ``spare_<island>_<type>_<n>``, tie cells ``spare_<island>_tiehi`` and
+  ``spare_<island>_tielo``, and their nets ``spare_<island>_hi`` and ``spare_<island>_lo``, with
+  islands ``i00`` to ``i36``. Every spare input is tied through a tie cell of its own island, every
+  output is left open, and every spare and tie cell carries ``dont_touch``.
+
+Spare flops
+  Each spare flop has D, SI and SE tied low and stays off the chains, and its clock comes from a
+  ``clk`` leaf. A tied clock pin would make it an unclocked register. No spare flop takes a
+  ``macro_clock_*`` net, since those run 57.6 to 82.9 ps early and are sized for the macros' hold.
+  The 290 flops of the ungated register tree stand in the middle of the band, so a spare flop
+  takes the nearest ungated leaf only where the wire from there keeps it inside the start's clk
+  window at the placement estimate (about 0.35 ps per um), and the nearest gated leaf of ``clk``
+  that does otherwise. A leaf takes one spare flop only, because long wires on one leaf slow every
+  flop on it. The clock pin is a metal connection, so a fix that needs the free-running clock moves
+  it to an ungated leaf with the rest of its wiring.
+
+Metal-only fixes
+  A fix finds its spares by name and type in the nearest island, lifts the inputs it needs off the
+  tie nets and connects them and the outputs to the logic. Only wires and vias change, and the
+  ``[frozen]`` table of such a release keeps ``base_layers``. A spare flop that joins a chain is
+  stitched by its SI and SE in the same way.
+
 Budgets
 -------
 

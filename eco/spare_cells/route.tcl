@@ -150,40 +150,7 @@ if { [info exists ::env(OR_SEED)] } {
 detailed_route {*}$route_arguments
 
 # VIOLATIONS BY PASS
-# The reports print names without the escapes that the database keeps
-proc database_name { name } {
-  if { [[ord::get_db_block] findNet $name] != "NULL" } {
-    return $name
-  }
-  return [string map {[ \\[ ] \\]} $name]
-}
-
-proc read_violations { path } {
-  set violations {}
-  set channel [open $path r]
-  set type ""
-  set sources {}
-  while { [gets $channel line] >= 0 } {
-    if { [regexp {^violation type: (.*)$} $line -> type] } {
-      set sources {}
-    } elseif { [regexp {^\s+srcs: (.*)$} $line -> text] } {
-      set sources {}
-      foreach source [split [string trim $text]] {
-        if { [string match net:* $source] } {
-          lappend sources [database_name [string range $source 4 end]]
-        } else {
-          lappend sources $source
-        }
-      }
-    } elseif { [regexp {^\s+bbox = (.*) on Layer (\S+)$} $line -> box layer] } {
-      lappend violations [list $type $layer $box $sources]
-    } elseif { [string trim $line] != "" } {
-      route_error "unread line in $path: $line"
-    }
-  }
-  close $channel
-  return $violations
-}
+source $::env(SPARES_DIR)/violations.tcl
 
 set pass_reports [lsort -dictionary [glob -nocomplain ${report_stem}.rpt-*.rpt]]
 foreach path $pass_reports {
@@ -202,36 +169,6 @@ if { ![file exists $report_stem.rpt] } {
 # A violation against a held wire cannot be cleared by the router, since
 # the held net is fixed. Such a net is released by name for the next round,
 # which routes it again with the spare nets.
-set release [open $::env(SPARES_RELEASE_NEXT) w]
-set final [read_violations $report_stem.rpt]
-set released_now [dict create]
-foreach violation $final {
-  lassign $violation type layer box sources
-  foreach name $sources {
-    if { [string match *:* $name] || [dict exists $routed $name] || [dict exists $released_now $name] } {
-      continue
-    }
-    set net [$block findNet $name]
-    if { $net == "NULL" } {
-      route_error "violation $type on $layer names $name, which is not a net"
-    }
-    if { [$net getSigType] == "POWER" || [$net getSigType] == "GROUND" } {
-      route_error "violation $type on $layer at $box is against supply net $name"
-    }
-    dict set released_now $name 1
-    puts $release "$name round $round $type on $layer at $box with [join $sources { and }]"
-  }
-}
-# Violations among the routed nets alone go to another round with more
-# passes, up to the last one.
-if { [llength $final] > 0 && [dict size $released_now] == 0 } {
-  if { $round == $::env(SPARES_LAST_ROUND) } {
-    close $release
-    route_error "round $round ends with [llength $final] violations among the routed nets"
-  }
-  puts $release "# round $round ends with [llength $final] violations among the routed nets"
-}
-close $release
-puts "spares: round $round ends with [llength $final] violations, [dict size $released_now] held nets to release"
+release_violations [read_violations $report_stem.rpt] $routed $round router
 
 write_def $::env(RESULTS_DIR)/6_0_spares_routed.def
