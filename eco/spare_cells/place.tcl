@@ -198,7 +198,7 @@ puts "spares: $fill_count fill and decap cells removed"
 # SPARE FLOP SITES
 # SDFH has pins and obstructions on M2, where the start's wires run, and
 # the router never checks a held wire against a cell. So each spare flop
-# takes the nearest free site within 3 um of its island whose M2 shapes
+# takes the nearest free site within 4.5 um of its island whose M2 shapes
 # clear every start wire on M2 by the M2 spacing, and is placed ahead of
 # the other spares. Where no site is clear, it takes the one that the
 # fewest start nets cross, and those nets are released by name for the
@@ -206,7 +206,7 @@ puts "spares: $fill_count fill and decap cells removed"
 set flop_master [$db findMaster SDFHx1_ASAP7_75t_L]
 set flop_width [$flop_master getWidth]
 set flop_height [$flop_master getHeight]
-set search [expr { 3 * $dbu }]
+set search [expr { 9 * $dbu / 2 }]
 set clearance 20
 set flop_boxes {}
 foreach mterm [$flop_master getMTerms] {

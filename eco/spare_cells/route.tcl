@@ -133,6 +133,30 @@ foreach net [$block getNets] {
 }
 puts "spares: $held nets held as $held_shapes special shapes, [dict size $routed] nets to route"
 
+# BLOCKAGES
+# From the checks of earlier rounds, each around a spot where a routed wire
+# came too near a held one, widened by a track
+set blockage_count 0
+if { [file exists $::env(SPARES_BLOCKAGES)] } {
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set channel [open $::env(SPARES_BLOCKAGES) r]
+  while { [gets $channel line] >= 0 } {
+    lassign [split $line] layer_name left bottom right top
+    set layer [$tech findLayer $layer_name]
+    if { $layer == "NULL" } {
+      route_error "blockage on unknown layer $layer_name"
+    }
+    set widen [$layer getPitch]
+    odb::dbObstruction_create $block $layer [expr { round($left * $dbu) - $widen }] \
+      [expr { round($bottom * $dbu) - $widen }] [expr { round($right * $dbu) + $widen }] \
+      [expr { round($top * $dbu) + $widen }]
+    incr blockage_count
+  }
+  close $channel
+}
+puts "spares: $blockage_count routing blockages from earlier checks"
+
 # ROUTE
 # A pass count of its own, so that a pass that meets held wires ends early
 # and the nets it names can be released for the next round

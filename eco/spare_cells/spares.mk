@@ -25,6 +25,8 @@ SPARES_MAP          := $(SPARES_WORK)/islands.txt
 SPARES_NETS         := $(SPARES_WORK)/routed_nets.txt
 SPARES_RELEASED     := $(SPARES_WORK)/released_nets.txt
 SPARES_RELEASE_NEXT := $(SPARES_WORK)/release_next.txt
+SPARES_BLOCKAGES    := $(SPARES_WORK)/blockages.txt
+SPARES_BLOCKAGES_NEXT := $(SPARES_WORK)/blockages_next.txt
 SPARES_ROUNDS       := 1 2 3 4 5
 # Router passes by round. The first round only has to find the held nets
 # that block spare pins, which it does in a few passes.
@@ -37,7 +39,8 @@ SPARES_FILL_ODB     := $(SPARES_RESULTS)/6_1_fill.odb
 SPARES_FINAL_ODB    := $(SPARES_RESULTS)/6_final.odb
 SPARES_FINAL_GDS    := $(SPARES_RESULTS)/6_final.gds
 SPARES_ENV           = SPARES_DIR=$(SPARES_DIR) SPARES_MAP=$(SPARES_MAP) SPARES_NETS=$(SPARES_NETS) SPARES_RELEASED=$(SPARES_RELEASED) \
-	SPARES_RELEASE_NEXT=$(SPARES_RELEASE_NEXT) SPARES_CHAINS=$(SPARES_CHAINS)
+	SPARES_RELEASE_NEXT=$(SPARES_RELEASE_NEXT) SPARES_BLOCKAGES=$(SPARES_BLOCKAGES) \
+	SPARES_BLOCKAGES_NEXT=$(SPARES_BLOCKAGES_NEXT) SPARES_CHAINS=$(SPARES_CHAINS)
 
 .PHONY: spares-stage spares-final
 
@@ -51,6 +54,7 @@ $(SPARES_WORK)/stage.sha: FLOW_ALWAYS
 $(SPARES_FILL_ODB): $(SPARES_WORK)/stage.sha $(ECO_FINAL_ODB) $(FLOW_PLATFORM_DONE)
 	@mkdir -p $(SPARES_RESULTS)
 	@rm -f $@ $(SPARES_CHAINS) $(SPARES_MAP) $(SPARES_NETS) $(SPARES_RELEASED) $(SPARES_RELEASE_NEXT) \
+		$(SPARES_BLOCKAGES) $(SPARES_BLOCKAGES_NEXT) \
 		$(SPARES_RESULTS)/6_0_spares_*
 	cp $(ECO_FINAL_ODB) $(SPARES_RESULTS)/6_0_start.odb
 	for sdc in 6_0_start 6_1_fill 5_route; do cp $(ECO_RESULTS)/6_final.sdc $(SPARES_RESULTS)/$$sdc.sdc; done
@@ -65,11 +69,12 @@ $(SPARES_FILL_ODB): $(SPARES_WORK)/stage.sha $(ECO_FINAL_ODB) $(FLOW_PLATFORM_DO
 			$(SPARES_NETS) $(SPARES_RELEASED) || exit 1; \
 		$(SPARES_ENV) SPARES_ROUND=$$round SPARES_LAST_ROUND=$(lastword $(SPARES_ROUNDS)) \
 			$(SPARES_ORFS) run RUN_SCRIPT=$(SPARES_DIR)/check.tcl RUN_LOG_NAME_STEM=6_0_spares_check_$$round || exit 1; \
-		test -s $(SPARES_RELEASE_NEXT) || break; \
+		test -s $(SPARES_RELEASE_NEXT) || test -s $(SPARES_BLOCKAGES_NEXT) || break; \
 		cat $(SPARES_RELEASE_NEXT) >> $(SPARES_RELEASED); \
+		cat $(SPARES_BLOCKAGES_NEXT) >> $(SPARES_BLOCKAGES); \
 	done; \
-	test ! -s $(SPARES_RELEASE_NEXT) || { echo "ERROR: held nets still block the spare nets after" \
-		"$(words $(SPARES_ROUNDS)) rounds, see $(SPARES_RELEASE_NEXT)"; exit 1; }
+	test ! -s $(SPARES_RELEASE_NEXT) && test ! -s $(SPARES_BLOCKAGES_NEXT) || { echo "ERROR: held nets still block the spare nets after" \
+		"$(words $(SPARES_ROUNDS)) rounds, see $(SPARES_RELEASE_NEXT) and $(SPARES_BLOCKAGES_NEXT)"; exit 1; }
 	$(SPARES_ENV) $(SPARES_ORFS) run RUN_SCRIPT=$(SPARES_DIR)/finish.tcl RUN_LOG_NAME_STEM=6_0_spares_finish
 	@test -s $@ && test -s $(SPARES_CHAINS) || { echo "ERROR: the spare stage wrote no database," \
 		"see $(SPARES_LOGS)"; exit 1; }
