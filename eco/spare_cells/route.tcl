@@ -134,8 +134,9 @@ foreach net [$block getNets] {
 puts "spares: $held nets held as $held_shapes special shapes, [dict size $routed] nets to route"
 
 # BLOCKAGES
-# From the checks of earlier rounds, each around a spot where a routed wire
-# came too near a held one, widened by a track
+# From the checks of earlier rounds, each on a spot where a routed wire came
+# too near a held one. The router keeps its spacing from a blockage, so the
+# marker itself is enough, and a wider one blocked pin access.
 set blockage_count 0
 if { [file exists $::env(SPARES_BLOCKAGES)] } {
   set tech [[ord::get_db] getTech]
@@ -147,7 +148,7 @@ if { [file exists $::env(SPARES_BLOCKAGES)] } {
     if { $layer == "NULL" } {
       route_error "blockage on unknown layer $layer_name"
     }
-    set widen [$layer getPitch]
+    set widen 1
     odb::dbObstruction_create $block $layer [expr { round($left * $dbu) - $widen }] \
       [expr { round($bottom * $dbu) - $widen }] [expr { round($right * $dbu) + $widen }] \
       [expr { round($top * $dbu) + $widen }]

@@ -17,6 +17,9 @@ proc read_violations { path } {
     } elseif { [regexp {^\s+srcs: (.*)$} $line -> text] } {
       set sources {}
       foreach source [split [string trim $text]] {
+        if { $source == "" } {
+          continue
+        }
         if { [string match net:* $source] } {
           lappend sources [database_name [string range $source 4 end]]
         } else {
