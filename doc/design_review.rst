@@ -260,9 +260,11 @@ run that covers it.
      - Holding every start net as it is leaves the router no way past a held wire over a spare's
        pin, so the route never gets clean.
      - serious
-     - A round whose violations name a held net releases that net by name for the next round,
-       which routes it with the spare nets. Each released net is recorded with the violation
-       that released it.
+     - A held net is released by name for the next round only where it crosses a spare flop's
+       M2 shapes or the router's violations pair it with a spare pin or net. The spliced routing
+       is checked over the die after each round, since the router skips some spacing rules
+       against held wires, and such a violation becomes a routing blockage for the next round.
+       Each release and blockage is recorded with its violation.
      - the router's violations of every pass, the ``nets_rerouted`` goal, the routing and drc
        checks of the spare sign-off
    * - S5

@@ -19,6 +19,13 @@ through a port buffer like every other input. Chain 0 is one flop longer (Scan c
 1.2's views are built by ``make eco-views`` into ``build/eco/reserved_field/flow/views`` and
 replace release 1.1's.
 
+Release 1.3, which adds spare cells to release 1.2 for metal-only fixes, is not released yet, and
+release 1.2's views stay the ones to integrate. Its stage keeps ports, pins, outline and every
+release 1.2 cell in place, adds 481 cells in free sites and routes only the new nets, the clock
+leaves of the spare flops and a recorded list of released nets, so its abstract LEF and port
+budgets are release 1.2's. ``make spares-views`` builds its views into
+``build/eco/spare_cells/flow/views`` (Specification, Release 1.3 spare cells).
+
 Clocks
 ------
 

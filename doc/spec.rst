@@ -412,6 +412,17 @@ Spare flops
   flop on it. The clock pin is a metal connection, so a fix that needs the free-running clock moves
   it to an ungated leaf with the rest of its wiring.
 
+Placement and routing
+  Every start cell is locked while the spares take free sites, so no start cell moves. ``SDFH``
+  is the only cell of the mix with pins and an obstruction on M2, where the start's wires run,
+  so each spare flop takes the nearest free site within 4.5 um of its island whose M2 shapes
+  clear every start wire by the M2 spacing, and otherwise the site that the fewest start nets
+  cross. The new tie nets, the clk leaves that gain a spare flop and any released start net are
+  routed in a session of their own, where every other net is held as fixed special wiring, and
+  are then spliced into the database. A start net is released by name only where a violation
+  pairs it with a spare cell's pin or where the router cannot pass it, and each release is
+  recorded with its violation.
+
 Metal-only fixes
   A fix finds its spares by name and type in the nearest island, lifts the inputs it needs off the
   tie nets and connects them and the outputs to the logic. Only wires and vias change, and the

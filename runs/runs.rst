@@ -41,15 +41,27 @@ eco-02     4743a7e   ECO, sign-off   +32.9    0         +10.0  0            0   
                                                                                                 database: 11 cells, 199 nets rerouted
 rel-1.2    4c2247e   GDS, ECO,       +32.9    0         +10.0  0            0     3,049 um2     clean checkout, make signoff and --release
                      sign-off                                                                   of both configurations: SIGNOFF PASS
+spares-01  56652c5   spare stage,    +34.1    0         +9.1   0            n/a   3,099 um2     37 islands, 17 nets released; sign-off
+                     sign-off                                                                   lvs: 32 shorts under spare flops
+spares-02  f29d101   spare stage,    +34.4    0         +8.7   0            19    3,099 um2     flop sites clear of M2, 20 nets released;
+                     sign-off                                                                   routing and drc fail on 35 spacings
+spares-03  859690f   spare stage     n/a      n/a       n/a    n/a          n/a   n/a           die check releases cascaded: 65 nets after
+                                                                                                round 3, stopped
+spares-04  1d5da6a   spare stage     n/a      n/a       n/a    n/a          n/a   n/a           blockages a track wide cut pin access,
+                                                                                                round 3 stopped on 8 shorts
+spares-05  8c7ec5e   spare stage     n/a      n/a       n/a    n/a          n/a   n/a           marker-sized blockages still on the
+                                                                                                routed nets' way: 8 shorts, stopped
 =========  ========  ==============  =======  ========  =====  ===========  ====  ============  ===========================================
 
 Records: ``place_01_grid_stall.rst``, ``place_02_density.rst``, ``place_03_sdc_copies.rst``,
 ``place_04_trial.rst``, ``full_01_first_pass.rst``, ``ir_01_mesh.rst``,
 ``full_02_second_pass.rst``, ``eco_01_hold.rst``, ``full_03_closure.rst``,
 ``clock_02_balance_trials.rst``, ``release_1_0.rst``, ``scan_01_groups.rst``,
-``hold_01_margins.rst``, ``release_1_1.rst``, ``eco_02_reserved_field.rst``, ``release_1_2.rst``.
+``hold_01_margins.rst``, ``release_1_1.rst``, ``eco_02_reserved_field.rst``, ``release_1_2.rst``,
+``spares_01_islands.rst`` (spares-01 to spares-05).
 From full-01 on, WNS is sign-off's setup slack at SS and hold its worst hold slack over every
 corner and mode, on the routed SPEF with propagated clocks. The DRC count is the sign-off deck's
 count of rules that stock blocks do not break, over the windows it drew. The overflow figure of place-04 is the placer's routability estimate
 (1.31% of its tiles), not a global route. scan-01 ran no sign-off: its WNS and hold are the
-flow's final report. hold-02 ran sign-off's slack and clock checks alone, hold-03 no sign-off.
+flow's final report. hold-02 ran sign-off's slack and clock checks alone, hold-03 no sign-off. spares-01's WNS and
+hold are the flow's final report, since its sign-off report was overwritten by spares-02's.

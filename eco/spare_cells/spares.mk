@@ -130,5 +130,18 @@ spares-check-own: $(SPARES_FINAL_ODB) $(ECO_SOURCE_DONE)
 		SCAN_CHAINS=$(SPARES_CHAINS) RESET_DESIGN=$(ECO_DIR)/design.json \
 		'NO_256X128_ROOTS=$(FLOW_WORK) $(FLOW_PLATFORM) $(ECO_FLOW) $(SPARES_FLOW)'
 
-signoff: $(SPARES_FINAL_GDS) $(SPARES_FLOW)/final_summary.txt $(SPARES_FLOW)/final_shift_summary.txt \
-	$(SPARES_FLOW)/routed.png $(SPARES_FLOW)/spares.png
+# SIGN-OFF
+# The spare configuration, then the own scripts and hand-off checks on the
+# spare database. Each part runs even when an earlier one fails.
+.PHONY: spares-signoff
+
+spares-signoff: spares-final spares-views
+	@status=0; \
+	signoff run $(SPARES_CONFIG) -j $(JOBS) --out $(SPARES_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory spares-check-own || status=1; \
+	$(MAKE) --no-print-directory spare-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory spare-report || status=1; \
+	$(MAKE) --no-print-directory spare-report-bad || status=1; \
+	$(MAKE) --no-print-directory spare-check-floorplan-bad || status=1; \
+	$(MAKE) --no-print-directory spares-check-handoff || status=1; \
+	exit $$status

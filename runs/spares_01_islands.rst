@@ -1,0 +1,128 @@
+spares-01: spare islands on the release 1.2 database
+====================================================
+
+Release 1.3 adds 37 islands of spare cells to the routed database of release 1.2, so that a later
+fix can be a change of metal and vias only (Specification, Release 1.3 spare cells). The stage is
+``eco/spare_cells``: ``place.tcl`` places the islands with every start cell locked, ``route.tcl``
+routes the new and changed nets in a scratch session from the placed DEF with every other net held
+as special wires, ``splice.py`` puts those nets back into the placed DEF, ``check.tcl`` checks the
+spliced routing over the die, and ``finish.tcl`` fills, sets ``dont_touch`` again and writes the
+chain list. All runs were made on a copy of the clean release 1.2 build (rel-1.2) with 8 threads.
+The attempts and their causes follow.
+
+Placement
+---------
+
+Every attempt placed the same islands: nine columns and three rows over the band and one island
+halfway down each of the ten pin channels, 407 spares and 74 tie cells, with the fill (237,563
+cells) taken out. The free-running ``clk`` tree has only 290 flops, in 20 leaves in the middle of
+the band. On their nearest ungated leaf, eight spare flops at the west end and in the channels
+read 343 to 358 ps at the placement estimate, after a latest start flop of 342.5 ps, and the four
+spare flops on one leaf slowed all of its flops by about 10 ps. The stage therefore gives each
+leaf one spare flop, and takes a gated ``clk`` leaf where the wire from an ungated one would leave
+the window (29 of 37 spare flops)::
+
+    spares: clk window 294.1 to 329.4 ps at the placement estimate, 338 leaves, 20 of them ungated
+    spares: spare flops arrive from 300.8 to 322.2 ps, latest start flop 329.4 ps
+
+Attempts
+--------
+
+=========  =======  ===============================================  ==========================================
+run        commit   what changed                                     result
+=========  =======  ===============================================  ==========================================
+spares-01  56652c5  islands placed by the detailed placer, held      route clean in round 2 with 17 nets
+                    nets released where the router's violations      released; sign-off LVS: 32 shorts
+                    name them                                        between held M2 wires and spare flops
+spares-02  f29d101  each spare flop on the nearest site within 3 um  LVS clean with 20 nets released;
+                    whose M2 pins and obstruction clear the start's  sign-off routing and drc: 31 corner
+                    M2 wires                                         spacing and 4 end-of-line violations
+spares-03  859690f  the spliced routing checked over the die, and    the releases cascaded: 49 nets after
+                    every held net it names released; flop search    round 2, 65 after round 3; stopped
+                    widened to 4.5 um (committed in 1d5da6a)
+spares-04  1d5da6a  a check violation against a held wire becomes a  31 blockages after round 2; round 3 left
+                    routing blockage, a track wide, for the next     8 shorts, 4 of them against blockages
+                    round                                            beside spare pins; stopped
+spares-05  8c7ec5e  blockages cut to the violation's own marker      round 2 check: 31 blockages, 1 net
+                                                                     released; round 3 stayed at 8 shorts for
+                                                                     17 passes, 7 against blockages; stopped
+=========  =======  ===============================================  ==========================================
+
+``SDFHx1`` is the only cell of the mix with pins and an obstruction on M2, where the start's
+wires run, and the router never checks a held special wire against a cell, so spares-01's flops
+sat under start wires. The router also skips corner spacing and end-of-line rules between its own
+wires and special wires, which sign-off's routing check and the KLayout deck found in spares-02
+(``M2.S.6`` and ``M3.S.6``, 20 nm corner to corner). Releasing the held net of each such
+violation reroutes it whole, and a long rerouted net meets other held wires, so spares-03 did not
+converge. spares-04 keeps those held nets and blocks the spot for the routed wire, but a blockage a track wide
+beside a spare's pin left the tie net no way in. In spares-05 even a blockage the size of the
+marker sat on the only way of the routed net (three on ``spare_i16_lo``, three on ``net5205``,
+one on ``spare_i04_lo``), so the router shorted into it::
+
+    srcs: obstruction:  net:spare_i16_lo   (3)
+    srcs: obstruction:  net:net5205        (3)
+    srcs: obstruction:  net:spare_i04_lo
+    srcs: net:alloc_trader\[1\] net:spare_i15_lo
+
+Not yet tried: a halo on the held wires' ends and corners only, where the skipped rules apply;
+releasing only the held nets of violations that a blockage cannot clear; and a last repair pass
+of the router on the spliced database with the violations' nets alone unlocked.
+
+The router's violations by pass, as the stage prints them (spares-02)::
+
+    spares: round 1 pass 1 28 violations Short 21 Lef58SpacingEndOfLine 1 Lef58EolKeepOut 3 Recheck 3
+    spares: round 1 pass 4 17 violations Short 17
+    spares: round 1 ends with 17 violations, 16 held nets to release
+    spares: round 2 pass 1 15 violations Lef58SpacingEndOfLine 1 Lef58EolKeepOut 6 Short 4 {Metal Spacing} 1 Recheck 3
+    spares: round 2 pass 3 0 violations
+
+Each released net is listed in ``build/eco/spare_cells/released_nets.txt`` with the violation that
+released it, such as::
+
+    _00669_ round 1 Short on M2 at (97.1050, 57.6180) - (97.1910, 57.6360) with _00669_ and spare_i04_hi
+    net5252 round 0 M2 wire within 20 nm of the M2 shapes of spare_i05_sdfh_0
+
+spares-02 against release 1.2
+-----------------------------
+
+``signoff run signoff/risk_gate_spares.toml`` on spares-02 passed 28 checks and failed three::
+
+    PASS  frozen       8 of 8 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    FAIL  routing      5 of 9 items passed
+        fail rules/Corner_Spacing/M2: 11 ... fail rules/Corner_Spacing/M3: 20
+    FAIL  drc          3 of 5 items passed
+        fail rule/M2.S.6: 5 ... fail rule/M3.S.6: 14
+    SIGNOFF FAIL risk_gate_spares (not signed off): 28 passed; failed: routing, drc, record
+
+``record`` fails because ``runs/signoff.csv`` has no rows for the configuration yet.
+
+====================================  =========================  ========================
+figure                                release 1.2 eco-02         spares-02
+====================================  =========================  ========================
+setup WNS at SS                       +32.9 ps                   +34.4 ps
+hold WNS at SS / TT / FF, both modes  +25.3 / +18.2 / +10.0 ps   +25.3 / +16.9 / +8.7 ps
+standard cells (spares apart)         22,783                     22,783 and 481 spare
+cell area                             3,049.0 um2                3,098.7 um2
+utilization (cells, taps, macros)     53.1%                      53.3%
+``clk`` skew / insertion at SS        39.9 / 302.2 ps            39.9 / 303.9 ps
+power (workload)                      86.44 mW                   86.47 mW
+leakage at TT                         2.7465 mW                  2.7467 mW
+static drop, worst rail               1.89%                      1.89%
+nets rerouted                         199                        131 (74 new, 37 leaves, 20 released)
+run time of the stage                 18 min (ECO stage)         about 20 min
+====================================  =========================  ========================
+
+The own scripts passed on spares-02: scan shift through the nine chains with their release 1.2
+lengths, the four-state reset, targets with the spares counted apart, no 256x128, the floorplan
+and scan check with 37 spare flops set aside, and the spare report (largest distance 24.60 um,
+from ``hold6475``). The hand-off views were built; the hand-off check against the spare
+configuration's sign-off was not run, since that sign-off failed. ``spare-report-bad`` and
+``spare-check-floorplan-bad`` were run by hand on a throw-away spared copy while the scripts were
+written, and not yet on a stage database.
+
+.. image:: spares_01_islands.png
+
+The picture shows the die's cells without routing and the 37 islands highlighted (spares-01's
+placement; later runs moved only some spare flops by up to 4.8 um).

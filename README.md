@@ -31,6 +31,37 @@ insertion delay), and so do the hand-off checks. `signoff/pending` is empty.
 | 1.1 | d801284 | hold margin for the chip top, the scan hold buffers recovered at their cause | rel-1.1: 62 min, SIGNOFF PASS, `--release` PASS |
 | 1.2 | 4c2247e | a gateway message with reserved bits 31:28 set is rejected for format, as an ECO on release 1.1's routed database | rel-1.2: 80 min for both configurations, SIGNOFF PASS for each, `--release` PASS for each |
 
+**Release 1.3 (spare cells) is open and not released.** Its stage, `eco/spare_cells`, adds 37
+islands of 11 spare cells (407 spares, 1.79% of release 1.2's 22,783 cells, and 74 tie cells) to
+the routed database of release 1.2, with every start cell locked, and signs them off with
+`signoff/risk_gate_spares.toml` (Specification, Release 1.3 spare cells). No run of the
+configuration has given SIGNOFF PASS yet, so there is no clean-checkout run and no `--release`
+for it, and `make spares-signoff` runs it apart from `make signoff`, which covers releases 1.1
+and 1.2. At this commit the stage stops in its third routing round (spares-05). The best database so far, run spares-02 (commit f29d101, on a copy of the rel-1.2
+build), passed 28 checks, `frozen`, `equiv`, `lvs`, `gatesim` and `goals` among them, and failed
+`routing` and `drc` on 35 spacing violations between the spare nets and held start wires, which
+the router does not check against held wires (runs, spares_01_islands). Three later attempts
+(spares-03 to spares-05) turned those violations into releases or blockages for another routing
+round: releasing cascaded to 65 nets, and blockages sat on the only way of some routed nets, so
+none reached a clean route and no database after spares-02 was signed off. The next step is
+named in the run record. Releases 1.1 and 1.2 and their configurations are unchanged by this work but for the
+`reserved_field` case of release 1.2's bench, which gains resets, back-pressure and a run of its
+refill-tick guard, and passes (`make eco-function`, and gatesim on spares-02's netlist).
+
+| figure (release 1.3 target) | release 1.2 (eco-02, rel-1.2) | spares-02 (best so far) | state |
+|---|---|---|---|
+| sign-off of the spare configuration | SIGNOFF PASS, 31 checks | SIGNOFF FAIL: 28 passed, `routing` (35) and `drc` (19 M2.S.6 and M3.S.6 markers) failed, `record` has no rows yet | open |
+| `frozen`: start cells moved / removed / resized | 0 / 0 / 0 | 0 / 0 / 0, placement, logic and clock tree kept but for `spare_*` | met |
+| spare cells (1% to 2% of 22,783, every island complete) | none | 407 (1.79%), 37 complete islands, 74 tie cells | met |
+| largest distance from a standard cell to a complete island (at most 25 um) | - | 24.60 um (own `spare-report`) | met |
+| start nets rerouted (the spare flops' clk leaves and at most 50 more) | 188 | 37 leaves and 20 released nets (131 nets with the 74 new ones) | met, but the database fails routing |
+| setup WNS at SS (at least +25 ps) | +32.9 ps | +34.4 ps | met |
+| hold WNS at SS / TT / FF, both modes (at least +6.0 ps) | +25.3 / +18.2 / +10.0 ps | +25.3 / +16.9 / +8.7 ps | met |
+| `clk` skew at SS, all flops (within 50 ps) | 39.9 ps | 39.9 ps (targets script), insertion 303.9 ps | met |
+| static IR drop (within 2%) | 1.57% / 1.89% | 1.89% (worst rail) | met |
+| power on the workload | 86.44 mW | 86.47 mW; the spares and ties add 0.18 uW of leakage at TT (2.7469 against 2.7465 mW) | stated |
+| own scripts on the spare netlist | pass | scan shift through all nine chains (386, 386, 385, 386, 385, 386, 385, 386, 94), four-state reset, targets with spares apart, no 256x128, floorplan and scan check (37 spare flops set aside), spare report | met; hand-off views built, hand-off check not run |
+
 **Release 1.2 is commit 4c2247e.** It changes the block's function by one ECO on the routed
 database of release 1.1: a gateway message with any of bits 31:28 set is rejected for format
 (Interface of risk_gate, Gateway message), where releases 1.0 and 1.1 ignore those bits. The
@@ -158,6 +189,25 @@ Open items and known weaknesses:
   Power and IR drop);
 - the Murphi models run with `make model` and are not in CI (about four minutes each).
 
+Known weaknesses and open items of the release 1.3 spare stage (runs, spares_01_islands):
+
+- the spare configuration has not passed sign-off: the router skips corner spacing and
+  end-of-line rules between its own wires and the held special wires, and the fixes tried so far
+  (releasing every held net that the die check names, then blockages at the violations) either
+  cascaded or blocked pin access;
+- 29 of the 37 spare flops hang on gated `clk` leaves, because the 290 flops of the free-running
+  tree stand in the middle of the band and a wire from there would put a spare flop at the west
+  end or in a channel after the latest start flop. A fix that needs the free-running clock moves
+  the clock pin by metal;
+- the spare flops' clock window is checked at the placement estimate before routing; the routed
+  skew comes from the targets script after routing;
+- the largest distance to a complete island is 24.60 um, 0.4 um inside the limit;
+- the `reserved_field` case's refill-tick guard now runs in the one run the bench allows for the
+  case (`+tick_phase=24500`), so sign-off no longer runs the case at its natural tick phase; by
+  hand without the plusarg it passes. The bench's monitor records no transfer in the four edges
+  around a core reset, so the other runs do not check those transfers; the case samples them
+  itself.
+
 Known weaknesses of the release 1.2 ECO (runs, eco-02):
 
 - the detailed router swept the whole die for the ECO and reworked 188 nets of release 1.1
@@ -169,10 +219,8 @@ Known weaknesses of the release 1.2 ECO (runs, eco-02):
 - none of the 50 mutants that sign-off drew lands on the two new RTL lines. Five hand-made
   mutants of those lines, each run once in a scratch copy outside the project's scripts, were
   caught by the `reserved_field` run;
-- the `reserved_field` case does not combine reserved bits with a core reset, a register-port
-  reset or output back-pressure, which the random mix reaches only by chance. Its guard that
-  waits out a refill tick never ran, and a gate that skipped the token of a reserved-bit reject
-  fails its one-token check but was never run as a mutant;
+- a gate that skipped the token of a reserved-bit reject fails the `reserved_field` case's
+  one-token check but was never run as a mutant;
 - the random mix now draws the reserved field for every message, so its seed-1 sequence differs
   from release 1.1's after the first message.
 
@@ -185,7 +233,7 @@ KLayout, jq and, for `make model` only, rumur. A full `make signoff` takes about
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: signoff lock, design, bench, coverage and mutants of both configurations; the flow through placement with its checks; `signoff --early` on the placed database; the floorplan and scan targets, and that check failing on a bad input |
+| `make ci` | the test command: signoff lock, design, bench, coverage and mutants of release 1.1's and the ECO's configurations (the spare configuration has release 1.2's design and bench, so CI runs its function checks once, under `risk_gate_eco`); the flow through placement with its checks; `signoff --early` on the placed database; the floorplan and scan targets, and that check failing on a bad input |
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow` |
 | `make final` | the clock tree with its gate balance, routing, fill, the final report of both modes, the routed picture and the GDS |
 | `make views` | the hand-off views in `build/flow/views`: GDS, abstract LEF, Liberty for each corner, netlist, SPEF and an SDC per mode, then the abstract against flat timing |
@@ -201,12 +249,18 @@ KLayout, jq and, for `make model` only, rumur. A full `make signoff` takes about
 | `make eco-final` | the ECO database's final report of both modes, routed picture and GDS; `make eco-synth` synthesizes the patched RTL, the netlist that equiv compares |
 | `make eco-views` | release 1.2's hand-off views and the abstract check, as `make views` does for release 1.1 |
 | `make eco-function` | signoff lock, design, bench, coverage and mutants of `signoff/risk_gate_eco.toml` (run by `make ci`) |
+| `make spares-signoff` | the spare stage, its final report, views, `signoff/risk_gate_spares.toml` and every spare script; kept out of `make signoff` until it passes |
+| `make spares-stage` | the spare stage on release 1.2's routed database, in variant `spares` of `build/eco/spare_cells/flow`: islands, routing rounds with every other net held, splice, die check, fill and its own chain list |
+| `make spares-final` | the spare database's final report of both modes, routed picture, picture of the islands and GDS; `make spares-views` builds its hand-off views |
+| `make spare-report` | the islands with their place and cells by type; fails on a loaded spare output, an untied spare input, a spare without `dont_touch`, an incomplete island, a spare flop off a `clk` leaf or a cell farther than 25 um from a complete island; `make spare-report-bad` shows it failing |
+| `make spare-check-floorplan` | the floorplan and scan check on the spare database, with tied spare flops set aside; `make spare-check-floorplan-bad` shows an unstitched flop that is not a spare failing |
 | `make model` | the Murphi models, outside CI |
 
 `build/` holds every result and is never committed. Release 1.1's figures above come from run
 full-04 and release 1.2's from runs eco-02 and rel-1.2, which `runs/runs.rst` lists with the other
 runs and their records. `runs/signoff.csv` holds the figures that sign-off's record check
-compares against: full-04's for `risk_gate` and eco-02's for `risk_gate_eco`.
+compares against: full-04's for `risk_gate` and eco-02's for `risk_gate_eco`. The spare
+configuration has no rows yet, so its record check fails until a run passes and is recorded.
 
 ## Layout of the repository
 
@@ -218,8 +272,9 @@ compares against: full-04's for `risk_gate` and eco-02's for `risk_gate_eco`.
 | `model/` | Murphi models of the protocol and the pipeline |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration and the project's Tcl hooks |
-| `signoff/` | sign-off configurations of release 1.1 and of the ECO, locked limits, pending list |
+| `signoff/` | sign-off configurations of release 1.1, of the ECO and of the spare cells, locked limits, pending list |
 | `eco/reserved_field/` | release 1.2's ECO: RTL and bench patches, design.json, the ECO stage and its make rules |
+| `eco/spare_cells/` | release 1.3's spare stage: placement, held routing, splice, die check, fill, its make rules and own checks |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, design review, memory map, integration notes |
 | `runs/` | table and records of the runs |
