@@ -11,18 +11,6 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(RESULTS_DIR)/6_0_spares_spliced.def
 source $::env(SPARES_DIR)/violations.tcl
 
-proc read_names { path } {
-  set names {}
-  set channel [open $path r]
-  while { [gets $channel line] >= 0 } {
-    set line [string trim $line]
-    if { $line != "" && ![string match #* $line] } {
-      lappend names [lindex [split $line] 0]
-    }
-  }
-  close $channel
-  return $names
-}
 
 set routed [dict create]
 foreach name [concat [read_names $::env(SPARES_NETS)] [read_names $::env(SPARES_RELEASED)]] {

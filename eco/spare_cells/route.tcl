@@ -12,25 +12,12 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(RESULTS_DIR)/6_0_spares_placed.def
 
 set block [ord::get_db_block]
+source $::env(SPARES_DIR)/violations.tcl
 
 proc route_error { message } {
   error "spares: $message"
 }
 
-proc read_names { path } {
-  set names {}
-  if { [file exists $path] } {
-    set channel [open $path r]
-    while { [gets $channel line] >= 0 } {
-      set line [string trim $line]
-      if { $line != "" && ![string match #* $line] } {
-        lappend names [lindex [split $line] 0]
-      }
-    }
-    close $channel
-  }
-  return $names
-}
 
 # NETS TO ROUTE
 # The new tie nets and the clk leaves that gained a spare flop, and start
@@ -175,8 +162,6 @@ if { [info exists ::env(OR_SEED)] } {
 detailed_route {*}$route_arguments
 
 # VIOLATIONS BY PASS
-source $::env(SPARES_DIR)/violations.tcl
-
 set pass_reports [lsort -dictionary [glob -nocomplain ${report_stem}.rpt-*.rpt]]
 foreach path $pass_reports {
   regexp {rpt-(\d+)\.rpt$} $path -> pass

@@ -1,3 +1,20 @@
+# NET LISTS
+# One net a line, with the reason after it, and comments
+proc read_names { path } {
+  set names {}
+  if { [file exists $path] } {
+    set channel [open $path r]
+    while { [gets $channel line] >= 0 } {
+      set line [string trim $line]
+      if { $line != "" && ![string match #* $line] } {
+        lappend names [lindex [split $line] 0]
+      }
+    }
+    close $channel
+  }
+  return $names
+}
+
 # VIOLATION REPORTS OF THE DETAILED ROUTER
 # The reports print names without the escapes that the database keeps
 proc database_name { name } {
