@@ -27,8 +27,9 @@ early: place
 
 # Sign-off of the routed design of release 1.1 in both modes, then the project's own scripts
 # and the hand-off SDCs against the sign-off's port slacks, then the same for the ECO of
-# release 1.2. Each part runs even when an earlier one fails, and any failure fails the
-# target. The spare cells of release 1.3 sign off with spares-signoff until they pass.
+# release 1.2, then the spare stage of release 1.3 with its sign-off, own scripts and hand-off
+# checks (spares-signoff). Each part runs even when an earlier one fails, and any failure fails
+# the target.
 signoff: views eco-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/full || status=1; \
@@ -38,4 +39,5 @@ signoff: views eco-views
 	$(MAKE) --no-print-directory eco-check-own || status=1; \
 	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
 	$(MAKE) --no-print-directory eco-check-handoff || status=1; \
+	$(MAKE) --no-print-directory spares-signoff || status=1; \
 	exit $$status

@@ -197,12 +197,12 @@ puts "spares: $fill_count fill and decap cells removed"
 
 # SPARE FLOP SITES
 # SDFH has pins and obstructions on M2, where the start's wires run, and
-# the router never checks a held wire against a cell. So each spare flop
+# every start wire across them would have to move. So each spare flop
 # takes the nearest free site within 4.5 um of its island whose M2 shapes
 # clear every start wire on M2 by the M2 spacing, and is placed ahead of
 # the other spares. Where no site is clear, it takes the one that the
-# fewest start nets cross, and those nets are released by name for the
-# first routing round.
+# fewest start nets cross; the router's DRC passes then move those wires,
+# and the nets are listed with this reason.
 set flop_master [$db findMaster SDFHx1_ASAP7_75t_L]
 set flop_width [$flop_master getWidth]
 set flop_height [$flop_master getHeight]
@@ -390,7 +390,7 @@ proc new_inst { master name x y } {
 set spares {}
 set ties {}
 set changed_nets {}
-set released [open $::env(SPARES_RELEASED) w]
+set crossed [open $::env(SPARES_CROSSED) w]
 foreach island $islands {
   lassign $island name x y
   set tie_high [new_inst TIEHIx1_ASAP7_75t_L spare_${name}_tiehi $x $y]
@@ -414,7 +414,7 @@ foreach island $islands {
       puts "spares: [$spare getName] at [um $site_x] [um $site_y] $orient, [um $distance] um from its island,\
         [llength $blocking] start nets across its M2 shapes"
       foreach net_name $blocking {
-        puts $released "$net_name round 0 M2 wire within [expr { $clearance }] nm of the M2 shapes of [$spare getName]"
+        puts $crossed "$net_name M2 wire within [expr { $clearance }] nm of the M2 shapes of [$spare getName]"
       }
     }
     set tie_net [expr { $level == "hi" ? $net_high : $net_low }]
@@ -431,7 +431,7 @@ foreach island $islands {
     lappend spares $spare
   }
 }
-close $released
+close $crossed
 source flow/connect_supplies.tcl
 
 # LEGALIZE

@@ -1,15 +1,18 @@
 # ROUTING OF THE SPARE NETS WITH EVERY OTHER WIRE HELD
-# A scratch session from the placed DEF. The detailed router reroutes
-# neighbours and clock trunks of a routed database, and neither FIXED wires
-# nor dont_touch stop it, so every net that is not routed here is turned
-# into a special net whose wires are special wires. The router then sees
-# them as fixed shapes.
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
-read_def $::env(RESULTS_DIR)/6_0_spares_placed.def
+# The placed database keeps every start wire as a regular wire, and the
+# detailed router is driven pass by pass. The stock schedule rips up every
+# net of a window in some passes (ALL and NEARDRC), which is how a plain
+# ECO route moves neighbours and clock trunks, and neither FIXED wires nor
+# dont_touch stop it. Here the first passes run in the router's incremental
+# mode, which routes only nets without wires and treats every start wire as
+# held, and the later passes run in its DRC mode only, which rips up a net
+# only inside a window where a violation names it. A start net therefore
+# changes only where a violation of a pass names it; the stage lists each
+# such net with that violation. Since every wire stays a regular wire, the
+# router applies every rule between new and start wires, corner spacing and
+# end-of-line included, which it skips against special wires.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_spares_placed.odb 6_0_start.sdc
 
 set block [ord::get_db_block]
 source $::env(SPARES_DIR)/violations.tcl
@@ -18,18 +21,13 @@ proc route_error { message } {
   error "spares: $message"
 }
 
-
 # NETS TO ROUTE
-# The new tie nets and the clk leaves that gained a spare flop, and start
-# nets released by name after an earlier pass
-set routed [dict create]
-foreach name [read_names $::env(SPARES_NETS)] {
-  dict set routed $name changed
-}
-foreach name [read_names $::env(SPARES_RELEASED)] {
-  dict set routed $name released
-}
-foreach name [dict keys $routed] {
+# The new tie nets, and the clk leaves that gained a spare flop: their
+# wires are removed, since the incremental passes route only nets without
+# wires, and a leaf with its old wires would leave the new flop open.
+set routed [read_names $::env(SPARES_NETS)]
+set leaves 0
+foreach name $routed {
   set net [$block findNet $name]
   if { $net == "NULL" } {
     route_error "no net $name in the placed database"
@@ -37,148 +35,120 @@ foreach name [dict keys $routed] {
   set wire [$net getWire]
   if { $wire != "NULL" } {
     odb::dbWire_destroy $wire
+    incr leaves
   }
 }
+puts "spares: [llength $routed] nets to route, wires of $leaves start nets among them removed"
 
-# HELD NETS
-# The path iterator gives each wire's segments with their extensions and its
-# vias. It skips the small RECT patches of a routed wire, so those are read
-# from the DEF itself.
-set patches [dict create]
-set channel [open $::env(RESULTS_DIR)/6_0_spares_placed.def r]
-set in_nets 0
-set net_name ""
-while { [gets $channel line] >= 0 } {
-  if { !$in_nets } {
-    set in_nets [string match "NETS *" $line]
-    continue
-  }
-  if { $line == "END NETS" } {
-    break
-  }
-  if { [regexp {^\s+- (\S+)} $line -> net_name] } {
-    continue
-  }
-  if { [string first RECT $line] < 0 } {
-    continue
-  }
-  if { ![regexp {(?:\+ ROUTED|NEW) (\S+)(?: TAPER)? \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} \
-      $line -> layer x y left bottom right top] } {
-    route_error "unread RECT line of $net_name: $line"
-  }
-  dict lappend patches $net_name [list $layer [expr { $x + $left }] [expr { $y + $bottom }] \
-    [expr { $x + $right }] [expr { $y + $top }]]
-}
-close $channel
-
-set tech [[ord::get_db] getTech]
-set held 0
-set held_shapes 0
-set path_iterator [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
+# NON-DEFAULT RULES
+# The router reads a clock net's wires back without the taper of its vias
+# at the pins, and then finds the rule's double spacing broken at those
+# pins: on a small routed block the first incremental pass named the clock
+# root at four such spots, and the DRC passes rerouted it and two
+# neighbours. So the rules are taken off every net for this session and
+# put back before the DEF is written. The new wires then keep the default
+# spacing from the clock wires, as the tech rules ask, not the rule's
+# double spacing.
+set rules {}
 foreach net [$block getNets] {
-  if { [$net isSpecial] || [dict exists $routed [$net getName]] } {
-    continue
+  set rule [$net getNonDefaultRule]
+  if { $rule != "NULL" } {
+    lappend rules $net $rule
+    $net setNonDefaultRule NULL
   }
-  set wire [$net getWire]
-  if { $wire == "NULL" } {
-    continue
-  }
-  set swire [odb::dbSWire_create $net ROUTED]
-  $path_iterator begin $wire
-  while { [$path_iterator getNextPath $path] } {
-    while { [$path_iterator getNextShape $path_shape] } {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if { [$shape isVia] } {
-        lassign [$shape getViaXY] x y
-        set via [$shape getTechVia]
-        if { $via == "NULL" } {
-          set via [$shape getVia]
-        }
-        odb::dbSBox_create $swire $via $x $y NONE
-      } else {
-        odb::dbSBox_create $swire [odb::dbWirePathShape_layer_get $path_shape] \
-          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      }
-      incr held_shapes
-    }
-  }
-  if { [dict exists $patches [$net getName]] } {
-    foreach patch [dict get $patches [$net getName]] {
-      lassign $patch layer_name left bottom right top
-      odb::dbSBox_create $swire [$tech findLayer $layer_name] $left $bottom $right $top NONE
-      incr held_shapes
-    }
-  }
-  odb::dbWire_destroy $wire
-  $net setSpecial
-  foreach iterm [$net getITerms] {
-    $iterm setSpecial
-  }
-  incr held
 }
-puts "spares: $held nets held as $held_shapes special shapes, [dict size $routed] nets to route"
+puts "spares: non-default rule taken off [expr { [llength $rules] / 2 }] nets for the session"
 
-# BLOCKAGES
-# From the checks of earlier rounds, each on a spot where a routed wire came
-# too near a held one. The router keeps its spacing from a blockage, so the
-# marker itself is enough, and a wider one blocked pin access.
-set blockage_count 0
-if { [file exists $::env(SPARES_BLOCKAGES)] } {
-  set tech [[ord::get_db] getTech]
-  set dbu [$block getDbUnitsPerMicron]
-  set channel [open $::env(SPARES_BLOCKAGES) r]
-  while { [gets $channel line] >= 0 } {
-    lassign [split $line] layer_name left bottom right top
-    set layer [$tech findLayer $layer_name]
-    if { $layer == "NULL" } {
-      route_error "blockage on unknown layer $layer_name"
-    }
-    set widen 1
-    odb::dbObstruction_create $block $layer [expr { round($left * $dbu) - $widen }] \
-      [expr { round($bottom * $dbu) - $widen }] [expr { round($right * $dbu) + $widen }] \
-      [expr { round($top * $dbu) + $widen }]
-    incr blockage_count
-  }
-  close $channel
-}
-puts "spares: $blockage_count routing blockages from earlier checks"
-
-# ROUTE
-# A pass count of its own, so that a pass that meets held wires ends early
-# and the nets it names can be released for the next round
+# GUIDES
+# The router needs guides for the nets it routes; a net that keeps its
+# wires is not routed in the incremental passes, and the DRC passes do not
+# follow guides.
 source $::env(FASTROUTE_TCL)
 global_route -congestion_report_file $::env(REPORTS_DIR)/spares_congestion.rpt -verbose
 
-set round $::env(SPARES_ROUND)
-set report_stem $::env(REPORTS_DIR)/spares_round${round}_drc
+# PASSES
+# Each row: window size in gcells, window offset, maze iterations, costs
+# of a violation, of a marker and of a fixed shape, marker decay, rip-up
+# mode (3 incremental, 0 DRC) and whether guides bind. The rows are the
+# router's own schedule with every ALL row made incremental and the ALL
+# and NEARDRC rows of the repair passes left out. The shape cost is 8 and
+# the marker cost 32, as in the router's schedule.
+set S 8
+set M 32
+set passes {}
+foreach offset {0 -2 -5} cost [list 0 $S $S] {
+  lappend passes [list 7 $offset 3 $S $cost $S 0.95 3 1]
+}
+foreach offset {0 -1 -2 -3 -4 -5 -6} {
+  lappend passes [list 7 $offset 8 $S $M [expr { 2 * $S }] 0.95 0 0]
+}
+foreach offset {0 -1 -2 -3 -4 -5 -6} fixed {3 3 3 3 3 4 4} {
+  lappend passes [list 7 $offset 8 [expr { 2 * $S }] $M [expr { $fixed * $S }] 0.95 0 0]
+}
+foreach offset {0 -1 -2 -3 -4 -6} fixed {4 4 10 10 10 10} {
+  lappend passes [list 7 $offset 8 [expr { 4 * $S }] $M [expr { $fixed * $S }] 0.95 0 0]
+}
+foreach offset {0 -1 -2 -3 -5 -6} fixed {10 10 10 10 50 50} {
+  lappend passes [list 7 $offset 8 [expr { 8 * $S }] [expr { 2 * $M }] [expr { $fixed * $S }] 0.95 0 0]
+}
+foreach offset {0 -1 -2 -4 -5} {
+  lappend passes [list 7 $offset 8 [expr { 16 * $S }] [expr { 4 * $M }] [expr { 50 * $S }] 0.95 0 0]
+}
+foreach offset {-6 0 -1 -3 -4 -5 -6} maze {8 16 16 16 16 16 16} {
+  lappend passes [list 7 $offset $maze [expr { 16 * $S }] [expr { 4 * $M }] [expr { 100 * $S }] 0.99 0 0]
+}
+set pass_limit $::env(SPARES_ROUTE_PASSES)
+if { $pass_limit > [llength $passes] } {
+  route_error "SPARES_ROUTE_PASSES is $pass_limit, the schedule has [llength $passes] passes"
+}
+
+# ROUTE
+set report_stem $::env(REPORTS_DIR)/spares_drc
 file delete {*}[glob -nocomplain ${report_stem}*]
 set route_arguments [list -output_drc $report_stem.rpt -output_maze $::env(RESULTS_DIR)/spares_maze.log \
-  -drc_report_iter_step 1 -droute_end_iter $::env(SPARES_ROUTE_PASSES) -verbose 1]
+  -drc_report_iter_step 1 -single_step_dr -verbose 1]
 if { [info exists ::env(OR_SEED)] } {
   lappend route_arguments -or_seed $::env(OR_SEED)
 }
 detailed_route {*}$route_arguments
+set count 0
+set left -1
+foreach pass [lrange $passes 0 [expr { $pass_limit - 1 }]] {
+  drt::step_dr {*}$pass
+  set left [drt::detailed_route_num_drvs]
+  puts "spares: pass $count ([expr { [lindex $pass 7] == 3 ? {incremental} : {DRC} }], offset [lindex $pass 1])\
+    $left violations"
+  incr count
+  if { $count >= 3 && $left == 0 } {
+    break
+  }
+}
+drt::step_end
+foreach { net rule } $rules {
+  $net setNonDefaultRule $rule
+}
 
 # VIOLATIONS BY PASS
+# The router writes each pass's violations; they name the start nets that
+# the DRC passes may rip up.
 set pass_reports [lsort -dictionary [glob -nocomplain ${report_stem}.rpt-*.rpt]]
+if { [llength $pass_reports] == 0 } {
+  route_error "the router wrote no report of a pass under $report_stem.rpt-*"
+}
 foreach path $pass_reports {
   regexp {rpt-(\d+)\.rpt$} $path -> pass
   set types [dict create]
-  foreach violation [read_violations $path] {
+  set violations [read_violations $path]
+  foreach violation $violations {
     dict incr types [lindex $violation 0]
   }
-  puts "spares: round $round pass $pass [llength [read_violations $path]] violations [dict get $types]"
+  puts "spares: report $pass [llength $violations] violations $types"
 }
-if { ![file exists $report_stem.rpt] } {
-  route_error "the router wrote no report $report_stem.rpt"
+if { $left != 0 } {
+  route_error "$left violations after $count passes, see [lindex $pass_reports end]"
 }
 
-# RELEASE
-# A violation against a held wire cannot be cleared by the router, since
-# the held net is fixed. Such a net is released by name for the next round,
-# which routes it again with the spare nets.
-release_violations [read_violations $report_stem.rpt] $routed $round router
-
+# The router writes every net back, and a net with a non-default rule loses
+# its taper marks on the way; the splice takes from this DEF only the nets
+# routed on purpose and those whose wires the router changed.
 write_def $::env(RESULTS_DIR)/6_0_spares_routed.def

@@ -18,29 +18,26 @@ SPARES_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # STAGE
 # Placement of the islands on the start database, routing of the new and
-# changed nets in a scratch session with every other wire held, the splice
-# of those nets into the placed DEF, then fill and the chain list.
+# changed nets with every start wire held by the router's incremental mode,
+# the list of start nets that its DRC passes changed, the splice of those
+# nets into the placed DEF, a check of the spliced routing over the die,
+# then fill and the chain list.
 SPARES_CHAINS       := $(SPARES_WORK)/scan_chains.txt
 SPARES_MAP          := $(SPARES_WORK)/islands.txt
 SPARES_NETS         := $(SPARES_WORK)/routed_nets.txt
+SPARES_CROSSED      := $(SPARES_WORK)/crossed_nets.txt
 SPARES_RELEASED     := $(SPARES_WORK)/released_nets.txt
-SPARES_RELEASE_NEXT := $(SPARES_WORK)/release_next.txt
-SPARES_BLOCKAGES    := $(SPARES_WORK)/blockages.txt
-SPARES_BLOCKAGES_NEXT := $(SPARES_WORK)/blockages_next.txt
-SPARES_ROUNDS       := 1 2 3 4 5
-# Router passes by round. The first round only has to find the held nets
-# that block spare pins, which it does in a few passes.
-SPARES_ROUTE_PASSES := 4 12 24 24 24
+# Router passes at most: three incremental, the rest DRC passes
+SPARES_ROUTE_PASSES := 40
 SPARES_STAGE_INPUTS  = $(ECO_FINAL_ODB) $(ECO_RESULTS)/6_final.sdc $(FLOW_CONFIG) \
 	$(SPARES_DIR)/place.tcl $(SPARES_DIR)/route.tcl $(SPARES_DIR)/violations.tcl $(SPARES_DIR)/check.tcl \
-	$(SPARES_DIR)/splice.py $(SPARES_DIR)/finish.tcl \
+	$(SPARES_DIR)/changed.py $(SPARES_DIR)/splice.py $(SPARES_DIR)/finish.tcl \
 	flow/clock_groups.tcl flow/connect_supplies.tcl
 SPARES_FILL_ODB     := $(SPARES_RESULTS)/6_1_fill.odb
 SPARES_FINAL_ODB    := $(SPARES_RESULTS)/6_final.odb
 SPARES_FINAL_GDS    := $(SPARES_RESULTS)/6_final.gds
-SPARES_ENV           = SPARES_DIR=$(SPARES_DIR) SPARES_MAP=$(SPARES_MAP) SPARES_NETS=$(SPARES_NETS) SPARES_RELEASED=$(SPARES_RELEASED) \
-	SPARES_RELEASE_NEXT=$(SPARES_RELEASE_NEXT) SPARES_BLOCKAGES=$(SPARES_BLOCKAGES) \
-	SPARES_BLOCKAGES_NEXT=$(SPARES_BLOCKAGES_NEXT) SPARES_CHAINS=$(SPARES_CHAINS)
+SPARES_ENV           = SPARES_DIR=$(SPARES_DIR) SPARES_MAP=$(SPARES_MAP) SPARES_NETS=$(SPARES_NETS) \
+	SPARES_CROSSED=$(SPARES_CROSSED) SPARES_RELEASED=$(SPARES_RELEASED) SPARES_CHAINS=$(SPARES_CHAINS) SPARES_ROUTE_PASSES=$(SPARES_ROUTE_PASSES)
 
 .PHONY: spares-stage spares-final
 
@@ -53,28 +50,17 @@ $(SPARES_WORK)/stage.sha: FLOW_ALWAYS
 
 $(SPARES_FILL_ODB): $(SPARES_WORK)/stage.sha $(ECO_FINAL_ODB) $(FLOW_PLATFORM_DONE)
 	@mkdir -p $(SPARES_RESULTS)
-	@rm -f $@ $(SPARES_CHAINS) $(SPARES_MAP) $(SPARES_NETS) $(SPARES_RELEASED) $(SPARES_RELEASE_NEXT) \
-		$(SPARES_BLOCKAGES) $(SPARES_BLOCKAGES_NEXT) \
+	@rm -f $@ $(SPARES_CHAINS) $(SPARES_MAP) $(SPARES_NETS) $(SPARES_CROSSED) $(SPARES_RELEASED) \
 		$(SPARES_RESULTS)/6_0_spares_*
 	cp $(ECO_FINAL_ODB) $(SPARES_RESULTS)/6_0_start.odb
 	for sdc in 6_0_start 6_1_fill 5_route; do cp $(ECO_RESULTS)/6_final.sdc $(SPARES_RESULTS)/$$sdc.sdc; done
 	$(SPARES_ENV) $(SPARES_ORFS) run RUN_SCRIPT=$(SPARES_DIR)/place.tcl RUN_LOG_NAME_STEM=6_0_spares_place
-	@passes=($(SPARES_ROUTE_PASSES)); for round in $(SPARES_ROUNDS); do \
-		$(SPARES_ENV) SPARES_ROUND=$$round SPARES_LAST_ROUND=$(lastword $(SPARES_ROUNDS)) \
-			SPARES_ROUTE_PASSES=$${passes[$$((round - 1))]} \
-			$(SPARES_ORFS) run RUN_SCRIPT=$(SPARES_DIR)/route.tcl RUN_LOG_NAME_STEM=6_0_spares_route_$$round || exit 1; \
-		if test -s $(SPARES_RELEASE_NEXT); then cat $(SPARES_RELEASE_NEXT) >> $(SPARES_RELEASED); continue; fi; \
-		python3 $(SPARES_DIR)/splice.py $(SPARES_RESULTS)/6_0_spares_placed.def \
-			$(SPARES_RESULTS)/6_0_spares_routed.def $(SPARES_RESULTS)/6_0_spares_spliced.def \
-			$(SPARES_NETS) $(SPARES_RELEASED) || exit 1; \
-		$(SPARES_ENV) SPARES_ROUND=$$round SPARES_LAST_ROUND=$(lastword $(SPARES_ROUNDS)) \
-			$(SPARES_ORFS) run RUN_SCRIPT=$(SPARES_DIR)/check.tcl RUN_LOG_NAME_STEM=6_0_spares_check_$$round || exit 1; \
-		test -s $(SPARES_RELEASE_NEXT) || test -s $(SPARES_BLOCKAGES_NEXT) || break; \
-		cat $(SPARES_RELEASE_NEXT) >> $(SPARES_RELEASED); \
-		cat $(SPARES_BLOCKAGES_NEXT) >> $(SPARES_BLOCKAGES); \
-	done; \
-	test ! -s $(SPARES_RELEASE_NEXT) && test ! -s $(SPARES_BLOCKAGES_NEXT) || { echo "ERROR: held nets still block the spare nets after" \
-		"$(words $(SPARES_ROUNDS)) rounds, see $(SPARES_RELEASE_NEXT) and $(SPARES_BLOCKAGES_NEXT)"; exit 1; }
+	$(SPARES_ENV) $(SPARES_ORFS) run RUN_SCRIPT=$(SPARES_DIR)/route.tcl RUN_LOG_NAME_STEM=6_0_spares_route
+	set -o pipefail; python3 $(SPARES_DIR)/changed.py $(SPARES_RESULTS)/6_0_spares_placed.def $(SPARES_RESULTS)/6_0_spares_routed.def \
+		$(SPARES_NETS) $(SPARES_CROSSED) $(SPARES_REPORTS)/spares_drc $(SPARES_RELEASED) | tee $(SPARES_LOGS)/6_0_spares_changed.log
+	python3 $(SPARES_DIR)/splice.py $(SPARES_RESULTS)/6_0_spares_placed.def $(SPARES_RESULTS)/6_0_spares_routed.def \
+		$(SPARES_RESULTS)/6_0_spares_spliced.def $(SPARES_NETS) $(SPARES_RELEASED)
+	$(SPARES_ENV) $(SPARES_ORFS) run RUN_SCRIPT=$(SPARES_DIR)/check.tcl RUN_LOG_NAME_STEM=6_0_spares_check
 	$(SPARES_ENV) $(SPARES_ORFS) run RUN_SCRIPT=$(SPARES_DIR)/finish.tcl RUN_LOG_NAME_STEM=6_0_spares_finish
 	@test -s $@ && test -s $(SPARES_CHAINS) || { echo "ERROR: the spare stage wrote no database," \
 		"see $(SPARES_LOGS)"; exit 1; }

@@ -1,4 +1,4 @@
-"""Splice the nets routed in the scratch session into the placed DEF."""
+"""Splice the nets routed or changed in the routing session into the placed DEF."""
 import sys
 
 
@@ -57,8 +57,9 @@ def main():
     placed_nets, placed_order = net_entries(placed, placed_start, placed_end)
     routed_nets, _ = net_entries(routed, routed_start, routed_end)
 
-    # Held nets left NETS for SPECIALNETS in the scratch session, so every
-    # net routed there must be in its NETS section with wires
+    # Every net routed on purpose or changed by the router must have wires
+    # in the routed DEF; every other net keeps the placed DEF's entry, taper
+    # marks included
     for name in names:
         if name not in placed_nets:
             sys.exit(f"splice: {name} is not in {placed_path}")
