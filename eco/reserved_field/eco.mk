@@ -72,7 +72,9 @@ ECO_FINAL_GDS    := $(ECO_RESULTS)/6_final.gds
 
 eco-stage: $(ECO_FILL_ODB)
 
-$(ECO_WORK)/stage.sha: FLOW_ALWAYS
+# The hash reads built inputs, so they are made first: a hash taken while
+# one was missing would change once it exists and run the stage again.
+$(ECO_WORK)/stage.sha: FLOW_ALWAYS $(FINAL_ODB)
 	@mkdir -p $(ECO_WORK)
 	@sha256sum $(ECO_STAGE_INPUTS) | sed 's| $(FLOW_WORK)/| |' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

@@ -43,7 +43,9 @@ SPARES_ENV           = SPARES_DIR=$(SPARES_DIR) SPARES_MAP=$(SPARES_MAP) SPARES_
 
 spares-stage: $(SPARES_FILL_ODB)
 
-$(SPARES_WORK)/stage.sha: FLOW_ALWAYS
+# The hash reads built inputs, so they are made first: a hash taken while
+# one was missing would change once it exists and run the stage again.
+$(SPARES_WORK)/stage.sha: FLOW_ALWAYS $(ECO_FINAL_ODB)
 	@mkdir -p $(SPARES_WORK)
 	@sha256sum $(SPARES_STAGE_INPUTS) | sed 's| build/| |' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
