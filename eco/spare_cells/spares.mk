@@ -20,8 +20,9 @@ SPARES_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Placement of the islands on the start database, routing of the new and
 # changed nets with every start wire held by the router's incremental mode,
 # the list of start nets that its DRC passes changed, the splice of those
-# nets into the placed DEF, a check of the spliced routing over the die,
-# then fill and the chain list.
+# nets into the placed DEF, then fill and the chain list. The routing
+# session fails unless the router's last pass ends with no violation; the
+# routing and drc checks of sign-off judge the result.
 SPARES_CHAINS       := $(SPARES_WORK)/scan_chains.txt
 SPARES_MAP          := $(SPARES_WORK)/islands.txt
 SPARES_NETS         := $(SPARES_WORK)/routed_nets.txt
@@ -30,7 +31,7 @@ SPARES_RELEASED     := $(SPARES_WORK)/released_nets.txt
 # Router passes at most: three incremental, the rest DRC passes
 SPARES_ROUTE_PASSES := 40
 SPARES_STAGE_INPUTS  = $(ECO_FINAL_ODB) $(ECO_RESULTS)/6_final.sdc $(FLOW_CONFIG) \
-	$(SPARES_DIR)/place.tcl $(SPARES_DIR)/route.tcl $(SPARES_DIR)/violations.tcl $(SPARES_DIR)/check.tcl \
+	$(SPARES_DIR)/place.tcl $(SPARES_DIR)/route.tcl $(SPARES_DIR)/violations.tcl \
 	$(SPARES_DIR)/changed.py $(SPARES_DIR)/splice.py $(SPARES_DIR)/finish.tcl \
 	flow/clock_groups.tcl flow/connect_supplies.tcl
 SPARES_FILL_ODB     := $(SPARES_RESULTS)/6_1_fill.odb
@@ -62,7 +63,6 @@ $(SPARES_FILL_ODB): $(SPARES_WORK)/stage.sha $(ECO_FINAL_ODB) $(FLOW_PLATFORM_DO
 		$(SPARES_NETS) $(SPARES_CROSSED) $(SPARES_REPORTS)/spares_drc $(SPARES_RELEASED) | tee $(SPARES_LOGS)/6_0_spares_changed.log
 	python3 $(SPARES_DIR)/splice.py $(SPARES_RESULTS)/6_0_spares_placed.def $(SPARES_RESULTS)/6_0_spares_routed.def \
 		$(SPARES_RESULTS)/6_0_spares_spliced.def $(SPARES_NETS) $(SPARES_RELEASED)
-	$(SPARES_ENV) $(SPARES_ORFS) run RUN_SCRIPT=$(SPARES_DIR)/check.tcl RUN_LOG_NAME_STEM=6_0_spares_check
 	$(SPARES_ENV) $(SPARES_ORFS) run RUN_SCRIPT=$(SPARES_DIR)/finish.tcl RUN_LOG_NAME_STEM=6_0_spares_finish
 	@test -s $@ && test -s $(SPARES_CHAINS) || { echo "ERROR: the spare stage wrote no database," \
 		"see $(SPARES_LOGS)"; exit 1; }
@@ -123,7 +123,7 @@ spares-check-own: $(SPARES_FINAL_ODB) $(ECO_SOURCE_DONE)
 # spare database. Each part runs even when an earlier one fails.
 .PHONY: spares-signoff
 
-spares-signoff: spares-final spares-views
+spares-signoff: spares-final spares-views $(ECO_SYNTH) $(ECO_SOURCE_DONE)
 	@status=0; \
 	signoff run $(SPARES_CONFIG) -j $(JOBS) --out $(SPARES_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory spares-check-own || status=1; \
