@@ -260,11 +260,13 @@ run that covers it.
      - Holding every start net as it is leaves the router no way past a held wire over a spare's
        pin, so the route never gets clean.
      - serious
-     - A held net is released by name for the next round only where it crosses a spare flop's
-       M2 shapes or the router's violations pair it with a spare pin or net. The spliced routing
-       is checked over the die after each round, since the router skips some spacing rules
-       against held wires, and such a violation becomes a routing blockage for the next round.
-       Each release and blockage is recorded with its violation.
+     - Start wires stay regular wires, held by the router's incremental passes, which route only
+       nets without wires. Its later passes run in DRC mode only, which rips up a start net only
+       inside a window where a violation names it, so that a start net is released exactly where
+       a violation asks for it. Each start net that changed is recorded with the violation that
+       named it, or the nearest one for a net moved inside that violation's window. (Holding the
+       start nets as special wires, the earlier method, hid corner spacing and end-of-line rules
+       from the router.)
      - the router's violations of every pass, the ``nets_rerouted`` goal, the routing and drc
        checks of the spare sign-off
    * - S5

@@ -417,11 +417,14 @@ Placement and routing
   is the only cell of the mix with pins and an obstruction on M2, where the start's wires run,
   so each spare flop takes the nearest free site within 4.5 um of its island whose M2 shapes
   clear every start wire by the M2 spacing, and otherwise the site that the fewest start nets
-  cross. The new tie nets, the clk leaves that gain a spare flop and any released start net are
-  routed in a session of their own, where every other net is held as fixed special wiring, and
-  are then spliced into the database. A start net is released by name only where a violation
-  pairs it with a spare cell's pin or where the router cannot pass it, and each release is
-  recorded with its violation.
+  cross. The new tie nets and the clk leaves that gain a spare flop are routed in a session where
+  every start wire stays a regular wire, so that the router applies every spacing rule between new
+  and start wires. Its first three passes run in its incremental mode, which routes only nets
+  without wires and holds every other wire; its later passes run in its DRC mode only, which rips
+  up a net only inside a window where a violation names it. Each start net that the router changes
+  is recorded with the violation that named it, or, for a net moved inside such a window, with the
+  nearest violation. Only those nets and the routed ones are spliced into the database; every
+  other net keeps its start wiring.
 
 Metal-only fixes
   A fix finds its spares by name and type in the nearest island, lifts the inputs it needs off the

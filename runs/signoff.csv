@@ -29,3 +29,18 @@ risk_gate_eco,setup_slack_ns,0.03291
 risk_gate_eco,synth_cells,21066
 risk_gate_eco,timed_endpoints,15867
 risk_gate_eco,wire_length_um,309671
+risk_gate_spares,bench_cycles_per_message,2
+risk_gate_spares,bench_latency_cycles,7
+risk_gate_spares,cell_area_um2,3098.67
+risk_gate_spares,core_area_um2,29971.8
+risk_gate_spares,die_area_um2,31492.8
+risk_gate_spares,excepted_endpoints,356
+risk_gate_spares,exceptions,24
+risk_gate_spares,hold_slack_ns,0.009432
+risk_gate_spares,max_delays_ns,1.176
+risk_gate_spares,period_ns,1.176
+risk_gate_spares,power_mw,86.4665
+risk_gate_spares,setup_slack_ns,0.039251
+risk_gate_spares,synth_cells,21066
+risk_gate_spares,timed_endpoints,15867
+risk_gate_spares,wire_length_um,310430

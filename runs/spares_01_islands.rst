@@ -3,12 +3,15 @@ spares-01: spare islands on the release 1.2 database
 
 Release 1.3 adds 37 islands of spare cells to the routed database of release 1.2, so that a later
 fix can be a change of metal and vias only (Specification, Release 1.3 spare cells). The stage is
-``eco/spare_cells``: ``place.tcl`` places the islands with every start cell locked, ``route.tcl``
-routes the new and changed nets in a scratch session from the placed DEF with every other net held
-as special wires, ``splice.py`` puts those nets back into the placed DEF, ``check.tcl`` checks the
-spliced routing over the die, and ``finish.tcl`` fills, sets ``dont_touch`` again and writes the
-chain list. All runs were made on a copy of the clean release 1.2 build (rel-1.2) with 8 threads.
-The attempts and their causes follow.
+``eco/spare_cells``. From spares-06 on, ``place.tcl`` places the islands with every start cell
+locked, ``route.tcl`` routes the new nets and the spare flops' clk leaves in the router's
+incremental passes with every start wire held, then runs DRC passes only, ``changed.py`` lists
+each start net that the router changed with the violation that named it, ``splice.py`` puts the
+routed and changed nets into the placed DEF, and ``finish.tcl`` fills, sets ``dont_touch`` again
+and writes the chain list. spares-01 to spares-05 routed in a scratch session with every other
+net held as special wires, and checked the spliced routing over the die. spares-01 to spares-05
+ran on a copy of the clean release 1.2 build (rel-1.2), spares-06 on a fresh build of the same
+commits' release 1.2 database, all with 8 threads. The attempts and their causes follow.
 
 Placement
 ---------
@@ -46,6 +49,10 @@ spares-04  1d5da6a  a check violation against a held wire becomes a  31 blockage
 spares-05  8c7ec5e  blockages cut to the violation's own marker      round 2 check: 31 blockages, 1 net
                                                                      released; round 3 stayed at 8 shorts for
                                                                      17 passes, 7 against blockages; stopped
+spares-06  13b30d7  start wires stay regular and are held by the     no violation after the first DRC pass;
+                    router's incremental passes; DRC passes only,    32 start nets changed; sign-off routing
+                    which change a start net only where a            and drc pass
+                    violation names it; no die check in the stage
 =========  =======  ===============================================  ==========================================
 
 ``SDFHx1`` is the only cell of the mix with pins and an obstruction on M2, where the start's
@@ -64,9 +71,25 @@ one on ``spare_i04_lo``), so the router shorted into it::
     srcs: obstruction:  net:spare_i04_lo
     srcs: net:alloc_trader\[1\] net:spare_i15_lo
 
-Not yet tried: a halo on the held wires' ends and corners only, where the skipped rules apply;
-releasing only the held nets of violations that a blockage cannot clear; and a last repair pass
-of the router on the spliced database with the violations' nets alone unlocked.
+spares-06 holds the start wires another way. They stay regular wires, so the router applies
+every rule between them and the new wires, and the router runs pass by pass
+(``detailed_route -single_step_dr`` and ``drt::step_dr``). Its stock schedule rips up every net of
+a window in some passes (ALL and NEARDRC), which is how a plain ECO route reworked 188 start nets
+in release 1.2. Here the three first passes run in its incremental mode, which routes only the
+nets without wires, and every later pass in DRC mode, which rips up a net only inside a window
+where a violation names it. On a small routed block (the flow's own ``gcd``) the first incremental
+pass named the clock root at four pins, since the router reads a clock net's pin vias back
+without their taper and then finds its non-default rule's spacing broken there; with the rules
+off for the session the block had no violation, so the stage takes them off every net for the
+routing session and puts them back before writing. The router writes every net back and drops
+the taper marks of nets with a non-default rule, so ``changed.py`` compares each start net's
+wiring without those marks, and only the routed and changed nets are spliced.
+
+spares-06's first run (7350831) still checked the spliced routing over the die with the router's
+own check, which flagged 6 spots on new or changed wires and 249 among untouched start wires.
+Sign-off's routing and drc checks passed on the same database (its routing check reads the wires
+back from its own DEF and checks in strips), so the stage now gates on the router's last pass and
+leaves the judgement to sign-off (13b30d7); the database is the same.
 
 The router's violations by pass, as the stage prints them (spares-02)::
 

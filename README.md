@@ -237,7 +237,7 @@ KLayout, jq and, for `make model` only, rumur. A full `make signoff` takes about
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow` |
 | `make final` | the clock tree with its gate balance, routing, fill, the final report of both modes, the routed picture and the GDS |
 | `make views` | the hand-off views in `build/flow/views`: GDS, abstract LEF, Liberty for each corner, netlist, SPEF and an SDC per mode, then the abstract against flat timing |
-| `make signoff` | everything above from a clean checkout, every check of `signoff/risk_gate.toml` in both modes at every corner, then the project's own scripts (`make check-own`: scan shift, four-state reset, targets and the 256x128 search) and the hand-off SDC check; then the same for the ECO with `signoff/risk_gate_eco.toml`, `make eco-check-own`, `make eco-check-floorplan` and `make eco-check-handoff` |
+| `make signoff` | everything above from a clean checkout, every check of `signoff/risk_gate.toml` in both modes at every corner, then the project's own scripts (`make check-own`: scan shift, four-state reset, targets and the 256x128 search) and the hand-off SDC check; then the same for the ECO with `signoff/risk_gate_eco.toml`, `make eco-check-own`, `make eco-check-floorplan` and `make eco-check-handoff`; then `make spares-signoff` |
 | `make check-handoff` | after `make signoff`: each hand-off SDC read alone in OpenSTA, its port slacks against sign-off's at SS and FF in both modes (`make signoff` runs it) |
 | `make check-own-bad` | each own script seen to fail on its bad input; `make check-handoff-bad` and `make check-abstract-bad` do the same for the hand-off checks |
 | `make latency-figure` | the verdict latency figure and table of Verdict latency, from the bench on the RTL and the routed netlist |
@@ -249,8 +249,8 @@ KLayout, jq and, for `make model` only, rumur. A full `make signoff` takes about
 | `make eco-final` | the ECO database's final report of both modes, routed picture and GDS; `make eco-synth` synthesizes the patched RTL, the netlist that equiv compares |
 | `make eco-views` | release 1.2's hand-off views and the abstract check, as `make views` does for release 1.1 |
 | `make eco-function` | signoff lock, design, bench, coverage and mutants of `signoff/risk_gate_eco.toml` (run by `make ci`) |
-| `make spares-signoff` | the spare stage, its final report, views, `signoff/risk_gate_spares.toml` and every spare script; kept out of `make signoff` until it passes |
-| `make spares-stage` | the spare stage on release 1.2's routed database, in variant `spares` of `build/eco/spare_cells/flow`: islands, routing rounds with every other net held, splice, die check, fill and its own chain list |
+| `make spares-signoff` | the spare stage, its final report, views, `signoff/risk_gate_spares.toml`, the own scripts on the spare database (`make spares-check-own`, `make spare-check-floorplan`, `make spare-report` and their bad cases) and `make spares-check-handoff`; part of `make signoff` |
+| `make spares-stage` | the spare stage on release 1.2's routed database, in variant `spares` of `build/eco/spare_cells/flow`: islands; routing of the new nets and the spare flops' clk leaves in the router's incremental passes, which hold every start wire, and DRC passes, which change a start net only where a violation names it; the list of changed start nets with their violations; the splice into the placed DEF; fill and its own chain list |
 | `make spares-final` | the spare database's final report of both modes, routed picture, picture of the islands and GDS; `make spares-views` builds its hand-off views |
 | `make spare-report` | the islands with their place and cells by type; fails on a loaded spare output, an untied spare input, a spare without `dont_touch`, an incomplete island, a spare flop off a `clk` leaf or a cell farther than 25 um from a complete island; `make spare-report-bad` shows it failing |
 | `make spare-check-floorplan` | the floorplan and scan check on the spare database, with tied spare flops set aside; `make spare-check-floorplan-bad` shows an unstitched flop that is not a spare failing |
@@ -274,7 +274,7 @@ configuration has no rows yet, so its record check fails until a run passes and 
 | `flow/` | ORFS configuration and the project's Tcl hooks |
 | `signoff/` | sign-off configurations of release 1.1, of the ECO and of the spare cells, locked limits, pending list |
 | `eco/reserved_field/` | release 1.2's ECO: RTL and bench patches, design.json, the ECO stage and its make rules |
-| `eco/spare_cells/` | release 1.3's spare stage: placement, held routing, splice, die check, fill, its make rules and own checks |
+| `eco/spare_cells/` | release 1.3's spare stage: placement, routing with start wires held, the list of changed nets, splice, fill, its make rules and own checks |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, design review, memory map, integration notes |
 | `runs/` | table and records of the runs |
