@@ -105,6 +105,73 @@ released it, such as::
     _00669_ round 1 Short on M2 at (97.1050, 57.6180) - (97.1910, 57.6360) with _00669_ and spare_i04_hi
     net5252 round 0 M2 wire within 20 nm of the M2 shapes of spare_i05_sdfh_0
 
+spares-06
+---------
+
+The router's passes, as the stage prints them (pass 0's violations are counted but not written
+to a report; report N holds the violations after pass N)::
+
+    spares: 111 nets to route, wires of 37 start nets among them removed
+    spares: non-default rule taken off 118 nets for the session
+    spares: pass 0 (incremental, offset 0) 365 violations
+    spares: pass 1 (incremental, offset -2) 26 violations
+    spares: pass 2 (incremental, offset -5) 35 violations
+    spares: pass 3 (DRC, offset 0) 0 violations
+    spares: report 1 26 violations Short 18 Lef58SpacingEndOfLine 2 Lef58EolKeepOut 6
+    spares: report 2 35 violations Short 19 Lef58SpacingEndOfLine 4 Lef58EolKeepOut 12
+    spares: 111 nets routed on purpose, 32 more start nets changed, 8 of them named by the nearest violation, 0 by none
+
+The 111 nets routed on purpose are the 74 tie nets and the 37 clk leaves that gained a spare
+flop. The one DRC pass changed 32 start nets, which ``build/eco/spare_cells/released_nets.txt``
+lists with their reasons: 23 are named by a violation of report 1 or 2, almost all a short between
+a start wire on M2 and a spare island's tie net beside its pins (islands i02 to i06, i12, i13,
+i15, i22 and i23), one (``net5252``) crosses the M2 shapes of ``spare_i05_sdfh_0``, the one spare
+flop without a clear site, and 8 were moved inside the window of a violation, which names them
+by the nearest one::
+
+    _00669_ report 1: Short on M2 at (97.1590, 57.5820) - (97.2680, 57.6000) with net:_00669_ and net:spare_i04_hi
+    net5195 report 1: Lef58SpacingEndOfLine on M2 at (139.1990, 57.6180) - (139.2280, 57.6360) with net:net5195 and inst:spare_i06_sdfh_0
+    net5252 placement: M2 wire within 20 nm of the M2 shapes of spare_i05_sdfh_0
+    _10984_ moved 2.93 um from report 2: Short on M2 at (96.9430, 104.4000) - (97.0430, 104.4180) with net:counter_write_data\[125\] and net:spare_i22_lo
+
+The stage took 14 min (placement 1.5, routing 12.4, fill and chains 0.2). ``signoff run
+signoff/risk_gate_spares.toml --record`` on it (commit 851cfc1 holds the rows) gave::
+
+    PASS  frozen       8 of 8 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        11 of 11 items passed
+    SIGNOFF PASS risk_gate_spares: 30 passed; not applicable: antenna, levels, faults, record
+
+====================================  =========================  ========================
+figure                                release 1.2 eco-02         spares-06
+====================================  =========================  ========================
+setup WNS at SS                       +32.9 ps                   +39.3 ps
+hold WNS at SS / TT / FF, both modes  +25.3 / +18.2 / +10.0 ps   +25.3 / +17.5 / +9.4 ps
+standard cells (spares apart)         22,783                     22,783 and 481 spare
+cell area                             3,049.0 um2                3,098.7 um2
+utilization (cells, taps, macros)     53.1%                      53.3%
+``clk`` skew at SS, sign-off          39.9 ps                    39.4 ps
+``clk`` skew / insertion at SS,       39.9 / 302.2 ps            43.5 / 305.9 ps
+targets script, all flops
+power (workload)                      86.44 mW                   86.47 mW
+leakage at TT                         2.7465 mW                  2.7467 mW
+static drop, worst rail               1.89%                      1.89%
+nets rerouted                         199                        143 (74 new, 37 leaves, 32 changed)
+run time of the stage                 18 min (ECO stage)         14 min
+====================================  =========================  ========================
+
+The own scripts passed on spares-06: scan shift through the nine chains with their release 1.2
+lengths, the four-state reset, targets with the spares counted apart, no 256x128, the floorplan
+and scan check with 37 spare flops set aside, the spare report (largest distance 24.60 um, from
+``hold6475``) and the hand-off SDC check against this sign-off. ``spare-report-bad`` (four
+faults: a loaded output, an input on another island's tie, a spare without ``dont_touch``, an
+incomplete island) and ``spare-check-floorplan-bad`` (an unstitched flop that is not a spare,
+and one named as a spare whose SE is not tied) failed as they should on this stage database.
+The targets script's ``clk`` skew counts the spare flops and reads 43.5 ps against sign-off's
+39.4 ps; both are within 50 ps.
+
 spares-02 against release 1.2
 -----------------------------
 
