@@ -267,8 +267,8 @@ run that covers it.
        named it, or the nearest one for a net moved inside that violation's window. (Holding the
        start nets as special wires, the earlier method, hid corner spacing and end-of-line rules
        from the router.)
-     - the router's violations of every pass, the ``nets_rerouted`` goal, the routing and drc
-       checks of the spare sign-off
+     - the router's violations of every pass and the list of changed start nets, the
+       ``nets_rerouted`` goal, the routing and drc checks of the spare sign-off (run spares-06)
    * - S5
      - Spare cells serve no function, against the rule that every cell of the block serves it.
      - minor

@@ -19,12 +19,15 @@ through a port buffer like every other input. Chain 0 is one flop longer (Scan c
 1.2's views are built by ``make eco-views`` into ``build/eco/reserved_field/flow/views`` and
 replace release 1.1's.
 
-Release 1.3, which adds spare cells to release 1.2 for metal-only fixes, is not released yet, and
-release 1.2's views stay the ones to integrate. Its stage keeps ports, pins, outline and every
-release 1.2 cell in place, adds 481 cells in free sites and routes only the new nets, the clock
-leaves of the spare flops and a recorded list of released nets, so its abstract LEF and port
-budgets are release 1.2's. ``make spares-views`` builds its views into
-``build/eco/spare_cells/flow/views`` (Specification, Release 1.3 spare cells).
+Release 1.3 adds spare cells to release 1.2 for metal-only fixes, and its views replace release
+1.2's. The function, ports, pins, pin order, outline and the place of every release 1.2 cell are
+unchanged; 481 cells (407 spares in 37 islands and 74 tie cells, all named ``spare_*`` and
+``dont_touch``) stand in free sites, and the routing changed only the new nets, the 37 clock
+leaves that gained a spare flop and 32 start nets that a violation named, so the abstract LEF's
+pins and obstructions and the port budgets are release 1.2's. The spare flops are clocked from
+``clk`` leaves and stay off the scan chains, whose lengths are unchanged. ``make spares-views``
+builds the views into ``build/eco/spare_cells/flow/views`` (Specification, Release 1.3 spare
+cells); a later metal-only fix starts from this database.
 
 Clocks
 ------

@@ -152,11 +152,11 @@ hold WNS at SS / TT / FF, both modes  +25.3 / +18.2 / +10.0 ps   +25.3 / +17.5 /
 standard cells (spares apart)         22,783                     22,783 and 481 spare
 cell area                             3,049.0 um2                3,098.7 um2
 utilization (cells, taps, macros)     53.1%                      53.3%
-``clk`` skew at SS, sign-off          39.9 ps                    39.4 ps
+``clk`` skew at SS, sign-off          35.8 ps                    39.4 ps
 ``clk`` skew / insertion at SS,       39.9 / 302.2 ps            43.5 / 305.9 ps
 targets script, all flops
 power (workload)                      86.44 mW                   86.47 mW
-leakage at TT                         2.7465 mW                  2.7467 mW
+leakage at TT                         2.74651 mW                 2.74669 mW (+0.18 uW)
 static drop, worst rail               1.89%                      1.89%
 nets rerouted                         199                        143 (74 new, 37 leaves, 32 changed)
 run time of the stage                 18 min (ECO stage)         14 min
@@ -198,7 +198,7 @@ cell area                             3,049.0 um2                3,098.7 um2
 utilization (cells, taps, macros)     53.1%                      53.3%
 ``clk`` skew / insertion at SS        39.9 / 302.2 ps            39.9 / 303.9 ps
 power (workload)                      86.44 mW                   86.47 mW
-leakage at TT                         2.7465 mW                  2.7467 mW
+leakage at TT                         2.74651 mW                 2.74669 mW (+0.18 uW)
 static drop, worst rail               1.89%                      1.89%
 nets rerouted                         199                        131 (74 new, 37 leaves, 20 released)
 run time of the stage                 18 min (ECO stage)         about 20 min
@@ -212,7 +212,8 @@ configuration's sign-off was not run, since that sign-off failed. ``spare-report
 ``spare-check-floorplan-bad`` were run by hand on a throw-away spared copy while the scripts were
 written, and not yet on a stage database.
 
-.. image:: spares_01_islands.png
+.. image:: spares_06_routed.png
 
-The picture shows the die's cells without routing and the 37 islands highlighted (spares-01's
-placement; later runs moved only some spare flops by up to 4.8 um).
+The picture is the routed die of the release run (rel-1.3, the same database as spares-06) with
+its M1 and M2 wiring and the 37 islands highlighted, drawn by ``eco/spare_cells/spares_image.tcl``
+from the release build. Layers above M2 are left out, since they cover the islands at this scale.

@@ -17,50 +17,54 @@ register port on the north edge.
 
 ## Status
 
-The installed sign-off gives **SIGNOFF PASS** on the routed design of release 1.2 (commit
-4c2247e, run rel-1.2) in both of its configurations, release 1.1's database and the ECO on it.
-For release 1.1 (commit d801284, whose clean build is identical to run full-04): every check of both modes at every
-corner passed, 30 checks, and the rest had nothing to judge. The project's own scripts pass as well: the scan
-shift through all nine chains, the four-state reset simulation, the search for 256x128 views, and
-every target that sign-off does not measure (utilization, cell count, SLVT share, clock skew and
-insertion delay), and so do the hand-off checks. `signoff/pending` is empty.
+The installed sign-off gives **SIGNOFF PASS** on the routed design of release 1.3 (commit
+851cfc1, run rel-1.3) in all three of its configurations: release 1.1's database, the ECO of
+release 1.2 on it, and the spare cells of release 1.3 on that. For release 1.1 (commit d801284,
+whose clean build is identical to run full-04): every check of both modes at every corner passed,
+30 checks, and the rest had nothing to judge. The project's own scripts pass as well on each
+database: the scan shift through all nine chains, the four-state reset simulation, the search for
+256x128 views, and every target that sign-off does not measure (utilization, cell count, SLVT
+share, clock skew and insertion delay), and so do the hand-off checks. `signoff/pending` is empty.
 
 | release | commit | what it brought | clean-checkout run |
 |---|---|---|---|
 | 1.0 | 9f64ab2 | the block signed off at its targets | release-1.0: 53 min, SIGNOFF PASS, `--release` PASS |
 | 1.1 | d801284 | hold margin for the chip top, the scan hold buffers recovered at their cause | rel-1.1: 62 min, SIGNOFF PASS, `--release` PASS |
 | 1.2 | 4c2247e | a gateway message with reserved bits 31:28 set is rejected for format, as an ECO on release 1.1's routed database | rel-1.2: 80 min for both configurations, SIGNOFF PASS for each, `--release` PASS for each |
+| 1.3 | 851cfc1 | 37 islands of spare cells on release 1.2's routed database, for metal-only fixes | rel-1.3: 153 min for three configurations, SIGNOFF PASS for each, `--release` PASS for each |
 
-**Release 1.3 (spare cells) is open and not released.** Its stage, `eco/spare_cells`, adds 37
-islands of 11 spare cells (407 spares, 1.79% of release 1.2's 22,783 cells, and 74 tie cells) to
-the routed database of release 1.2, with every start cell locked, and signs them off with
-`signoff/risk_gate_spares.toml` (Specification, Release 1.3 spare cells). No run of the
-configuration has given SIGNOFF PASS yet, so there is no clean-checkout run and no `--release`
-for it, and `make spares-signoff` runs it apart from `make signoff`, which covers releases 1.1
-and 1.2. At this commit the stage stops in its third routing round (spares-05). The best database so far, run spares-02 (commit f29d101, on a copy of the rel-1.2
-build), passed 28 checks, `frozen`, `equiv`, `lvs`, `gatesim` and `goals` among them, and failed
-`routing` and `drc` on 35 spacing violations between the spare nets and held start wires, which
-the router does not check against held wires (runs, spares_01_islands). Three later attempts
-(spares-03 to spares-05) turned those violations into releases or blockages for another routing
-round: releasing cascaded to 65 nets, and blockages sat on the only way of some routed nets, so
-none reached a clean route and no database after spares-02 was signed off. The next step is
-named in the run record. Releases 1.1 and 1.2 and their configurations are unchanged by this work but for the
-`reserved_field` case of release 1.2's bench, which gains resets, back-pressure and a run of its
-refill-tick guard, and passes (`make eco-function`, and gatesim on spares-02's netlist).
+**Release 1.3 is commit 851cfc1 (spare cells).** Its stage, `eco/spare_cells`, adds 37 islands
+of 11 spare cells (407 spares, 1.79% of release 1.2's 22,783 cells, and 74 tie cells) to the
+routed database of release 1.2, with every start cell locked, so that a later fix can be a
+change of metal and vias only (Specification, Release 1.3 spare cells). The new nets and the
+spare flops' clk leaves are routed in the router's incremental passes, which hold every start
+wire, and DRC passes, which change a start net only where a violation names it; 32 start nets
+changed, each listed with its violation. `signoff/risk_gate_spares.toml` signs it off against
+the same locked limits, with a `[frozen]` table on release 1.2's routed database.
+One `make signoff` from a clean checkout of 851cfc1, with an empty HOME and 8 threads, rebuilt
+releases 1.1 and 1.2 and signed them off unchanged, ran the spare stage (15 minutes) and signed
+it off, in 153 minutes: SIGNOFF PASS for all three configurations, with every own script and
+hand-off check passing on each, and `signoff run ... --release` gave SIGNOFF PASS for each (runs,
+release_1_3). Its figures equal run spares-06's (runs, spares_01_islands), which the table gives
+against release 1.2. The abstract LEF's pins and obstructions are release 1.2's.
 
-| figure (release 1.3 target) | release 1.2 (eco-02, rel-1.2) | spares-02 (best so far) | state |
+| figure (release 1.3 target) | release 1.2 (eco-02, rel-1.2) | release 1.3 (spares-06) | state |
 |---|---|---|---|
-| sign-off of the spare configuration | SIGNOFF PASS, 31 checks | SIGNOFF FAIL: 28 passed, `routing` (35) and `drc` (19 M2.S.6 and M3.S.6 markers) failed, `record` has no rows yet | open |
-| `frozen`: start cells moved / removed / resized | 0 / 0 / 0 | 0 / 0 / 0, placement, logic and clock tree kept but for `spare_*` | met |
+| sign-off of the spare configuration | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks, both modes, every corner, `frozen`, `equiv` and `record` included | met |
+| `frozen`: start cells moved / removed / resized | 0 / 0 / 0 | 0 / 0 / 0; placement, logic and clock tree kept but for `spare_*` | met |
 | spare cells (1% to 2% of 22,783, every island complete) | none | 407 (1.79%), 37 complete islands, 74 tie cells | met |
-| largest distance from a standard cell to a complete island (at most 25 um) | - | 24.60 um (own `spare-report`) | met |
-| start nets rerouted (the spare flops' clk leaves and at most 50 more) | 188 | 37 leaves and 20 released nets (131 nets with the 74 new ones) | met, but the database fails routing |
-| setup WNS at SS (at least +25 ps) | +32.9 ps | +34.4 ps | met |
-| hold WNS at SS / TT / FF, both modes (at least +6.0 ps) | +25.3 / +18.2 / +10.0 ps | +25.3 / +16.9 / +8.7 ps | met |
-| `clk` skew at SS, all flops (within 50 ps) | 39.9 ps | 39.9 ps (targets script), insertion 303.9 ps | met |
+| largest distance from a standard cell to a complete island (at most 25 um) | - | 24.60 um, from `hold6475` (own `spare-report`) | met |
+| start nets rerouted (the spare flops' clk leaves and at most 50 more) | 188 | the 37 leaves and 32 more, each named by its violation (143 nets with the 74 new ones) | met |
+| setup WNS at SS (at least +25 ps) | +32.9 ps | +39.3 ps | met |
+| hold WNS at SS / TT / FF, both modes (at least +6.0 ps) | +25.3 / +18.2 / +10.0 ps | +25.3 / +17.5 / +9.4 ps | met |
+| `clk` skew at SS, all flops (within 50 ps) | 39.9 ps (targets script), 35.8 ps in sign-off | 43.5 ps (targets script, which counts the spare flops), 39.4 ps in sign-off | met |
 | static IR drop (within 2%) | 1.57% / 1.89% | 1.89% (worst rail) | met |
-| power on the workload | 86.44 mW | 86.47 mW; the spares and ties add 0.18 uW of leakage at TT (2.7469 against 2.7465 mW) | stated |
-| own scripts on the spare netlist | pass | scan shift through all nine chains (386, 386, 385, 386, 385, 386, 385, 386, 94), four-state reset, targets with spares apart, no 256x128, floorplan and scan check (37 spare flops set aside), spare report | met; hand-off views built, hand-off check not run |
+| power on the workload | 86.44 mW | 86.47 mW; the spares and ties add 0.18 uW of leakage at TT (2.74669 against 2.74651 mW) | stated |
+| own scripts on the spare netlist | pass | scan shift through all nine chains (386, 386, 385, 386, 385, 386, 385, 386, 94), four-state reset, targets with spares apart, no 256x128, floorplan and scan check (37 spare flops set aside), spare report and its bad case, the floorplan check's bad case, abstract and hand-off checks | met |
+
+The `reserved_field` case of release 1.2's bench gains resets in flight, the first transfer after
+each reset, verdict back-pressure and a run of its refill-tick guard, and passes under both the
+ECO and the spare configurations; mutants stay at 30 of 30 and 20 of 20.
 
 **Release 1.2 is commit 4c2247e.** It changes the block's function by one ECO on the routed
 database of release 1.1: a gateway message with any of bits 31:28 set is rejected for format
@@ -189,12 +193,19 @@ Open items and known weaknesses:
   Power and IR drop);
 - the Murphi models run with `make model` and are not in CI (about four minutes each).
 
-Known weaknesses and open items of the release 1.3 spare stage (runs, spares_01_islands):
+Known weaknesses of release 1.3 (runs, spares_01_islands):
 
-- the spare configuration has not passed sign-off: the router skips corner spacing and
-  end-of-line rules between its own wires and the held special wires, and the fixes tried so far
-  (releasing every held net that the die check names, then blockages at the violations) either
-  cascaded or blocked pin access;
+- the routing session takes the non-default rules off the clock nets, since the router reads
+  their pin vias back without taper and flags the rule's spacing at every pin; the new wires
+  therefore keep the tech rules' spacing from the clock wires, not the rules' double spacing, and
+  a rerouted net with such a rule keeps no taper marks. Sign-off holds every net to the LEF's
+  spacing as well;
+- 8 of the 32 changed start nets are named by the nearest violation of the pass reports, since
+  the router moved them inside a violation's window without a violation of their own; the
+  router writes no report of its first pass (365 violations, all between new and held wires);
+- the router's own check of the spliced routing over the whole die flags 6 spots on new or
+  changed wires and 249 among untouched start wires, where sign-off's routing check and the DRC
+  deck find none; the stage no longer runs it (runs, spares_01_islands);
 - 29 of the 37 spare flops hang on gated `clk` leaves, because the 290 flops of the free-running
   tree stand in the middle of the band and a wire from there would put a spare flop at the west
   end or in a channel after the latest start flop. A fix that needs the free-running clock moves
@@ -228,8 +239,8 @@ Known weaknesses of the release 1.2 ECO (runs, eco-02):
 
 Tools the project needs, all on the build machine: the `signoff` command (the sign-off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang built in), Verilator, Icarus Verilog,
-KLayout, jq and, for `make model` only, rumur. A full `make signoff` takes about 80 minutes on
-8 threads, most of it in the two detailed routings.
+KLayout, jq and, for `make model` only, rumur. A full `make signoff` takes about 150 minutes on
+8 threads, most of it in the detailed routings and the three sign-offs.
 
 | command | what it does |
 |---|---|
@@ -257,10 +268,10 @@ KLayout, jq and, for `make model` only, rumur. A full `make signoff` takes about
 | `make model` | the Murphi models, outside CI |
 
 `build/` holds every result and is never committed. Release 1.1's figures above come from run
-full-04 and release 1.2's from runs eco-02 and rel-1.2, which `runs/runs.rst` lists with the other
-runs and their records. `runs/signoff.csv` holds the figures that sign-off's record check
-compares against: full-04's for `risk_gate` and eco-02's for `risk_gate_eco`. The spare
-configuration has no rows yet, so its record check fails until a run passes and is recorded.
+full-04, release 1.2's from runs eco-02 and rel-1.2 and release 1.3's from runs spares-06 and
+rel-1.3, which `runs/runs.rst` lists with the other runs and their records. `runs/signoff.csv`
+holds the figures that sign-off's record check compares against: full-04's for `risk_gate`,
+eco-02's for `risk_gate_eco` and spares-06's for `risk_gate_spares`.
 
 ## Layout of the repository
 
