@@ -275,3 +275,73 @@ run that covers it.
      - The specification states that the spares are a provision for metal-only fixes and no part
        of the planned size, and the targets script counts them apart.
      - equiv of the spare configuration against release 1.2's netlist, targets
+
+Release 1.4 order cancels
+-------------------------
+
+The plan for the metal-only cancel fix was read once for faults against the requirements, the
+release 1.2 and 1.3 stages and the tool documentation, before the stage was written. Each row is
+a failing case of that plan, with the fix as built and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 34 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A detailed router limited to M4 stops on the 107 start nets whose pins lie on M5 (register
+       port, clock, reset and scan pins, DRT-415), or stacks new vias onto them.
+     - serious
+     - The router keeps the flow's M2 to M7. The fix's nets alone are routed globally, with no
+       capacity on M5 to M7 for the session, and their guides bind in the incremental passes.
+       The stage fails when a routed or changed net differs from its start on V4 or above.
+     - the stage's layer check (run cancel-01: no net changes a layer from V4 up), the
+       ``frozen`` layers item of the cancel sign-off
+   * - C2
+     - A start net that gains a pin keeps its wire, so the incremental passes, which route only
+       nets without wires, leave the new pin open, or route it off the held layers.
+     - serious
+     - Each net whose pins change loses its wire and is rerouted whole. The taps are chosen by
+       query as the nets next to their registers whose wiring lies on M4 or below, and the
+       stage prints their layers and stops on any above M4. The net that loses
+       ``reserved_join/B`` is rerouted too, and both tie nets that lose a spare's inputs.
+     - the tap lines of the stage's log, the ``nets_rerouted`` goal, the routing check of the
+       cancel sign-off
+   * - C3
+     - Comparing the fan-in cones of the resynthesized and routed netlists cannot find the gate
+       to change: the resynthesis numbers its nets afresh, ``reserved_join`` exists only in the
+       routed database, and the changed registers' cone holds the kill-bit select.
+     - serious
+     - The splice is found by query, ``reserved_join/B`` driven through ``reserved_inverter``
+       from the QN of ``in_reserved``, and the kind bit as the QN of ``in_data[0]``. ``equiv``
+       against the resynthesized netlist proves the whole change.
+     - the splice lines of the stage's log, ``equiv`` of the cancel sign-off
+   * - C4
+     - A one-gate fix (the island's only NOR2) leaves its island incomplete and breaks the 25 um
+       reach, and a spare report that only knows tied spares fails on the used ones or loses
+       its bad case.
+     - serious
+     - The fix takes a NAND2 and an inverter from one island, of which each island holds two,
+       so the island stays complete. The spare report takes the list of used spares, checks
+       that each drives what the list says and counts only free spares for completeness and
+       reach; without a list it is release 1.3's report.
+     - ``spare-report`` with and without the list, ``spare-report-bad`` (five faults) and
+       ``spare-report-unlisted-bad`` (a loaded spare not on the list)
+   * - C5
+     - Release 1.3's finish step places fill again, which on a filled start fills the rows twice
+       (DPL-0033, as the first ECO run saw).
+     - minor
+     - The stage places no filler, keeps the start's fill and fails unless the fill count equals
+       the start's.
+     - the fill line of the stage's log, the ``frozen`` base layers item
+   * - C6
+     - Masking the kind bit into ``in_reserved``'s D puts new gates and load on the gateway's
+       376 ps from pin to flop.
+     - minor
+     - The change is made after the input registers, so the fix is a register-to-register path
+       and the gateway paths keep their gates.
+     - the fix path's slack in the stage's log, the port budgets of the cancel sign-off

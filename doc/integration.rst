@@ -12,7 +12,8 @@ named.
 
 Release 1.2 is release 1.1 with one functional ECO on its routed database (runs, eco-02). A
 gateway message with any of bits 31:28 set is now rejected for format (Interface of risk_gate,
-Gateway message), so the gateway must send these bits as zero. Ports, pins, outline and the
+Gateway message), so the gateway must send these bits as zero, which release 1.4 keeps for new
+orders only. Ports, pins, outline and the
 place of every release 1.1 cell are unchanged, and 11 cells are added beside the west pins and
 the ingress. The gateway port keeps its budgets, and ``gw_data[31:28]`` are now read, each
 through a port buffer like every other input. Chain 0 is one flop longer (Scan chains). Release
@@ -28,6 +29,25 @@ pins and obstructions and the port budgets are release 1.2's. The spare flops ar
 ``clk`` leaves and stay off the scan chains, whose lengths are unchanged. ``make spares-views``
 builds the views into ``build/eco/spare_cells/flow/views`` (Specification, Release 1.3 spare
 cells); a later metal-only fix starts from this database.
+
+Release 1.4
+-----------
+
+Release 1.4 changes one function of release 1.3. An order cancel (kind 1) with any of bits 31:28
+set is checked as if those bits were zero, so it gets the outcome of the same cancel with the bits
+clear, where release 1.3 rejects it for format. A new order with any of the bits set is still
+rejected for format, and kinds 2 and 3 are rejected whatever the bits hold (Interface of risk_gate,
+Gateway message). The gateways may therefore carry a cancel reason code in these bits of an order
+cancel, and new orders must still send them as zero. Counters, verdict fields, latency,
+throughput and registers are unchanged, and the kind bit acts after the input registers, so the
+gateway port's timing is not touched.
+
+Release 1.4 is a metal-only change on the routed database of release 1.3, made from a two-input
+NAND and an inverter of one spare island, so no cell is added or moved (Specification of
+risk_gate, Release 1.4 order cancels). Only masks below V4 change, that is the metal and via
+layers M1 to M4 and V1 to V3 at most. The abstract LEF's pins and obstructions are unchanged.
+Every view is regenerated from the release 1.4 database by ``make cancel-views`` into
+``build/eco/cancel_reserved/flow/views``, and these views replace release 1.3's.
 
 Clocks
 ------

@@ -59,7 +59,7 @@ bits        field        meaning
 17:8        trader       trader, 0 to 1023
 25:18       firm         firm, 0 to 255
 27:26       legs         number of legs minus one
-31:28       (reserved)   zero, see below
+31:28       (reserved)   see below
 63:32       order_id     echoed in the verdict
 79:64       leg 0        see below
 95:80       leg 1
@@ -70,11 +70,28 @@ bits        field        meaning
 Each leg is 16 bits: ``[15:14]`` product group, ``[13]`` side (0 buy, 1 sell) and ``[12:0]``
 quantity in lots. Legs beyond the leg count are ignored.
 
-Bits 31:28 are reserved for fields that the gateway will add later, and the gateway must send
-them as zero. From release 1.2 a message with any of these bits set is rejected for format, for
-every kind, order cancels included, so that no order passes whose new fields were never
-checked. Releases 1.0 and 1.1 ignore the four bits and check such a message as if they were
-zero.
+Bits 31:28 are reserved, and a new order must carry them as zero. From release 1.4 an order
+cancel may carry a cancel reason code there, which the block does not read. A message with any
+of the four bits set is handled as follows:
+
+=========  ======================================================================
+release    message with any of bits 31:28 set
+=========  ======================================================================
+1.0, 1.1   every kind is checked as if the bits were zero
+1.2, 1.3   every kind is rejected for format, order cancels included
+1.4        a new order is rejected for format, and an order cancel is checked as
+           if the bits were zero
+=========  ======================================================================
+
+Kinds 2 and 3 are rejected for format in every release, whatever the four bits hold. In release
+1.4 an order cancel with reserved bits set gets the outcome of the same cancel with the bits
+clear, for every check. It can therefore be accepted, or rejected for format (a leg in use with
+quantity 0), kill, throttle or purge.
+
+Releases 1.2 and 1.3 reject the bits on every kind, so that no order passes whose new fields were
+never checked. Release 1.4 takes order cancels out of that rule for two reasons. A rejected cancel
+leaves its order live on the book, which is the larger risk, and the gateways will start to carry
+a cancel reason code in these bits of an order cancel. New orders keep the check of release 1.2.
 
 Verdict
 -------
@@ -96,7 +113,9 @@ bits        field        meaning
 code    reason          cause
 ======  ==============  ========================================================
 0       accepted
-1       format          kind 2 or 3, a leg in use with quantity 0, or a reserved bit set
+1       format          kind 2 or 3, a leg in use with quantity 0, or a reserved bit set on
+                        a new order (on any kind in releases 1.2 and 1.3, on none in 1.0
+                        and 1.1)
 2       kill            the firm or the whole gate is killed
 3       throttle        the session's token bucket is empty
 4       purge           squashed by an older message's breach
@@ -135,7 +154,8 @@ every older live message that was accepted, since accepted messages update the s
 order.
 
 Format and kill
-  Kind 2 or 3, or a used leg of quantity 0, gives reason format. A message of a killed firm, or
+  Kind 2 or 3, or a used leg of quantity 0, gives reason format, and so does a reserved bit set
+  on a new order from release 1.2 on (Gateway message). A message of a killed firm, or
   any message while the global kill is set, gives reason kill.
 
 Session throttle

@@ -432,6 +432,23 @@ Metal-only fixes
   ``[frozen]`` table of such a release keeps ``base_layers``. A spare flop that joins a chain is
   stitched by its SI and SE in the same way.
 
+Release 1.4 order cancels
+-------------------------
+
+Release 1.4 checks an order cancel as if bits 31:28 were zero, for every check and outcome. A new
+order with any of the bits set is still rejected for format, and kinds 2 and 3 are rejected
+whatever the bits hold. Releases 1.0 and 1.1 ignore the bits, and releases 1.2 and 1.3 reject them
+on every kind (Interface of risk_gate, Gateway message). Order cancels are taken out of the check
+because a cancel rejected for format leaves its order live on the book, which is the larger risk,
+and because the gateways will start to carry a cancel reason code in these bits of an order
+cancel. No counter, verdict field, latency, throughput or register changes.
+
+In the RTL the kind bit masks the held ``in_reserved`` after the input registers, so the format
+error becomes ``in_kind[1] | (in_reserved & ~in_kind[0])`` and the gateway's input timing is not
+touched. ``eco/cancel_reserved`` holds the RTL and bench patches, which make applies after those of
+release 1.2. Release 1.4 is built as a metal-only fix on the routed database of release 1.3, from
+a two-input NAND and an inverter of one spare island (Release 1.3 spare cells, Metal-only fixes).
+
 Budgets
 -------
 

@@ -56,6 +56,7 @@ set types [dict keys $mix]
 
 # SPARE AND TIE CELLS
 set spares [dict create]
+set spare_names [dict create]
 set tie_cells [dict create]
 set spare_count 0
 set tie_count 0
@@ -81,6 +82,7 @@ foreach inst [$block getInsts] {
     }
     set same_type [expr { [dict exists $spares $island $type] ? [dict get $spares $island $type] : {} }]
     dict set spares $island $type [linsert $same_type end $inst]
+    dict set spare_names $name $inst
     incr spare_count
   } else {
     fail "$name is named as a spare but not as a spare type or tie cell of an island"
@@ -95,6 +97,63 @@ foreach inst [$block getInsts] {
 }
 if { $spare_count == 0 } {
   fail "no spare cells in $database"
+}
+
+# LIST OF USED SPARES
+# A list that is given but names no spare fails, so that an empty or cut
+# list cannot pass as a database without used spares.
+set used_file [expr { [info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : "" }]
+set used [dict create]
+if { $used_file ne "" } {
+  set text ""
+  set readable 0
+  if { ![file exists $used_file] } {
+    fail "spare list $used_file is missing"
+  } elseif { [catch { set channel [open $used_file r]; set text [read $channel]; close $channel } message] } {
+    fail "spare list $used_file cannot be read: $message"
+  } else {
+    set readable 1
+  }
+  set number 0
+  foreach line [split $text "\n"] {
+    incr number
+    if { [string trim $line] eq "" || [string index $line 0] eq "#" } {
+      continue
+    }
+
+    # Instance, output net, inputs, loads and function
+    set parsed [regexp {^([^ ,]+) ([^ ,]+) ([^ ]+) ([^ ]+) ([^ ].*)$} $line -> name net inputs loads function]
+    set pins [dict create]
+    set load_pins {}
+    if { $parsed } {
+      foreach item [split $inputs ,] {
+        if { ![regexp {^([A-Za-z0-9_]+)=([^ ,=]+)$} $item -> pin pin_net] || [dict exists $pins $pin] } {
+          set parsed 0
+        } else {
+          dict set pins $pin $pin_net
+        }
+      }
+      foreach item [split $loads ,] {
+        if { ![regexp {^[^ ,]+/[A-Za-z0-9_]+$} $item] || $item in $load_pins } {
+          set parsed 0
+        } else {
+          lappend load_pins $item
+        }
+      }
+    }
+    if { !$parsed } {
+      fail "spare list line $number does not parse: $line"
+    } elseif { ![dict exists $spare_names $name] } {
+      fail "spare list line $number names $name, which is not a spare"
+    } elseif { [dict exists $used $name] } {
+      fail "spare list line $number names $name again"
+    } else {
+      dict set used $name [dict create net $net inputs $pins loads $load_pins function $function]
+    }
+  }
+  if { $readable && [dict size $used] == 0 } {
+    fail "spare list $used_file names no spare"
+  }
 }
 
 # TIE NETS
@@ -198,6 +257,9 @@ dict for { island by_type } $spares {
   dict for { type insts } $by_type {
     foreach inst $insts {
       set name [$inst getName]
+      if { [dict exists $used $name] } {
+        continue
+      }
       foreach iterm [$inst getITerms] {
         if { ![signal_pin $iterm] } {
           continue
@@ -207,8 +269,10 @@ dict for { island by_type } $spares {
         if { [$iterm isOutputSignal] } {
           if { $net != "NULL" } {
             set others [expr { [llength [$net getITerms]] - 1 + [llength [$net getBTerms]] }]
-            if { $others > 0 } {
+            if { $others > 0 && $used_file eq "" } {
               fail "spare output $pin is loaded on net [$net getName] ($others other pins)"
+            } elseif { $others > 0 } {
+              fail "spare output $pin is loaded on net [$net getName] ($others other pins), and $name is not on the list of used spares"
             }
           }
         } elseif { $type == "sdfh" && [[$iterm getMTerm] getName] == "CLK" } {
@@ -230,11 +294,70 @@ dict for { island by_type } $spares {
   }
 }
 
+# USED SPARE PINS
+# Every signal pin of a used spare must be on the net that the list gives,
+# and its output net must have exactly the listed loads.
+dict for { name entry } $used {
+  set inst [dict get $spare_names $name]
+  set listed_inputs [dict get $entry inputs]
+  set listed_net [dict get $entry net]
+  foreach iterm [$inst getITerms] {
+    if { ![signal_pin $iterm] } {
+      continue
+    }
+    set pin_name [[$iterm getMTerm] getName]
+    set pin "$name/$pin_name"
+    set net [$iterm getNet]
+    set on [expr { $net == "NULL" ? "no net" : "net [$net getName]" }]
+    if { [$iterm isOutputSignal] } {
+      if { $net == "NULL" || [$net getName] ne $listed_net } {
+        fail "used spare output $pin is on $on, the list gives $listed_net"
+        continue
+      }
+      set loads {}
+      foreach other [$net getITerms] {
+        set other_name "[[$other getInst] getName]/[[$other getMTerm] getName]"
+        if { $other_name ne $pin } {
+          lappend loads $other_name
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        lappend loads "port [$bterm getName]"
+      }
+      foreach load $loads {
+        if { $load ni [dict get $entry loads] } {
+          fail "used spare output $pin drives $load on net $listed_net, which the list does not give"
+        }
+      }
+      foreach load [dict get $entry loads] {
+        if { $load ni $loads } {
+          fail "used spare output $pin does not drive $load on net $listed_net, which the list gives"
+        }
+      }
+    } elseif { ![dict exists $listed_inputs $pin_name] } {
+      fail "used spare input $pin is on $on and not on the list"
+    } else {
+      if { $net == "NULL" || [$net getName] ne [dict get $listed_inputs $pin_name] } {
+        fail "used spare input $pin is on $on, the list gives [dict get $listed_inputs $pin_name]"
+      }
+      dict unset listed_inputs $pin_name
+    }
+  }
+  foreach pin_name [dict keys $listed_inputs] {
+    fail "used spare $name has no input $pin_name, which the list gives"
+  }
+}
+
 # ISLANDS
 # Place and spread of each island, and the points of its spares by type
 set places [dict create]
 set complete {}
-say [format "%-8s %9s %9s %7s  %s  %s" island "x um" "y um" spread [join $types " "] ties]
+set used_up {}
+set header [format "%-8s %9s %9s %7s  %s  %s" island "x um" "y um" spread [join $types " "] ties]
+if { $used_file ne "" } {
+  append header "  used"
+}
+say $header
 foreach island [lsort [dict keys $spares]] {
   set cells {}
   dict for { type insts } [dict get $spares $island] {
@@ -258,29 +381,42 @@ foreach island [lsort [dict keys $spares]] {
     set spread [expr { max($spread, abs($x - $centre_x) + abs($y - $centre_y)) }]
   }
 
+  # Free spares by type
   set counts {}
   set whole 1
+  set island_used 0
   foreach type $types {
-    if { [dict exists $spares $island $type] } {
-      set insts [dict get $spares $island $type]
-      set points {}
-      foreach inst $insts {
-        lappend points [centre_of $inst]
-      }
-      dict set places $island $type $points
-      lappend counts [format "%[string length $type]d" [llength $insts]]
-    } else {
+    if { ![dict exists $spares $island $type] } {
       fail "island $island lacks $type"
       set whole 0
       lappend counts [format "%[string length $type]s" -]
+      continue
+    }
+    set points {}
+    foreach inst [dict get $spares $island $type] {
+      if { [dict exists $used [$inst getName]] } {
+        incr island_used
+      } else {
+        lappend points [centre_of $inst]
+      }
+    }
+    dict set places $island $type $points
+    lappend counts [format "%[string length $type]d" [llength $points]]
+    if { [llength $points] == 0 } {
+      lappend used_up [list $island $type]
+      set whole 0
     }
   }
   if { $whole } {
     lappend complete [list $island $centre_x $centre_y $spread]
   }
   set ties [expr { [dict exists $tie_cells $island] ? [dict size [dict get $tie_cells $island]] : 0 }]
-  say [format "%-8s %9.2f %9.2f %7.2f  %s  %4d" $island [um $centre_x] [um $centre_y] [um $spread] \
+  set row [format "%-8s %9.2f %9.2f %7.2f  %s  %4d" $island [um $centre_x] [um $centre_y] [um $spread] \
     [join $counts " "] $ties]
+  if { $used_file ne "" } {
+    append row [format "  %4d" $island_used]
+  }
+  say $row
 }
 foreach island [dict keys $tie_cells] {
   if { ![dict exists $spares $island] } {
@@ -288,10 +424,25 @@ foreach island [dict keys $tie_cells] {
   }
 }
 
+# USED SPARES
+# An island whose last free spare of a type is used is no longer complete,
+# which the reach below judges, so it is listed but does not fail.
+if { $used_file ne "" } {
+  say ""
+  say [format "%-24s %-24s %s" "used spare" "output net" function]
+  dict for { name entry } $used {
+    say [format "%-24s %-24s %s" $name [dict get $entry net] [dict get $entry function]]
+  }
+  foreach entry $used_up {
+    lassign $entry island type
+    say "island $island has no free $type and is not complete"
+  }
+}
+
 # REACH OF THE ISLANDS
 # Manhattan distance between cell centres. The distance to an island is the
-# largest over the types of the mix of the distance to its nearest spare of
-# that type. An island is at least its centre distance less its spread away,
+# largest over the types of the mix of the distance to its nearest free
+# spare of that type. An island is at least its centre distance less its spread away,
 # which cuts the search.
 proc island_distance { x y island } {
   set distance 0
@@ -374,6 +525,9 @@ if { $largest >= 0 } {
 }
 say "islands: [dict size $spares], complete: [llength $complete]"
 say "spare cells: $spare_count"
+if { $used_file ne "" } {
+  say "used spares: [dict size $used], free spares: [expr { $spare_count - [dict size $used] }]"
+}
 say "tie cells: $tie_count"
 say "other standard cells: $cell_count"
 if { $cell_count > 0 } {

@@ -4,14 +4,17 @@ SPARES_FINAL_ODB ?= build/eco/spare_cells/flow/results/asap7/risk_gate/spares/6_
 SPARES_FINAL_SDC  = $(SPARES_FINAL_ODB:.odb=.sdc)
 SPARE_CHECK_WORK := build/checks_spares
 
-.PHONY: spare-report spare-report-bad spare-check-floorplan spare-check-floorplan-bad
+.PHONY: spare-report spare-report-bad spare-report-unlisted-bad spare-check-floorplan spare-check-floorplan-bad
 
 # SPARE REPORT
 # Islands, reach and count of the spares, read from the database alone,
-# for database $(1) in work folder $(2)
+# for database $(1) in work folder $(2). SPARE_USED names the list of spares
+# that an ECO used, and is empty for release 1.3.
+SPARE_USED :=
+
 define spare_report
 	@mkdir -p $(2)
-	@SPARE_ODB=$(1) SPARE_REPORT=$(2)/spare_report.txt timeout 900 \
+	@SPARE_ODB=$(1) SPARE_REPORT=$(2)/spare_report.txt SPARE_USED=$(SPARE_USED) timeout 900 \
 		$(CHECK_OPENROAD) scripts/spare_report.tcl > $(2)/spare_report.log 2>&1; status=$$?; \
 		grep -v '^Error: spare_report.tcl' $(2)/spare_report.log; \
 		test $$status -eq 0 && test "$$(tail -1 $(2)/spare_report.log)" = "SPARE REPORT PASS"
@@ -39,7 +42,7 @@ spare-report-bad: $(SPARES_FINAL_ODB)
 			echo "ERROR: tests/cases/spare_report_faults.tcl failed"; exit 1; }
 	@grep '^spare_report_faults' $(SPARE_BAD_WORK)/faults.log
 	@if $(MAKE) --no-print-directory -f flow/flow.mk -f scripts/checks.mk -f eco/spare_cells/checks.mk \
-		SPARES_FINAL_ODB=$(SPARE_BAD_WORK)/faults.odb SPARE_CHECK_WORK=$(SPARE_BAD_WORK) spare-report \
+		SPARES_FINAL_ODB=$(SPARE_BAD_WORK)/faults.odb SPARE_CHECK_WORK=$(SPARE_BAD_WORK) SPARE_USED= spare-report \
 		> $(SPARE_BAD_WORK)/check.log 2>&1; then \
 		echo "ERROR: spare-report passed $(SPARE_BAD_WORK)/faults.odb"; exit 1; fi
 	@$(foreach fault,$(SPARE_BAD_FAULTS),grep -q '$(SPARE_BAD_LINE_$(fault))' $(SPARE_BAD_WORK)/check.log || \
@@ -49,6 +52,34 @@ spare-report-bad: $(SPARES_FINAL_ODB)
 	@grep -m 6 '^FAIL' $(SPARE_BAD_WORK)/report/spare_report.txt
 	@tail -1 $(SPARE_BAD_WORK)/report/spare_report.txt
 	@echo "spare-report rejects the four faults as expected"
+
+# A copy with two more spare inverters on real loads, of which the list
+# names one. The other must give the only FAIL line. SPARE_USED, when given,
+# is the database's own list, which the copy's list keeps.
+SPARE_UNLISTED_WORK := $(SPARE_CHECK_WORK)/report_unlisted
+SPARE_UNLISTED_LINE  = FAIL: spare output $(1)/Y is loaded on net spare_case_unlisted (1 other pins), and $(1) is not on the list of used spares
+
+spare-report-unlisted-bad: $(SPARES_FINAL_ODB)
+	@rm -rf $(SPARE_UNLISTED_WORK) && mkdir -p $(SPARE_UNLISTED_WORK)
+	@SPARE_SOURCE_ODB=$(SPARES_FINAL_ODB) SPARE_SOURCE_USED=$(SPARE_USED) \
+		SPARE_FAULTS_ODB=$(SPARE_UNLISTED_WORK)/faults.odb SPARE_FAULTS_USED=$(SPARE_UNLISTED_WORK)/spares_used.txt \
+		timeout 600 $(CHECK_OPENROAD) tests/cases/spare_report_unlisted.tcl > $(SPARE_UNLISTED_WORK)/faults.log 2>&1 || \
+		{ grep -E '^Error|^\[ERROR' $(SPARE_UNLISTED_WORK)/faults.log; \
+			echo "ERROR: tests/cases/spare_report_unlisted.tcl failed"; exit 1; }
+	@grep '^spare_report_unlisted' $(SPARE_UNLISTED_WORK)/faults.log
+	@if $(MAKE) --no-print-directory -f flow/flow.mk -f scripts/checks.mk -f eco/spare_cells/checks.mk \
+		SPARES_FINAL_ODB=$(SPARE_UNLISTED_WORK)/faults.odb SPARE_CHECK_WORK=$(SPARE_UNLISTED_WORK) \
+		SPARE_USED=$(SPARE_UNLISTED_WORK)/spares_used.txt spare-report > $(SPARE_UNLISTED_WORK)/check.log 2>&1; then \
+		echo "ERROR: spare-report passed $(SPARE_UNLISTED_WORK)/faults.odb"; exit 1; fi
+	@spare=$$(sed -n 's/^spare_report_unlisted: unlisted \([^ ]*\) drives .*/\1/p' $(SPARE_UNLISTED_WORK)/faults.log); \
+		test -n "$$spare" && \
+		grep -qxF "$(call SPARE_UNLISTED_LINE,$$spare)" $(SPARE_UNLISTED_WORK)/report/spare_report.txt && \
+		test "$$(grep -c '^FAIL' $(SPARE_UNLISTED_WORK)/report/spare_report.txt)" -eq 1 || \
+		{ echo "ERROR: spare-report did not fail the unlisted spare alone, see $(SPARE_UNLISTED_WORK)/check.log"; \
+			exit 1; }
+	@grep -E '^spare_|^largest|^used spares|^FAIL' $(SPARE_UNLISTED_WORK)/report/spare_report.txt
+	@tail -1 $(SPARE_UNLISTED_WORK)/report/spare_report.txt
+	@echo "spare-report rejects the unlisted spare as expected"
 
 # FLOORPLAN AND SCAN CHECK
 # The check reads 3_place and 1_synth of its results folder, so variant $(3)

@@ -121,15 +121,20 @@ spares-check-own: $(SPARES_FINAL_ODB) $(ECO_SOURCE_DONE)
 # SIGN-OFF
 # The spare configuration, then the own scripts and hand-off checks on the
 # spare database. Each part runs even when an earlier one fails.
-.PHONY: spares-signoff
+.PHONY: spares-signoff spares-own
 
-spares-signoff: spares-final spares-views $(ECO_SYNTH) $(ECO_SOURCE_DONE)
+spares-own: spares-final $(ECO_SOURCE_DONE)
 	@status=0; \
-	signoff run $(SPARES_CONFIG) -j $(JOBS) --out $(SPARES_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory spares-check-own || status=1; \
 	$(MAKE) --no-print-directory spare-check-floorplan || status=1; \
 	$(MAKE) --no-print-directory spare-report || status=1; \
 	$(MAKE) --no-print-directory spare-report-bad || status=1; \
 	$(MAKE) --no-print-directory spare-check-floorplan-bad || status=1; \
+	exit $$status
+
+spares-signoff: spares-final spares-views $(ECO_SYNTH) $(ECO_SOURCE_DONE)
+	@status=0; \
+	signoff run $(SPARES_CONFIG) -j $(JOBS) --out $(SPARES_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory spares-own || status=1; \
 	$(MAKE) --no-print-directory spares-check-handoff || status=1; \
 	exit $$status
