@@ -57,6 +57,10 @@ spares-06  13b30d7   spare stage,    +39.3    0         +9.4   0            0   
 rel-1.3    851cfc1   GDS, ECO,       +39.3    0         +9.4   0            0     3,099 um2     clean checkout, make signoff and --release
                      spares,                                                                    of three configurations: SIGNOFF PASS
                      sign-off
+cancel-01  bb77ad4   cancel stage,   +39.3    0         +9.4   0            0     3,099 um2     release 1.4 fix from two spares of i09: 6
+                     own scripts                                                                nets, masks M1 to M4; design failed on 13 runs
+cancel-02  bb77ad4   sign-off        +39.3    0         +9.4   0            0     3,099 um2     12-run bench: SIGNOFF PASS, 30 checks,
+                                                                                                figures recorded
 =========  ========  ==============  =======  ========  =====  ===========  ====  ============  ===========================================
 
 Records: ``place_01_grid_stall.rst``, ``place_02_density.rst``, ``place_03_sdc_copies.rst``,
@@ -64,7 +68,8 @@ Records: ``place_01_grid_stall.rst``, ``place_02_density.rst``, ``place_03_sdc_c
 ``full_02_second_pass.rst``, ``eco_01_hold.rst``, ``full_03_closure.rst``,
 ``clock_02_balance_trials.rst``, ``release_1_0.rst``, ``scan_01_groups.rst``,
 ``hold_01_margins.rst``, ``release_1_1.rst``, ``eco_02_reserved_field.rst``, ``release_1_2.rst``,
-``spares_01_islands.rst`` (spares-01 to spares-06), ``release_1_3.rst``.
+``spares_01_islands.rst`` (spares-01 to spares-06), ``release_1_3.rst``,
+``cancel_01_fix.rst`` (cancel-01 and cancel-02).
 From full-01 on, WNS is sign-off's setup slack at SS and hold its worst hold slack over every
 corner and mode, on the routed SPEF with propagated clocks. The DRC count is the sign-off deck's
 count of rules that stock blocks do not break, over the windows it drew. The overflow figure of place-04 is the placer's routability estimate

@@ -14,6 +14,21 @@ risk_gate,setup_slack_ns,0.033084
 risk_gate,synth_cells,20567
 risk_gate,timed_endpoints,15863
 risk_gate,wire_length_um,309598
+risk_gate_cancel,bench_cycles_per_message,2
+risk_gate_cancel,bench_latency_cycles,7
+risk_gate_cancel,cell_area_um2,3098.67
+risk_gate_cancel,core_area_um2,29971.8
+risk_gate_cancel,die_area_um2,31492.8
+risk_gate_cancel,excepted_endpoints,356
+risk_gate_cancel,exceptions,24
+risk_gate_cancel,hold_slack_ns,0.009432
+risk_gate_cancel,max_delays_ns,1.176
+risk_gate_cancel,period_ns,1.176
+risk_gate_cancel,power_mw,86.4665
+risk_gate_cancel,setup_slack_ns,0.039251
+risk_gate_cancel,synth_cells,21022
+risk_gate_cancel,timed_endpoints,15867
+risk_gate_cancel,wire_length_um,310442
 risk_gate_eco,bench_cycles_per_message,2
 risk_gate_eco,bench_latency_cycles,7
 risk_gate_eco,cell_area_um2,3049.04

@@ -217,3 +217,25 @@ written, and not yet on a stage database.
 The picture is the routed die of the release run (rel-1.3, the same database as spares-06) with
 its M1 and M2 wiring and the 37 islands highlighted, drawn by ``eco/spare_cells/spares_image.tcl``
 from the release build. Layers above M2 are left out, since they cover the islands at this scale.
+
+The router's own die check, read again
+--------------------------------------
+
+We repeated the router's whole-die check (``drt::check_drc``) on the spliced DEF of spares-06 and
+on release 1.2's routed database, DEF and database alike, and read ten of the flagged places,
+three of them among the six on new or changed nets. All 249 flags among start wires appear at the
+same places, with the same rules and nets, on release 1.2, and at each place read the wiring is
+continuous or at the spacing that the LEF allows: an 8 nm gap between two via landings that the
+wire fills, a 9 nm patch that abuts a landing and a wire, a corner of a via landing taken without
+its wire. The flags follow the checker's own windows and not the layout. Every flag lies within
+30 nm of a line about 4.0 um beyond a window's edge, where the window reads a via but not the
+wire or patch beside it, so the checker sees false line ends, gaps, corners and narrow pieces.
+With the gcells at 0.60 um, 2.428 um or moved by half a gcell every flag moves, and none survives
+across three grids, which also accounts for the four flags on the new tie net ``spare_i36_hi``.
+The kit's deck, run in 3 x 3 um windows around all 255 places, judged no metal rule there.
+
+A metal-only fix therefore goes by sign-off's routing check, which runs the same checker at two
+window sizes and keeps only flags found at both, together with the kit's deck. Not established:
+why the reach is 4.0 um (inferred from the marker shapes, the tool's source is not on the
+machine), whether such a window line can hide a real violation, and the deck at the macro pins of
+one place, which the small windows do not draw.

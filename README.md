@@ -8,9 +8,10 @@ breach or a kill also sends the order book one 48-bit mass cancel. The block is 
 ASAP7 at 850 MHz with 21 SRAM macros of the current memory release (16 `fakeram_256x64`, 4
 `fakeram7_256x32`, 1 `fakeram7_64x28`) and no 256x128 instance.
 
-![routed risk_gate](runs/routed.png)
+![routed risk_gate](runs/cancel_01_routed.png)
 
-The picture is the routed design of run full-04 (release 1.1): macro rows on the north (trader
+The picture is the routed design of run cancel-01, the release 1.4 fix on release 1.3's
+database, whose die it shows unchanged to the eye: macro rows on the north (trader
 limits and counters) and south (trader limits and firm positions) edges, the pipeline in the band
 between them, the gateway pins on the west edge, verdict and cancel pins on the east edge and the
 register port on the north edge.
@@ -32,6 +33,39 @@ share, clock skew and insertion delay), and so do the hand-off checks. `signoff/
 | 1.1 | d801284 | hold margin for the chip top, the scan hold buffers recovered at their cause | rel-1.1: 62 min, SIGNOFF PASS, `--release` PASS |
 | 1.2 | 4c2247e | a gateway message with reserved bits 31:28 set is rejected for format, as an ECO on release 1.1's routed database | rel-1.2: 80 min for both configurations, SIGNOFF PASS for each, `--release` PASS for each |
 | 1.3 | 851cfc1 | 37 islands of spare cells on release 1.2's routed database, for metal-only fixes | rel-1.3: 153 min for three configurations, SIGNOFF PASS for each, `--release` PASS for each |
+| 1.4 | open | an order cancel is no longer rejected for its reserved bits, as a metal-only fix from two spares of release 1.3 | not yet run: the cancel configuration is signed off on the working build (run cancel-02), the clean-checkout `make signoff` of all four configurations and `--release` are open |
+
+**Release 1.4 is not released yet.** Its fix, `eco/cancel_reserved`, makes an order cancel be
+checked as if bits 31:28 were zero, while a new order with any of them set stays a format reject
+and kinds 2 and 3 stay rejects (Interface of risk_gate, Gateway message). It is a change of metal
+and vias only on release 1.3's routed database: one NAND2 and one inverter of spare island
+`i09` now form `in_reserved & ~in_kind[0]` into `reserved_join/B`, no cell is added, moved or
+resized, and the fill stays. Six nets changed (both taps, both tie nets of the island and two new
+nets), and the masks that change are M1, V1, M2, V2, M3, V3 and M4. The figures below come from
+runs cancel-01 (the stage and own scripts) and cancel-02 (sign-off with the 12-run bench), on the
+working build of the landing commit, whose start is rel-1.3's own build (runs, cancel_01_fix).
+The second picture shows the fix's cells and wiring (runs, cancel_01_fix.png).
+
+| figure (release 1.4 target) | release 1.3 (spares-06, rel-1.3) | release 1.4 (cancel-01, cancel-02) | state |
+|---|---|---|---|
+| sign-off of the cancel configuration, same locked limits | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks passed, both modes, every corner, `frozen` (17 items, layers V4 to M9 held) and `equiv` included; `record` wrote its first rows | met on the working build |
+| `frozen`: cells added / removed / moved / resized | 481 / 0 / 0 / 0 | 0 / 0 / 0 / 0; base layers, fill and clock tree kept | met |
+| layers changed | every layer (new cells) | M1, V1, M2, V2, M3, V3, M4; none from V4 up | met |
+| nets rerouted (the nets whose pins change and at most 20 more) | 143 | 6: both taps, both tie nets of `i09`, two new nets; no start net released | met |
+| setup WNS at SS (at least +25 ps), and the fix path | +39.3 ps | +39.3 ps; the fix path +718.0 ps at the placement estimate before routing | met |
+| hold WNS at SS / TT / FF, both modes (at least +6.0 ps) | +25.3 / +17.5 / +9.4 ps | +25.3 / +17.5 / +9.4 ps; the fix path +99.6 ps at FF at the placement estimate | met |
+| `clk` skew at SS, all flops (within 50 ps) | 39.4 ps sign-off, 43.5 ps targets script | 39.4 ps sign-off, 43.5 ps targets script | met |
+| static IR drop (within 2%) | 1.89% | 1.89% | met |
+| power on the workload | 86.47 mW | 86.47 mW (+0.05 uW) | stated |
+| spares | 407 free in 37 complete islands, 24.60 um | 2 used (`spare_i09_nand2_1`, `spare_i09_inv_1`), 405 free, 37 of 37 islands complete, 24.60 um | met |
+| own scripts on the cancel netlist | pass | scan shift through all nine chains (release 1.3's lengths), four-state reset of the patched RTL, targets, no 256x128, floorplan and scan check, spare report with the list and its two bad cases, abstract and hand-off checks (abstract LEF identical to release 1.3's) | met |
+| verdict latency | 7 cycles | 7 cycles in the bench on the patched RTL and both netlists (sign-off's gatesim); `make latency-figure` not run | open |
+
+Open for release 1.4: the clean-checkout `make signoff` of all four configurations (with the
+signing-off of each finished configuration overlapped with the next stage's build, not yet
+timed), `signoff run ... --release` on each, and the verdict latency figure on the patched RTL
+and the cancel netlist (`make latency-figure` was not run for it).
+
 
 **Release 1.3 is commit 851cfc1 (spare cells).** Its stage, `eco/spare_cells`, adds 37 islands
 of 11 spare cells (407 spares, 1.79% of release 1.2's 22,783 cells, and 74 tie cells) to the
@@ -193,6 +227,23 @@ Open items and known weaknesses:
   Power and IR drop);
 - the Murphi models run with `make model` and are not in CI (about four minutes each).
 
+Known weaknesses of the release 1.4 fix (runs, cancel_01_fix):
+
+- the global route of the six nets does not count the start's wires, so their guides see an
+  empty die; the router's first pass met 8 violations between new and held wires, which it
+  cleared in the next pass, and it writes no report of that first pass, so they were not read;
+- the fix path's slack (+718.0 ps setup at SS, +99.6 ps hold at FF) is the stage's placement
+  estimate before routing; sign-off's worst paths lie elsewhere and did not move;
+- as in release 1.3, the routing session takes the non-default rules off, so new wires keep the
+  LEF's spacing from clock wires, not the clock rule's double spacing;
+- none of the mutants that sign-off draws lands on the changed line; the loss of the fix shows
+  as 180 errors of the `reserved_bits` run on release 1.2's RTL. The cancel case runs first
+  after power-up in that run, since its throttle section needs the first refill tick period,
+  and the bench prints only its first 20 failures;
+- the spare share of the spare report still counts the two used spares;
+- the routing session's pass loop and violation report, and the final-report rules of
+  `cancel.mk`, repeat those of the spare stage (the `duplicates` listing of the change).
+
 Known weaknesses of release 1.3 (runs, spares_01_islands):
 
 - the routing session takes the non-default rules off the clock nets, since the router reads
@@ -205,7 +256,10 @@ Known weaknesses of release 1.3 (runs, spares_01_islands):
   router writes no report of its first pass (365 violations, all between new and held wires);
 - the router's own check of the spliced routing over the whole die flags 6 spots on new or
   changed wires and 249 among untouched start wires, where sign-off's routing check and the DRC
-  deck find none; the stage no longer runs it (runs, spares_01_islands);
+  deck find none. The 249 stand on release 1.2's database too, and every flag lies on a line
+  about 4 um beyond one of the checker's windows, where it reads a via without the wire beside
+  it; with another window grid each flag moves. The stage does not run it, and a metal-only fix
+  goes by sign-off's routing check and the deck (runs, spares_01_islands);
 - 29 of the 37 spare flops hang on gated `clk` leaves, because the 290 flops of the free-running
   tree stand in the middle of the band and a wire from there would put a spare flop at the west
   end or in a channel after the latest start flop. A fix that needs the free-running clock moves
@@ -239,16 +293,18 @@ Known weaknesses of the release 1.2 ECO (runs, eco-02):
 
 Tools the project needs, all on the build machine: the `signoff` command (the sign-off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang built in), Verilator, Icarus Verilog,
-KLayout, jq and, for `make model` only, rumur. A full `make signoff` takes about 150 minutes on
-8 threads, most of it in the detailed routings and the three sign-offs.
+KLayout, jq and, for `make model` only, rumur. A full `make signoff` took 153 minutes on
+8 threads for releases 1.1 to 1.3, most of it in the detailed routings and the sign-offs; with
+release 1.4 it runs two sign-offs in the background at 7 threads beside the builds, and has not
+been timed from a clean checkout yet.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: signoff lock, design, bench, coverage and mutants of release 1.1's and the ECO's configurations (the spare configuration has release 1.2's design and bench, so CI runs its function checks once, under `risk_gate_eco`); the flow through placement with its checks; `signoff --early` on the placed database; the floorplan and scan targets, and that check failing on a bad input |
+| `make ci` | the test command: signoff lock, design, bench, coverage and mutants of release 1.1's, the ECO's and release 1.4's configurations (the spare configuration has release 1.2's design and bench, so CI runs its function checks once, under `risk_gate_eco`); the flow through placement with its checks; `signoff --early` on the placed database; the floorplan and scan targets, and that check failing on a bad input |
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow` |
 | `make final` | the clock tree with its gate balance, routing, fill, the final report of both modes, the routed picture and the GDS |
 | `make views` | the hand-off views in `build/flow/views`: GDS, abstract LEF, Liberty for each corner, netlist, SPEF and an SDC per mode, then the abstract against flat timing |
-| `make signoff` | everything above from a clean checkout, every check of `signoff/risk_gate.toml` in both modes at every corner, then the project's own scripts (`make check-own`: scan shift, four-state reset, targets and the 256x128 search) and the hand-off SDC check; then the same for the ECO with `signoff/risk_gate_eco.toml`, `make eco-check-own`, `make eco-check-floorplan` and `make eco-check-handoff`; then `make spares-signoff` |
+| `make signoff` | everything above from a clean checkout, every check of `signoff/risk_gate.toml` in both modes at every corner, then the project's own scripts (`make check-own`: scan shift, four-state reset, targets and the 256x128 search) and the hand-off SDC check; then the same for the ECO with `signoff/risk_gate_eco.toml`, `make eco-check-own`, `make eco-check-floorplan` and `make eco-check-handoff`, for the spares (`make spares-own`, `make spares-check-handoff`) and for release 1.4 (`make cancel-own`, `make cancel-check-handoff`); two sign-off runs at a time go in the background while the own scripts and the next stages run |
 | `make check-handoff` | after `make signoff`: each hand-off SDC read alone in OpenSTA, its port slacks against sign-off's at SS and FF in both modes (`make signoff` runs it) |
 | `make check-own-bad` | each own script seen to fail on its bad input; `make check-handoff-bad` and `make check-abstract-bad` do the same for the hand-off checks |
 | `make latency-figure` | the verdict latency figure and table of Verdict latency, from the bench on the RTL and the routed netlist |
@@ -265,13 +321,19 @@ KLayout, jq and, for `make model` only, rumur. A full `make signoff` takes about
 | `make spares-final` | the spare database's final report of both modes, routed picture, picture of the islands and GDS; `make spares-views` builds its hand-off views |
 | `make spare-report` | the islands with their place and cells by type; fails on a loaded spare output, an untied spare input, a spare without `dont_touch`, an incomplete island, a spare flop off a `clk` leaf or a cell farther than 25 um from a complete island; `make spare-report-bad` shows it failing |
 | `make spare-check-floorplan` | the floorplan and scan check on the spare database, with tied spare flops set aside; `make spare-check-floorplan-bad` shows an unstitched flop that is not a spare failing |
+| `make cancel-source` | release 1.2's patches and `eco/cancel_reserved`'s RTL and bench patches applied to a copy of the sources in `build/eco/cancel_reserved/src`; `make cancel-synth` synthesizes it, the netlist that equiv compares |
+| `make cancel-stage` | the cancel fix on release 1.3's routed database, in variant `cancel` of `build/eco/cancel_reserved/flow`: the splice and taps found by query, two spares of one island rewired, the six changed nets routed alone below V4 with every other wire held, the list of spares used, the layer check of every changed net, the splice, and the fill count against the start's |
+| `make cancel-final` | the cancel database's final report of both modes, routed picture, picture of the fix and GDS; `make cancel-views` builds its hand-off views |
+| `make cancel-signoff` | `signoff/risk_gate_cancel.toml`, then `make cancel-own` (scan shift, four-state reset of the patched RTL, targets, no 256x128, floorplan and scan check, spare report with the list of used spares, and its bad cases) and `make cancel-check-handoff`; `make cancel-function` runs its function checks (run by `make ci`) |
+| `make spare-report-unlisted-bad` | the spare report failing on a spare that is loaded but not on the list of used spares |
 | `make model` | the Murphi models, outside CI |
 
 `build/` holds every result and is never committed. Release 1.1's figures above come from run
 full-04, release 1.2's from runs eco-02 and rel-1.2 and release 1.3's from runs spares-06 and
 rel-1.3, which `runs/runs.rst` lists with the other runs and their records. `runs/signoff.csv`
 holds the figures that sign-off's record check compares against: full-04's for `risk_gate`,
-eco-02's for `risk_gate_eco` and spares-06's for `risk_gate_spares`.
+eco-02's for `risk_gate_eco`, spares-06's for `risk_gate_spares` and cancel-02's for
+`risk_gate_cancel`.
 
 ## Layout of the repository
 
@@ -283,9 +345,10 @@ eco-02's for `risk_gate_eco` and spares-06's for `risk_gate_spares`.
 | `model/` | Murphi models of the protocol and the pipeline |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration and the project's Tcl hooks |
-| `signoff/` | sign-off configurations of release 1.1, of the ECO and of the spare cells, locked limits, pending list |
+| `signoff/` | sign-off configurations of release 1.1, of the ECO, of the spare cells and of the cancel fix, locked limits, pending list |
 | `eco/reserved_field/` | release 1.2's ECO: RTL and bench patches, design.json, the ECO stage and its make rules |
 | `eco/spare_cells/` | release 1.3's spare stage: placement, routing with start wires held, the list of changed nets, splice, fill, its make rules and own checks |
+| `eco/cancel_reserved/` | release 1.4's metal-only fix: RTL and bench patches, design.json, the edit, routing, layer check and finish of its stage, its picture and make rules |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, design review, memory map, integration notes |
 | `runs/` | table and records of the runs |
