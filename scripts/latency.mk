@@ -1,18 +1,22 @@
-LATENCY_WORK    := build/latency
+LATENCY_WORK    ?= build/latency
 LATENCY_RUN     ?= latency-01
 LATENCY_THREADS := 3
+# The design file whose RTL and bench the figure is taken from, and the routed netlist. A later
+# release's figure passes its own design file, work folder and netlist (see its ECO's make file).
+LATENCY_DESIGN  ?= design.json
 
 # BENCH
 # +trace and +ports print every transfer and the handshake levels at every clk edge.
-LATENCY_PERIOD   = $(shell jq -r '.clocks[0].period_ns' design.json)
-LATENCY_RTL      = $(shell jq -r '.files[]' design.json)
-LATENCY_TB       = $(shell jq -r '.bench.files[]' design.json)
+LATENCY_PERIOD   = $(shell jq -r '.clocks[0].period_ns' $(LATENCY_DESIGN))
+LATENCY_RTL      = $(shell jq -r '.files[]' $(LATENCY_DESIGN))
+LATENCY_TB       = $(shell jq -r '.bench.files[]' $(LATENCY_DESIGN))
+LATENCY_INC      = $(shell jq -r '.bench.inc[]' $(LATENCY_DESIGN))
 LATENCY_MODELS  := scripts/icg_model.v tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv \
 	tb/models/fakeram7_64x28.sv
-LATENCY_SOURCES  = $(LATENCY_TB) $(wildcard tb/*.svh tests/cases/*.svh) $(LATENCY_MODELS) design.json
+LATENCY_SOURCES  = $(LATENCY_TB) $(wildcard $(addsuffix /*.svh,$(LATENCY_INC))) $(LATENCY_MODELS) $(LATENCY_DESIGN)
 LATENCY_ARGS     = +trace +ports +period_ns=$(LATENCY_PERIOD)
 LATENCY_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -j $(LATENCY_THREADS) --threads 1 \
-	-Wno-fatal -Wno-lint -Wno-style -Itb -Itests/cases --top-module risk_gate_tb -o bench
+	-Wno-fatal -Wno-lint -Wno-style $(addprefix -I,$(LATENCY_INC)) --top-module risk_gate_tb -o bench
 
 # NETLIST
 # The routed netlist runs with cell models made from the slow Liberty of the platform copy and

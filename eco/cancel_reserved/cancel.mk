@@ -145,6 +145,20 @@ $(CANCEL_FLOW)/cancel.png: $(CANCEL_FINAL_ODB) $(CANCEL_DIR)/cancel_image.tcl $(
 		timeout 300 $(FLOW_OPENROAD) $(CANCEL_DIR)/cancel_image.tcl
 	@test $$(stat -c %s $@) -lt 204800 || { echo "ERROR: $@ is over 200 kB"; exit 1; }
 
+# The fix path on the routed database with extracted wires (the stage gives
+# it at the placement estimate only)
+CANCEL_FIX_TIMING := $(CANCEL_WORK)/fix_timing.txt
+
+.PHONY: cancel-fix-timing
+
+cancel-fix-timing: $(CANCEL_FIX_TIMING)
+
+$(CANCEL_FIX_TIMING): $(CANCEL_FINAL_ODB) $(CANCEL_DIR)/fix_timing.tcl constraints/func.sdc
+	CANCEL_USED=$(CANCEL_USED) CANCEL_FIX_TIMING=$@.new timeout 900 $(CANCEL_ORFS) \
+		run RUN_SCRIPT=$(CANCEL_DIR)/fix_timing.tcl RUN_LOG_NAME_STEM=6_cancel_fix_timing
+	@test $$(wc -l < $@.new) -eq 4 || { echo "ERROR: the fix timing gave $$(wc -l < $@.new) of 4 lines"; exit 1; }
+	@mv $@.new $@
+
 # HAND-OFF VIEWS OF RELEASE 1.4
 CANCEL_SIGNOFF    := build/signoff/cancel
 CANCEL_VIEWS_MAKE  = $(MAKE) --no-print-directory VIEWS_WORK=$(CANCEL_FLOW) VIEWS_VARIANT=$(CANCEL_VARIANT) \
@@ -203,3 +217,17 @@ cancel-signoff: cancel-final cancel-views $(CANCEL_SYNTH) $(CANCEL_SOURCE_DONE)
 	$(MAKE) --no-print-directory cancel-own || status=1; \
 	$(MAKE) --no-print-directory cancel-check-handoff || status=1; \
 	exit $$status
+
+# VERDICT LATENCY OF RELEASE 1.4
+# The latency figure and table of release 1.1 (scripts/latency.mk), taken
+# from the patched RTL and bench and from the cancel database's netlist, in
+# a work folder of its own.
+CANCEL_LATENCY_WORK := build/latency_cancel
+CANCEL_LATENCY_RUN  ?= latency-1.4
+
+.PHONY: cancel-latency-figure
+
+cancel-latency-figure: $(CANCEL_FINAL_ODB) $(CANCEL_SOURCE_DONE)
+	$(MAKE) --no-print-directory -f scripts/latency.mk FLOW_PLATFORM=$(FLOW_PLATFORM) \
+		LATENCY_DESIGN=$(CANCEL_DIR)/design.json LATENCY_WORK=$(CANCEL_LATENCY_WORK) \
+		LATENCY_NETLIST=$(CANCEL_RESULTS)/6_final.v LATENCY_RUN=$(CANCEL_LATENCY_RUN) latency-figure
