@@ -124,11 +124,56 @@ wire length, vias                          310,430 um, 259,447   310,442 um, 259
 run time of the stage                      15 min                about 16 min
 =========================================  ====================  ====================
 
-Not done in this run
---------------------
+Not done in cancel-01 and cancel-02
+-----------------------------------
 
 - the latency figure on the patched RTL and the cancel netlist, the release's clean-checkout
   ``make signoff`` and ``--release`` runs, and the record of the cancel configuration's figures
   (``--record`` wrote them from cancel-02, on the working build, not from a clean checkout);
 - the fix path's slack on the extracted routing: the figures above are the stage's placement
   estimate; sign-off's worst paths lie elsewhere and are unchanged.
+
+Run cancel-03: the fix path routed, and the verdict latency
+-----------------------------------------------------------
+
+Run cancel-03 (commit d8d403b) read cancel-01's database again, on the same working build.
+``make cancel-fix-timing`` times the fix path on the routed database with the flow's extracted
+wires, read for each corner, and the functional constraints (OCV derates and uncertainty
+included); it reports the worst path through each used spare's output. In OpenSTA::
+
+    setup slow through spare_i09_nand2_1/Y    slack   749.0 ps  endpoint u_ingress.dc_reason_held[2]$_DFF_P_/D
+    hold  fast through spare_i09_nand2_1/Y    slack    80.5 ps  endpoint u_ingress.dc_reason_held[0]$_DFF_P_/D
+    setup slow through spare_i09_inv_1/Y      slack   749.0 ps  endpoint u_ingress.dc_reason_held[2]$_DFF_P_/D
+    hold  fast through spare_i09_inv_1/Y      slack    80.5 ps  endpoint u_ingress.dc_reason_held[0]$_DFF_P_/D
+
+The setup path runs from ``in_reserved`` through ``reserved_inverter``, the NAND, the inverter
+and ``reserved_join`` to a reason register (the two spares add 46.8 ps); the hold path from
+``in_data[0]`` (kind bit 0) through the same gates. The placement estimate before routing gave
++718.0 ps and +99.6 ps; the routed setup slack is 31 ps better and the hold slack 19 ps
+smaller, both far from any limit. The script reports figures and judges no limit (sign-off's
+setup and hold checks judge the whole block); it fails when the list of spares does not hold
+two, a spare is missing or has no path.
+
+``make cancel-latency-figure`` builds release 1.1's latency figure and table from the patched
+RTL and bench of release 1.4 and from the cancel database's netlist (run bench latency-1.4)::
+
+    +test=workload on the rtl bench
+    FIGURE cycles_per_message 2.000
+    FIGURE latency_cycles 7
+    workload: 7500 messages, 7500 verdicts, 69 mass cancels, 425 register accesses, 0 core resets, 45797 cycles
+    BENCH PASS
+    +test=backpressure on the rtl bench
+    BENCH PASS
+    +test=workload on the netlist bench
+    FIGURE latency_cycles 7
+    BENCH PASS
+    netlist window of accept #0: same levels as the RTL at every edge from t-2 to t+10
+    netlist verdicts: same latencies and causes as the RTL for all 7500 messages
+
+    verdict                  messages  to vd_valid  to transfer      (workload, RTL and netlist alike)
+    one slot, nothing ahead  7388      7            8
+    two or more slots        112       9            10
+    all                      7500      7 to 9       8 to 10
+
+The verdict latency of release 1.4 is seven cycles, as release 1.3's, on the patched RTL and the
+routed cancel netlist.

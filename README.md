@@ -52,14 +52,14 @@ The second picture shows the fix's cells and wiring (runs, cancel_01_fix.png).
 | `frozen`: cells added / removed / moved / resized | 481 / 0 / 0 / 0 | 0 / 0 / 0 / 0; base layers, fill and clock tree kept | met |
 | layers changed | every layer (new cells) | M1, V1, M2, V2, M3, V3, M4; none from V4 up | met |
 | nets rerouted (the nets whose pins change and at most 20 more) | 143 | 6: both taps, both tie nets of `i09`, two new nets; no start net released | met |
-| setup WNS at SS (at least +25 ps), and the fix path | +39.3 ps | +39.3 ps; the fix path +718.0 ps at the placement estimate before routing | met |
-| hold WNS at SS / TT / FF, both modes (at least +6.0 ps) | +25.3 / +17.5 / +9.4 ps | +25.3 / +17.5 / +9.4 ps; the fix path +99.6 ps at FF at the placement estimate | met |
+| setup WNS at SS (at least +25 ps), and the fix path | +39.3 ps | +39.3 ps; the fix path +749.0 ps routed, with extracted wires (cancel-03; +718.0 ps at the placement estimate before routing) | met |
+| hold WNS at SS / TT / FF, both modes (at least +6.0 ps) | +25.3 / +17.5 / +9.4 ps | +25.3 / +17.5 / +9.4 ps; the fix path +80.5 ps at FF routed (cancel-03; +99.6 ps at the placement estimate) | met |
 | `clk` skew at SS, all flops (within 50 ps) | 39.4 ps sign-off, 43.5 ps targets script | 39.4 ps sign-off, 43.5 ps targets script | met |
 | static IR drop (within 2%) | 1.89% | 1.89% | met |
 | power on the workload | 86.47 mW | 86.47 mW (+0.05 uW) | stated |
 | spares | 407 free in 37 complete islands, 24.60 um | 2 used (`spare_i09_nand2_1`, `spare_i09_inv_1`), 405 free, 37 of 37 islands complete, 24.60 um | met |
 | own scripts on the cancel netlist | pass | scan shift through all nine chains (release 1.3's lengths), four-state reset of the patched RTL, targets, no 256x128, floorplan and scan check, spare report with the list and its two bad cases, abstract and hand-off checks (abstract LEF identical to release 1.3's) | met |
-| verdict latency | 7 cycles | 7 cycles in the bench on the patched RTL and both netlists (sign-off's gatesim); `make latency-figure` not run | open |
+| verdict latency | 7 cycles | 7 cycles on the patched RTL and the cancel netlist (`make cancel-latency-figure`, run latency-1.4 in cancel-03: all 7,500 verdicts of the workload with the RTL's latencies), and in sign-off's gatesim | met |
 
 Open for release 1.4: the clean-checkout `make signoff` of all four configurations (with the
 signing-off of each finished configuration overlapped with the next stage's build, not yet
@@ -232,8 +232,9 @@ Known weaknesses of the release 1.4 fix (runs, cancel_01_fix):
 - the global route of the six nets does not count the start's wires, so their guides see an
   empty die; the router's first pass met 8 violations between new and held wires, which it
   cleared in the next pass, and it writes no report of that first pass, so they were not read;
-- the fix path's slack (+718.0 ps setup at SS, +99.6 ps hold at FF) is the stage's placement
-  estimate before routing; sign-off's worst paths lie elsewhere and did not move;
+- the fix path's routed slack (+749.0 ps setup at SS, +80.5 ps hold at FF, cancel-03) comes
+  from OpenSTA on the flow's extraction, not from sign-off, which reports only its worst paths;
+  those lie elsewhere and did not move;
 - as in release 1.3, the routing session takes the non-default rules off, so new wires keep the
   LEF's spacing from clock wires, not the clock rule's double spacing;
 - none of the mutants that sign-off draws lands on the changed line; the loss of the fix shows
@@ -325,6 +326,8 @@ been timed from a clean checkout yet.
 | `make cancel-stage` | the cancel fix on release 1.3's routed database, in variant `cancel` of `build/eco/cancel_reserved/flow`: the splice and taps found by query, two spares of one island rewired, the six changed nets routed alone below V4 with every other wire held, the list of spares used, the layer check of every changed net, the splice, and the fill count against the start's |
 | `make cancel-final` | the cancel database's final report of both modes, routed picture, picture of the fix and GDS; `make cancel-views` builds its hand-off views |
 | `make cancel-signoff` | `signoff/risk_gate_cancel.toml`, then `make cancel-own` (scan shift, four-state reset of the patched RTL, targets, no 256x128, floorplan and scan check, spare report with the list of used spares, and its bad cases) and `make cancel-check-handoff`; `make cancel-function` runs its function checks (run by `make ci`) |
+| `make cancel-fix-timing` | the fix path's worst setup slack at SS and hold slack at FF through each used spare, on the routed cancel database with extracted wires |
+| `make cancel-latency-figure` | the verdict latency figure and table of release 1.4, from the patched RTL and bench and the cancel netlist, in `build/latency_cancel` |
 | `make spare-report-unlisted-bad` | the spare report failing on a spare that is loaded but not on the list of used spares |
 | `make model` | the Murphi models, outside CI |
 
