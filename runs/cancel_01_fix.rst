@@ -177,3 +177,32 @@ RTL and bench of release 1.4 and from the cancel database's netlist (run bench l
 
 The verdict latency of release 1.4 is seven cycles, as release 1.3's, on the patched RTL and the
 routed cancel netlist.
+
+``make cancel-line-mutants`` then built nine hand-made mutants of the changed line, each in a
+copy of the patched sources with Verilator, and ran each through the 12 runs of the patched
+bench; the unmutated copy passed all 12, and every mutant failed at least one::
+
+    unmutated: passes all 12 runs
+    caught release_1_2 (format_error = in_kind[1] | in_reserved): fails 2 of 12 runs: reserved_bits, random
+    caught kind0_true (format_error = in_kind[1] | (in_reserved & in_kind[0])): fails 2 of 12 runs
+    caught and_for_or (format_error = in_kind[1] & (in_reserved & ~in_kind[0])): fails 5 of 12 runs
+    caught bit0_for_bit1 (format_error = in_kind[0] | (in_reserved & ~in_kind[0])): fails 10 of 12 runs
+    caught reserved_inverted (format_error = in_kind[1] | (~in_reserved & ~in_kind[0])): fails 12 of 12 runs
+    caught reserved_dropped (format_error = in_kind[1] | ~in_kind[0]): fails 12 of 12 runs
+    caught term_dropped (format_error = in_kind[1]): fails 2 of 12 runs
+    caught xor_for_or (format_error = in_kind[1] ^ (in_reserved & ~in_kind[0])): fails 2 of 12 runs
+    caught or_for_and (format_error = in_kind[1] | (in_reserved | ~in_kind[0])): fails 12 of 12 runs
+    LINE MUTANTS PASS: 9 mutants of the changed line caught
+
+``make cancel-line-mutants-bad`` adds a tenth mutant equivalent to the line (its terms swapped),
+which survives, and the script then fails as it should (``SURVIVED terms_swapped``, ``LINE
+MUTANTS FAIL``). Its first version, with relative folders, found no result in any run and
+failed on every mutant, which showed that a run without a result fails the script.
+
+On the same working build (whose release 1.1 database is rel-1.3's), ``make check-own-bad``,
+``make check-handoff-bad`` and ``make check-abstract-bad`` ran for the first time since full-04
+and each bad input failed as it should: the cut scan chain (SCAN SHIFT FAIL, 1 of 9 chains), the
+lost reset (RESET SIM FAIL), the SLVT-heavy and cell-heavy netlists (TARGETS FAIL on the SLVT
+share, 54.2%, and the cell count, 27,772), the stray 256x128 macro, the damaged hand-off SDC
+(a port not found, and a slack 8.2 ps off sign-off's) and the abstract with a shifted arc
+(442.78 ps against 428.29 ps flat).

@@ -62,8 +62,9 @@ cancel-01  bb77ad4   cancel stage,   +39.3    0         +9.4   0            0   
 cancel-02  bb77ad4   sign-off        +39.3    0         +9.4   0            0     3,099 um2     12-run bench: SIGNOFF PASS, 30 checks,
                                                                                                 figures recorded
 cancel-03  d8d403b   fix timing,     +39.3    0         +9.4   0            0     3,099 um2     fix path routed: +749.0 ps setup SS,
-                     latency                                                                    +80.5 ps hold FF; latency 7 cycles on
-                                                                                                patched RTL and cancel netlist
+                     latency,                                                                   +80.5 ps hold FF; latency 7 cycles on
+                     line mutants                                                               patched RTL and cancel netlist; 9 of 9
+                                                                                                line mutants caught; bad cases fail
 =========  ========  ==============  =======  ========  =====  ===========  ====  ============  ===========================================
 
 Records: ``place_01_grid_stall.rst``, ``place_02_density.rst``, ``place_03_sdc_copies.rst``,

@@ -231,3 +231,23 @@ cancel-latency-figure: $(CANCEL_FINAL_ODB) $(CANCEL_SOURCE_DONE)
 	$(MAKE) --no-print-directory -f scripts/latency.mk FLOW_PLATFORM=$(FLOW_PLATFORM) \
 		LATENCY_DESIGN=$(CANCEL_DIR)/design.json LATENCY_WORK=$(CANCEL_LATENCY_WORK) \
 		LATENCY_NETLIST=$(CANCEL_RESULTS)/6_final.v LATENCY_RUN=$(CANCEL_LATENCY_RUN) latency-figure
+
+# HAND-MADE MUTANTS OF THE CHANGED LINE
+# None of sign-off's mutants lands on the changed line, so nine mutants of
+# it run through the patched bench; the bad case adds one equivalent to the
+# line, which survives, and the script must then fail.
+CANCEL_MUTANT_JOBS := 4
+
+.PHONY: cancel-line-mutants cancel-line-mutants-bad
+
+cancel-line-mutants: $(CANCEL_SOURCE_DONE)
+	timeout 3600 $(CANCEL_DIR)/line_mutants.sh $(CANCEL_SRC) $(CANCEL_WORK)/line_mutants $(CANCEL_MUTANT_JOBS)
+
+cancel-line-mutants-bad: $(CANCEL_SOURCE_DONE)
+	@if timeout 3600 $(CANCEL_DIR)/line_mutants.sh $(CANCEL_SRC) $(CANCEL_WORK)/line_mutants_bad \
+			$(CANCEL_MUTANT_JOBS) bad > $(CANCEL_WORK)/line_mutants_bad.log 2>&1; then \
+		echo "ERROR: the line mutants pass with an equivalent mutant"; exit 1; fi
+	@grep -q '^SURVIVED terms_swapped' $(CANCEL_WORK)/line_mutants_bad.log || \
+		{ tail -5 $(CANCEL_WORK)/line_mutants_bad.log; echo "ERROR: the equivalent mutant was not the failure"; exit 1; }
+	@grep '^SURVIVED\|^LINE MUTANTS' $(CANCEL_WORK)/line_mutants_bad.log
+	@echo "cancel-line-mutants rejects the equivalent mutant as expected"

@@ -237,8 +237,11 @@ Known weaknesses of the release 1.4 fix (runs, cancel_01_fix):
   those lie elsewhere and did not move;
 - as in release 1.3, the routing session takes the non-default rules off, so new wires keep the
   LEF's spacing from clock wires, not the clock rule's double spacing;
-- none of the mutants that sign-off draws lands on the changed line; the loss of the fix shows
-  as 180 errors of the `reserved_bits` run on release 1.2's RTL. The cancel case runs first
+- none of the mutants that sign-off draws lands on the changed line; nine hand-made mutants of
+  it (`make cancel-line-mutants`, cancel-03) are each caught by the bench, two of them (the term
+  dropped, and the term's OR made an XOR) by the `reserved_bits` and random runs alone, and
+  the loss of the fix shows as 180 errors of the `reserved_bits` run on release 1.2's RTL. The
+  line mutants are not part of `make signoff` or CI (about three minutes). The cancel case runs first
   after power-up in that run, since its throttle section needs the first refill tick period,
   and the bench prints only its first 20 failures;
 - the spare share of the spare report still counts the two used spares;
@@ -328,6 +331,7 @@ been timed from a clean checkout yet.
 | `make cancel-signoff` | `signoff/risk_gate_cancel.toml`, then `make cancel-own` (scan shift, four-state reset of the patched RTL, targets, no 256x128, floorplan and scan check, spare report with the list of used spares, and its bad cases) and `make cancel-check-handoff`; `make cancel-function` runs its function checks (run by `make ci`) |
 | `make cancel-fix-timing` | the fix path's worst setup slack at SS and hold slack at FF through each used spare, on the routed cancel database with extracted wires |
 | `make cancel-latency-figure` | the verdict latency figure and table of release 1.4, from the patched RTL and bench and the cancel netlist, in `build/latency_cancel` |
+| `make cancel-line-mutants` | nine hand-made mutants of release 1.4's changed line, each through the 12 runs of the patched bench; fails on a survivor, a failing unmutated copy or a run without a result; `make cancel-line-mutants-bad` shows it failing on a mutant equivalent to the line |
 | `make spare-report-unlisted-bad` | the spare report failing on a spare that is loaded but not on the list of used spares |
 | `make model` | the Murphi models, outside CI |
 
