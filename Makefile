@@ -17,9 +17,10 @@ include eco/cancel_reserved/cancel.mk
 .PHONY: ci function early check-floorplan signoff
 
 # CI: function checks of release 1.1 and of the patched sources of releases 1.2 and 1.4, the
-# flow through global placement, early constraints and floorplan targets. Release 1.3 has
-# release 1.2's design and bench, so its function checks are those of release 1.2.
-ci: function eco-function cancel-function place early check-floorplan check-floorplan-bad
+# hand-made mutants of release 1.4's changed line, the flow through global placement, early
+# constraints and floorplan targets. Release 1.3 has release 1.2's design and bench, so its
+# function checks are those of release 1.2.
+ci: function eco-function cancel-function cancel-line-mutants place early check-floorplan check-floorplan-bad
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function

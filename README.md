@@ -241,7 +241,7 @@ Known weaknesses of the release 1.4 fix (runs, cancel_01_fix):
   it (`make cancel-line-mutants`, cancel-03) are each caught by the bench, two of them (the term
   dropped, and the term's OR made an XOR) by the `reserved_bits` and random runs alone, and
   the loss of the fix shows as 180 errors of the `reserved_bits` run on release 1.2's RTL. The
-  line mutants are not part of `make signoff` or CI (about three minutes). The cancel case runs first
+  line mutants run in CI (about three minutes), not in `make signoff`. The cancel case runs first
   after power-up in that run, since its throttle section needs the first refill tick period,
   and the bench prints only its first 20 failures;
 - the spare share of the spare report still counts the two used spares;
@@ -304,7 +304,7 @@ been timed from a clean checkout yet.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: signoff lock, design, bench, coverage and mutants of release 1.1's, the ECO's and release 1.4's configurations (the spare configuration has release 1.2's design and bench, so CI runs its function checks once, under `risk_gate_eco`); the flow through placement with its checks; `signoff --early` on the placed database; the floorplan and scan targets, and that check failing on a bad input |
+| `make ci` | the test command: signoff lock, design, bench, coverage and mutants of release 1.1's, the ECO's and release 1.4's configurations (the spare configuration has release 1.2's design and bench, so CI runs its function checks once, under `risk_gate_eco`); the hand-made mutants of release 1.4's changed line; the flow through placement with its checks; `signoff --early` on the placed database; the floorplan and scan targets, and that check failing on a bad input |
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow` |
 | `make final` | the clock tree with its gate balance, routing, fill, the final report of both modes, the routed picture and the GDS |
 | `make views` | the hand-off views in `build/flow/views`: GDS, abstract LEF, Liberty for each corner, netlist, SPEF and an SDC per mode, then the abstract against flat timing |
