@@ -65,6 +65,10 @@ cancel-03  d8d403b   fix timing,     +39.3    0         +9.4   0            0   
                      latency,                                                                   +80.5 ps hold FF; latency 7 cycles on
                      line mutants                                                               patched RTL and cancel netlist; 9 of 9
                                                                                                 line mutants caught; bad cases fail
+rel-1.4    51b0d0a   GDS, ECO,       +39.3    0         +9.4   0            0     3,099 um2     clean checkout, make signoff (157 min) and
+                     spares,                                                                    --release of four configurations:
+                     cancel,                                                                    SIGNOFF PASS
+                     sign-off
 =========  ========  ==============  =======  ========  =====  ===========  ====  ============  ===========================================
 
 Records: ``place_01_grid_stall.rst``, ``place_02_density.rst``, ``place_03_sdc_copies.rst``,
@@ -73,7 +77,7 @@ Records: ``place_01_grid_stall.rst``, ``place_02_density.rst``, ``place_03_sdc_c
 ``clock_02_balance_trials.rst``, ``release_1_0.rst``, ``scan_01_groups.rst``,
 ``hold_01_margins.rst``, ``release_1_1.rst``, ``eco_02_reserved_field.rst``, ``release_1_2.rst``,
 ``spares_01_islands.rst`` (spares-01 to spares-06), ``release_1_3.rst``,
-``cancel_01_fix.rst`` (cancel-01 to cancel-03).
+``cancel_01_fix.rst`` (cancel-01 to cancel-03), ``release_1_4.rst``.
 From full-01 on, WNS is sign-off's setup slack at SS and hold its worst hold slack over every
 corner and mode, on the routed SPEF with propagated clocks. The DRC count is the sign-off deck's
 count of rules that stock blocks do not break, over the windows it drew. The overflow figure of place-04 is the placer's routability estimate

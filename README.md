@@ -11,16 +11,18 @@ ASAP7 at 850 MHz with 21 SRAM macros of the current memory release (16 `fakeram_
 ![routed risk_gate](runs/cancel_01_routed.png)
 
 The picture is the routed design of run cancel-01, the release 1.4 fix on release 1.3's
-database, whose die it shows unchanged to the eye: macro rows on the north (trader
+database (byte for byte the database of release 1.4's clean build, rel-1.4), whose die it shows
+unchanged to the eye: macro rows on the north (trader
 limits and counters) and south (trader limits and firm positions) edges, the pipeline in the band
 between them, the gateway pins on the west edge, verdict and cancel pins on the east edge and the
 register port on the north edge.
 
 ## Status
 
-The installed sign-off gives **SIGNOFF PASS** on the routed design of release 1.3 (commit
-851cfc1, run rel-1.3) in all three of its configurations: release 1.1's database, the ECO of
-release 1.2 on it, and the spare cells of release 1.3 on that. For release 1.1 (commit d801284,
+The installed sign-off gives **SIGNOFF PASS** on the routed design of release 1.4 (commit
+51b0d0a, run rel-1.4) in all four of its configurations: release 1.1's database, the ECO of
+release 1.2 on it, the spare cells of release 1.3 on that, and release 1.4's metal-only fix on
+the spare database. For release 1.1 (commit d801284,
 whose clean build is identical to run full-04): every check of both modes at every corner passed,
 30 checks, and the rest had nothing to judge. The project's own scripts pass as well on each
 database: the scan shift through all nine chains, the four-state reset simulation, the search for
@@ -33,22 +35,28 @@ share, clock skew and insertion delay), and so do the hand-off checks. `signoff/
 | 1.1 | d801284 | hold margin for the chip top, the scan hold buffers recovered at their cause | rel-1.1: 62 min, SIGNOFF PASS, `--release` PASS |
 | 1.2 | 4c2247e | a gateway message with reserved bits 31:28 set is rejected for format, as an ECO on release 1.1's routed database | rel-1.2: 80 min for both configurations, SIGNOFF PASS for each, `--release` PASS for each |
 | 1.3 | 851cfc1 | 37 islands of spare cells on release 1.2's routed database, for metal-only fixes | rel-1.3: 153 min for three configurations, SIGNOFF PASS for each, `--release` PASS for each |
-| 1.4 | open | an order cancel is no longer rejected for its reserved bits, as a metal-only fix from two spares of release 1.3 | not yet run: the cancel configuration is signed off on the working build (run cancel-02), the clean-checkout `make signoff` of all four configurations and `--release` are open |
+| 1.4 | 51b0d0a | an order cancel is no longer rejected for its reserved bits, as a metal-only fix from two spares of release 1.3 | rel-1.4: 157 min for four configurations, SIGNOFF PASS for each, `--release` PASS for each |
 
-**Release 1.4 is not released yet.** Its fix, `eco/cancel_reserved`, makes an order cancel be
+**Release 1.4 is commit 51b0d0a (order cancel and reserved bits).** Its fix, `eco/cancel_reserved`, makes an order cancel be
 checked as if bits 31:28 were zero, while a new order with any of them set stays a format reject
 and kinds 2 and 3 stay rejects (Interface of risk_gate, Gateway message). It is a change of metal
 and vias only on release 1.3's routed database: one NAND2 and one inverter of spare island
 `i09` now form `in_reserved & ~in_kind[0]` into `reserved_join/B`, no cell is added, moved or
 resized, and the fill stays. Six nets changed (both taps, both tie nets of the island and two new
-nets), and the masks that change are M1, V1, M2, V2, M3, V3 and M4. The figures below come from
-runs cancel-01 (the stage and own scripts) and cancel-02 (sign-off with the 12-run bench), on the
-working build of the landing commit, whose start is rel-1.3's own build (runs, cancel_01_fix).
-The second picture shows the fix's cells and wiring (runs, cancel_01_fix.png).
+nets), and the masks that change are M1, V1, M2, V2, M3, V3 and M4. One `make signoff` from a
+clean checkout of 51b0d0a, with an empty HOME and 8 threads, rebuilt releases 1.1 to 1.3 and
+signed them off unchanged, ran the cancel stage (12 minutes) and signed it off, in 157 minutes:
+SIGNOFF PASS for all four configurations, with every own script and hand-off check passing on
+each, and `signoff run ... --release` gave SIGNOFF PASS for each (runs, release_1_4). The cancel
+database of that build is byte for byte that of runs cancel-01 (the stage and own scripts),
+cancel-02 (sign-off with the 12-run bench) and cancel-03 (the fix path routed, the latency
+figure and the line mutants) on the working build (runs, cancel_01_fix), and its sign-off
+figures are cancel-02's. The second picture shows the fix's cells and wiring (runs,
+cancel_01_fix.png).
 
-| figure (release 1.4 target) | release 1.3 (spares-06, rel-1.3) | release 1.4 (cancel-01, cancel-02) | state |
+| figure (release 1.4 target) | release 1.3 (spares-06, rel-1.3) | release 1.4 (rel-1.4; cancel-01 to cancel-03) | state |
 |---|---|---|---|
-| sign-off of the cancel configuration, same locked limits | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks passed, both modes, every corner, `frozen` (17 items, layers V4 to M9 held) and `equiv` included; `record` wrote its first rows | met on the working build |
+| sign-off of the cancel configuration, same locked limits | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks passed, both modes, every corner, `frozen` (17 items, layers V4 to M9 held), `equiv` and `record` (against cancel-02's rows) included; `--release` PASS | met |
 | `frozen`: cells added / removed / moved / resized | 481 / 0 / 0 / 0 | 0 / 0 / 0 / 0; base layers, fill and clock tree kept | met |
 | layers changed | every layer (new cells) | M1, V1, M2, V2, M3, V3, M4; none from V4 up | met |
 | nets rerouted (the nets whose pins change and at most 20 more) | 143 | 6: both taps, both tie nets of `i09`, two new nets; no start net released | met |
@@ -60,12 +68,6 @@ The second picture shows the fix's cells and wiring (runs, cancel_01_fix.png).
 | spares | 407 free in 37 complete islands, 24.60 um | 2 used (`spare_i09_nand2_1`, `spare_i09_inv_1`), 405 free, 37 of 37 islands complete, 24.60 um | met |
 | own scripts on the cancel netlist | pass | scan shift through all nine chains (release 1.3's lengths), four-state reset of the patched RTL, targets, no 256x128, floorplan and scan check, spare report with the list and its two bad cases, abstract and hand-off checks (abstract LEF identical to release 1.3's) | met |
 | verdict latency | 7 cycles | 7 cycles on the patched RTL and the cancel netlist (`make cancel-latency-figure`, run latency-1.4 in cancel-03: all 7,500 verdicts of the workload with the RTL's latencies), and in sign-off's gatesim | met |
-
-Open for release 1.4: the clean-checkout `make signoff` of all four configurations (with the
-signing-off of each finished configuration overlapped with the next stage's build, not yet
-timed), `signoff run ... --release` on each, and the verdict latency figure on the patched RTL
-and the cancel netlist (`make latency-figure` was not run for it).
-
 
 **Release 1.3 is commit 851cfc1 (spare cells).** Its stage, `eco/spare_cells`, adds 37 islands
 of 11 spare cells (407 spares, 1.79% of release 1.2's 22,783 cells, and 74 tie cells) to the
@@ -298,9 +300,10 @@ Known weaknesses of the release 1.2 ECO (runs, eco-02):
 Tools the project needs, all on the build machine: the `signoff` command (the sign-off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang built in), Verilator, Icarus Verilog,
 KLayout, jq and, for `make model` only, rumur. A full `make signoff` took 153 minutes on
-8 threads for releases 1.1 to 1.3, most of it in the detailed routings and the sign-offs; with
-release 1.4 it runs two sign-offs in the background at 7 threads beside the builds, and has not
-been timed from a clean checkout yet.
+8 threads for releases 1.1 to 1.3 in series; with release 1.4 it runs two sign-offs at a time in
+the background at 7 threads beside the builds and own scripts, and took 157 minutes for all
+four configurations from a clean checkout (rel-1.4), most of it in the detailed routings and
+the sign-offs.
 
 | command | what it does |
 |---|---|
@@ -355,7 +358,7 @@ eco-02's for `risk_gate_eco`, spares-06's for `risk_gate_spares` and cancel-02's
 | `signoff/` | sign-off configurations of release 1.1, of the ECO, of the spare cells and of the cancel fix, locked limits, pending list |
 | `eco/reserved_field/` | release 1.2's ECO: RTL and bench patches, design.json, the ECO stage and its make rules |
 | `eco/spare_cells/` | release 1.3's spare stage: placement, routing with start wires held, the list of changed nets, splice, fill, its make rules and own checks |
-| `eco/cancel_reserved/` | release 1.4's metal-only fix: RTL and bench patches, design.json, the edit, routing, layer check and finish of its stage, its picture and make rules |
+| `eco/cancel_reserved/` | release 1.4's metal-only fix: RTL and bench patches, design.json, the edit, routing, layer check and finish of its stage, its picture, the fix path's routed timing, the mutants of the changed line and make rules |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, design review, memory map, integration notes |
 | `runs/` | table and records of the runs |
