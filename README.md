@@ -248,7 +248,9 @@ Known weaknesses of the release 1.4 fix (runs, cancel_01_fix):
   and the bench prints only its first 20 failures;
 - the spare share of the spare report still counts the two used spares;
 - the routing session's pass loop and violation report, and the final-report rules of
-  `cancel.mk`, repeat those of the spare stage (the `duplicates` listing of the change).
+  `cancel.mk`, repeat those of the spare stage, and the fix timing's six opening lines (read the
+  database, Liberty and the SPEF of each corner) repeat the final report's (the `duplicates`
+  listing of the change).
 
 Known weaknesses of release 1.3 (runs, spares_01_islands):
 
