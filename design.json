@@ -68,6 +68,7 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=rp_reset",
+      "+test=reserved_bits +tick_phase=24500",
       "+test=random +seed=1"
     ]
   },

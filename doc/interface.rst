@@ -13,8 +13,9 @@ Ports
 
 All ports except the register port are synchronous to ``clk``. The three streams use
 valid/ready: a transfer completes at a rising ``clk`` edge at which valid and ready are both
-high. Once the block raises ``vd_valid`` or ``cx_valid`` it holds the signal and its data
-stable until the transfer completes.
+high. Once the block raises ``vd_valid`` or ``cx_valid`` it holds the signal and its data stable
+until the transfer completes. The gateway may lower ``gw_valid`` or change ``gw_data`` before the
+transfer, and the block takes the message on ``gw_data`` at the edge of the transfer.
 
 ==============  ====  =====  ========  ==========================================
 port            dir   width  clock     use
@@ -79,11 +80,11 @@ release    message with any of bits 31:28 set
 =========  ======================================================================
 1.0, 1.1   every kind is checked as if the bits were zero
 1.2, 1.3   every kind is rejected for format, order cancels included
-1.4        a new order is rejected for format, and an order cancel is checked as
+1.4, 1.5   a new order is rejected for format, and an order cancel is checked as
            if the bits were zero
 =========  ======================================================================
 
-Kinds 2 and 3 are rejected for format in every release, whatever the four bits hold. In release
+Kinds 2 and 3 are rejected for format in every release, whatever the four bits hold. From release
 1.4 an order cancel with reserved bits set gets the outcome of the same cancel with the bits
 clear, for every check. It can therefore be accepted, or rejected for format (a leg in use with
 quantity 0), kill, throttle or purge.
@@ -114,8 +115,8 @@ code    reason          cause
 ======  ==============  ========================================================
 0       accepted
 1       format          kind 2 or 3, a leg in use with quantity 0, or a reserved bit set on
-                        a new order (on any kind in releases 1.2 and 1.3, on none in 1.0
-                        and 1.1)
+                        a new order (releases 1.4 and 1.5, on any kind in 1.2 and 1.3, on
+                        none in 1.0 and 1.1)
 2       kill            the firm or the whole gate is killed
 3       throttle        the session's token bucket is empty
 4       purge           squashed by an older message's breach
@@ -159,13 +160,16 @@ Format and kill
   any message while the global kill is set, gives reason kill.
 
 Session throttle
-  Every message costs one token of its session's bucket, whatever its outcome. The bucket holds
-  up to ``THROTTLE_DEPTH`` tokens and gains one token per refill tick, and a refill tick occurs
-  every ``2^REFILL_SHIFT`` cycles of ``clk``. Time is counted by the cycle count C, which is zero
-  in the cycle in which ``gw_ready`` is first high after a core reset and grows by one every
-  cycle. A message accepted at the end of a cycle uses C of that cycle, and its tick count is
-  ``T = C >> REFILL_SHIFT``. The session keeps its tokens and the low 18 bits of T at its last
-  message (its stamp). For a message of session s::
+  Every message costs one token of its session's bucket, whatever its outcome. The bucket holds up
+  to ``THROTTLE_DEPTH`` tokens and gains one token per refill tick. Time is counted by the cycle
+  count C, which is zero in the cycle in which ``gw_ready`` is first high after a core reset and
+  grows by one every cycle. The block counts refill ticks in T and the cycles since the last tick
+  in the refill phase P, both zero at C = 0. At the end of a cycle in which
+  ``P >= 2^REFILL_SHIFT - 1``, with ``REFILL_SHIFT`` as it stands in that cycle, a tick occurs, so
+  T grows by one and P returns to zero. At the end of any other cycle P grows by one. With
+  ``REFILL_SHIFT`` unchanged since the core reset, ``T = C >> REFILL_SHIFT``. A message accepted at
+  the end of a cycle uses T of that cycle. The session keeps its tokens and the low 18 bits of T at
+  its last message (its stamp). For a message of session s::
 
       elapsed = (T - stamp[s]) mod 2^18
       avail   = THROTTLE_DEPTH                             if age[s] == 3
@@ -179,17 +183,38 @@ Session throttle
   across a wrap always has age 3. The outcome is therefore exactly that of an unwrapped count:
   ``avail = min(THROTTLE_DEPTH, tokens + ticks since the session's last message)``, and a full
   bucket for a session with no message since the core reset. A register write to a session's
-  state sets its tokens and stamp and clears its age.
+  state sets its tokens and stamp and clears its age. A roll-over in the cycle in which a message
+  or a register write sets a session's age may or may not advance that age.
+
+  A ``REFILL_SHIFT`` write changes only the spacing of the ticks that follow it. Ticks before the
+  write came at the old rate and ticks after it come at the new one, the cycles counted in P carry
+  across the write, and when P has already reached the new ``2^REFILL_SHIFT - 1`` the next tick
+  occurs at the end of the first cycle with the new value. No session gains a token that no tick
+  gave it. The new value stands from edge s + 1, where s is the edge at which the write's slot
+  is issued (the edge at which a message in that slot would have been accepted).
 
 Trader limits (new orders only)
   The trader's entry holds open orders, the count of new orders in the current rate window and
-  the window's start, in units of 1,024 ``clk`` cycles. For a new order::
+  the window's start, in units of 1,024 ``clk`` cycles. The window length is
+  ``W = min(RATE_WINDOW, 2^30)``. For a new order of trader t::
 
       open    = open_orders + 1             breach open orders when open > open_limit
       now = C >> 10, taken as a 32-bit count
-      if (now - start) mod 2^32 >= RATE_WINDOW:  count = 1, start = now
-      else:                                      count = rate_count + 1
+      expired = age[t] == 2  or  (now - start) mod 2^32 >= W
+      if expired:  count = 1, start = now
+      else:        count = rate_count + 1
       breach order rate when count > rate_limit
+
+  The start wraps after 2^32 units, so each trader also has an age from 0 to 2, held in flops.
+  Whenever the low 30 bits of now roll over to zero, every age below 2 advances by one. An accepted
+  new order that opens a window sets its trader's age to 0 when it commits, and so does a register
+  write to the trader's window start (word 1). A core reset sets every age to 2. A roll-over within
+  a few cycles of the order or write that sets a trader's age, or of an order's check, may or may
+  not be counted. An age of 2 therefore means that more than 2^30 units have passed since the start
+  was set, and an age below 2 that fewer than 2^32 have. The outcome is exactly that of an
+  unwrapped count, so a new window opens when the current one is at least W units old, however long
+  the trader was idle, and the first new order of a trader after a core reset opens a window unless
+  software has written the trader's window start since the reset.
 
 Firm position limits
   For each leg of a new order, the firm's exposure on the leg's side in the leg's group grows by
@@ -239,19 +264,21 @@ same group and fewer than ``N_CHECKERS`` legs. The slot count follows from the l
 alone, for every message, rejected ones included. The trader check is done in the first slot. The
 design is delivered at the ``N_CHECKERS`` stated in the specification.
 
-A message accepted at edge t has ``vd_valid`` high from edge ``t + 7 + 2 (S - 1)``, so its
-earliest verdict transfer is one edge later, when no older verdict or mass cancel is waiting and
-``vd_ready`` is high. ``gw_ready`` is low while the block is in reset or in its init sweep,
-while a message's further slots or a register access are being issued, and while the verdict or
-cancel queue cannot take one more message. Without back-pressure and with single-slot messages,
-one message is accepted every two cycles.
+A message accepted at edge t has ``vd_valid`` high from edge ``t + 7 + 2 (S - 1)``, so its earliest
+verdict transfer is one edge later, when no older verdict or mass cancel is waiting and
+``vd_ready`` is high. A verdict or mass cancel that waits behind another output item is presented
+from the edge at which that item transfers. ``gw_ready`` is low while the block is in reset or in
+its init sweep, while a message's further slots or a register access are being issued, and while
+the verdict or cancel queue cannot take one more message. Without back-pressure and with
+single-slot messages, one message is accepted every two cycles.
 
-Queue space is reserved at acceptance. A message holds one of 8 verdict entries from its
-acceptance until its verdict enters the output flops, and one of 8 cancel entries until its
-write-back, or after a breach until its mass cancel has transferred. A kill set write holds a
-cancel entry from its slot until its mass cancel has transferred. ``gw_ready`` rises only when
-one more message finds both kinds of entry free, so with ``vd_ready`` held low at most nine
-accepted messages are without a transferred verdict.
+Queue space is reserved at acceptance. A message holds one of 8 verdict entries from its acceptance
+until its verdict enters the output flops, and one of 8 cancel entries until its write-back, or
+after a breach until its mass cancel has transferred. A kill set write (0x0002 with bit 0 set, or
+0x0003) waits for a free cancel entry and holds it from its slot until its mass cancel has
+transferred. Other register accesses never wait for queue space. ``gw_ready`` rises only when one
+more message finds both kinds of entry free, so with ``vd_ready`` held low at most nine accepted
+messages are without a transferred verdict.
 
 Registers
 ---------
@@ -259,8 +286,14 @@ Registers
 Addresses are word addresses. A request is a four-phase handshake on levels: software raises
 ``rp_req`` with ``rp_we``, ``rp_addr`` and ``rp_wdata`` stable, the block raises ``rp_ack`` when
 the access is done (with ``rp_rdata`` for a read), software lowers ``rp_req``, and the block
-lowers ``rp_ack``. Software may raise the next request once ``rp_ack`` is low. An address not
-listed reads as zero and ignores writes, and is acknowledged as usual.
+lowers ``rp_ack``. Software may raise the next request once ``rp_ack`` is low. A WO word reads as
+zero, and an RO word ignores writes. An address not listed reads as zero and ignores writes. Each
+of these accesses is acknowledged as usual.
+
+With both resets high, the init sweep over and no kill write waiting for a cancel entry, ``rp_ack``
+rises within 7 ``rp_clk`` cycles (70 ns) of the rise of ``rp_req``, also when ``rp_req`` rises
+straight after ``rp_ack`` falls. The bound holds at the clock periods under Ports and is derived
+in Specification of risk_gate (Clocking).
 
 ==============  ====  ===========  ============================================================
 address         type  reset        field
@@ -331,8 +364,8 @@ Two legs in one group
   whole or not at all.
 
 Register access against the init sweep
-  A request waits until the sweep has ended and is then served. Writes are applied after the
-  sweep, so they are not lost to it.
+  A request waits until the sweep has ended and takes the first slot after it, ahead of any
+  message. Writes are applied after the sweep, so they are not lost to it.
 
 Core reset alone
   ``rst_n`` passes a two-stage synchronizer. Let r be the first ``clk`` edge at which ``rst_n``
@@ -346,18 +379,29 @@ Core reset alone
   in its sweep, and is served after the sweep. An access that the core finished before edge
   r + 3 can still be acknowledged, with its ``rp_rdata``, while the core's levels cross their
   two-flop synchronizers, that is at one of the first three ``rp_clk`` edges after r + 3. The
-  reset undoes such an access like any earlier write. An acknowledged request is never executed
-  again, even when ``rp_req`` stays high through the reset.
+  reset undoes such an access like any earlier write. An ``rp_ack`` that is high stays high until
+  ``rp_req`` falls. An acknowledged request is never executed again, even when ``rp_req`` stays
+  high through the reset.
 
 Register port reset alone
   ``rp_rst_n`` passes a two-stage synchronizer in the ``rp_clk`` domain. Let r be the first
-  ``rp_clk`` edge at which it is sampled low. The register port takes its reset at edge r + 3,
-  so ``rp_ack`` is low from edge r + 3 and stays low until the reset has ended. A request in
-  progress may or may not have been executed in the core, and the core finishes any access it
-  has already taken, a waiting kill included. The core keeps running and its state is kept.
-  After the reset ends, a new request is passed to the core only once the core shows that any
-  earlier access has finished and its acknowledge has fallen, so an old response can never
-  acknowledge a new request.
+  ``rp_clk`` edge at which it is sampled low. The register port takes its reset at edge r + 3, so
+  ``rp_ack`` is low from edge r + 3 and stays low until the reset has ended. From edge r + 2 until
+  the reset has ended the port passes no request to the core. A request in progress may or may not
+  have been executed in the core, and the core finishes any access it has already taken, a waiting
+  kill included. Nothing else is executed, since the reset never changes the request word that the
+  port holds for the core. The core keeps running and its state is kept. After the reset ends, a
+  new request is passed to the core only once the core shows that any earlier access has finished
+  and its acknowledge has fallen, so an old response can never acknowledge a new request.
+
+  The port raises its request level at the first ``rp_clk`` edge that samples ``rp_req`` high
+  while it is idle and out of reset, and the core takes the request at the third ``clk`` edge
+  after that (the fourth when the first synchronizer flop misses the new level), or when its
+  sweep ends if that is later. A request raised in the first ``rp_clk``
+  cycle after ``rp_rst_n`` rises is executed once. Software must hold ``rp_req`` low while
+  ``rp_rst_n`` is low. A request that is high at edge r + 1 or earlier and stays high through the
+  reset may have been executed once before the reset, and is executed once more after it, as a
+  new request.
 
 Both resets
   Each reset may be asserted alone or together, at any time. The outcomes above hold for each.

@@ -67,11 +67,6 @@ what = "constant_output"
 names = ["vd_data[36]"]
 reason = "reason codes run from 0 to 7, so the top bit of the 4-bit reason field is zero"
 
-[[allow]]
-what = "unread_input"
-names = ["gw_data[28]", "gw_data[29]", "gw_data[30]", "gw_data[31]"]
-reason = "bits 31:28 of the gateway message are reserved and ignored by the interface"
-
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
@@ -96,7 +91,7 @@ reason = "core-idle level, synchronized into the register port"
 [[crossing]]
 scheme = "qualified"
 from = ["u_regport.cross_write", "u_regport.cross_address", "u_regport.cross_write_data"]
-reason = "request word, held while the request level is high and captured under the synchronized request"
+reason = "request word, loaded only at the edge that raises the request level and never in reset, so held while the core can take it, and captured under the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
