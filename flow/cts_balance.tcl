@@ -70,7 +70,11 @@ proc group_pins { gate } {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       if { [string match BUF* [$master getName]] } {
-        lappend pending [[$inst findITerm Y] getNet]
+        # The tree builder leaves dummy loads with no output net
+        set output [[$inst findITerm Y] getNet]
+        if { $output != "NULL" } {
+          lappend pending $output
+        }
       } elseif { [$master isSequential] && ![$master isBlock] } {
         lappend pins $iterm
       }

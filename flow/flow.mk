@@ -480,3 +480,36 @@ clock-arrivals: $(FINAL_ODB) $(FLOW_FINAL_LIBERTY)/.complete scripts/clock_arriv
 	@test $$(grep -cE '^(slow|fast) ' $(CLOCK_WORK)/arrivals.txt) -eq 4 || \
 		{ echo "ERROR: clock arrivals: a corner or clock is missing from $(CLOCK_WORK)/arrivals.txt"; exit 1; }
 	@cat $(CLOCK_WORK)/arrivals.txt
+
+# CORNER SPREAD
+# The kit's LVT delay spread from TT to SS and FF, from which the SDC takes
+# the derate of the typical-only memory views.
+.PHONY: corner-spread
+
+corner-spread:
+	@python3 scripts/corner_spread.py
+
+# MACRO PATHS
+# After make final: the worst setup slack from each store's read data and the
+# worst hold slack at its inputs, in both modes at SS and FF, each corner in
+# a session of its own. Figures rest on typical-only macro views and are
+# estimates.
+MACRO_WORK = $(FLOW_WORK)/macro_paths
+macro_paths = MACRO_ODB=$(FINAL_ODB) MACRO_SPEF=$(FLOW_RESULTS)/6_final.spef MACRO_MODE=$(1) \
+	MACRO_LIBERTY=$(FLOW_FINAL_LIBERTY)/$(2).txt MACRO_CORNER=$(2) \
+	timeout 1200 $(FLOW_OPENROAD) scripts/macro_paths.tcl > $(MACRO_WORK)/$(1)_$(2).log 2>&1 || \
+	{ tail -5 $(MACRO_WORK)/$(1)_$(2).log; echo "ERROR: macro paths of $(1) at $(2) failed"; exit 1; }
+
+.PHONY: macro-paths
+
+macro-paths: $(FINAL_ODB) $(FLOW_FINAL_LIBERTY)/.complete scripts/macro_paths.tcl scripts/routed_session.tcl
+	@rm -rf $(MACRO_WORK) && mkdir -p $(MACRO_WORK)
+	@$(call macro_paths,func,slow)
+	@$(call macro_paths,func,fast)
+	@$(call macro_paths,shift,slow)
+	@$(call macro_paths,shift,fast)
+	@for report in func_slow func_fast shift_slow shift_fast; do \
+		grep -E '^(func|shift) +(slow|fast) +(setup|hold) ' $(MACRO_WORK)/$$report.log; done > $(MACRO_WORK)/paths.txt
+	@test $$(wc -l < $(MACRO_WORK)/paths.txt) -eq 32 || \
+		{ echo "ERROR: macro paths: $(MACRO_WORK)/paths.txt does not hold 32 lines"; exit 1; }
+	@cat $(MACRO_WORK)/paths.txt

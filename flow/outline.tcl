@@ -35,29 +35,13 @@ if { $macro_count != 21 } {
 }
 
 # OUTLINE
-# The die is 0.324n by 0.27n um, exactly 1.2 to 1 and on the site grid. n is
-# a multiple of 4 so that the width also falls on the M1, M3 and M5 pitches.
+# The die was sized at RTL freeze from the starting utilization, 0.324n by
+# 0.27n um with n = 600, and is held there since, so the utilization now
+# follows from the netlist.
 set utilization $::env(FLOW_UTILIZATION)
 set margin $::env(FLOW_CORE_MARGIN)
 set core_needed [expr { ($cell_area + $macro_area) / $utilization }]
-
-set best_n 0
-set best_error 1.0
-for { set n 4 } { $n < 4000 } { incr n 4 } {
-  set core_width [expr { 0.324 * $n - 2 * $margin }]
-  set core_height [expr { 0.27 * $n - 2 * $margin }]
-  if { $core_width <= 0 || $core_height <= 0 } {
-    continue
-  }
-  set error [expr { abs(($cell_area + $macro_area) / ($core_width * $core_height) - $utilization) }]
-  if { $error < $best_error } {
-    set best_error $error
-    set best_n $n
-  }
-}
-
-set die_width [expr { 0.324 * $best_n }]
-set die_height [expr { 0.27 * $best_n }]
+lassign $::env(FLOW_OUTLINE) die_width die_height
 set core_width [expr { $die_width - 2 * $margin }]
 set core_height [expr { $die_height - 2 * $margin }]
 set achieved [expr { ($cell_area + $macro_area) / ($core_width * $core_height) }]
@@ -73,7 +57,7 @@ set lines [list \
   [format "cell_area_um2         %.1f" $cell_area] \
   [format "macros                %d" $macro_count] \
   [format "macro_area_um2        %.1f" $macro_area] \
-  [format "target_utilization    %.3f" $utilization] \
+  [format "planned_utilization   %.3f" $utilization] \
   [format "core_area_needed_um2  %.1f" $core_needed] \
   [format "die_width_um          %.3f" $die_width] \
   [format "die_height_um         %.3f" $die_height] \
