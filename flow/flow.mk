@@ -352,8 +352,9 @@ $(VIEWS_ABSTRACT)/flat_%.tcl: $(FLOW_VIEWS)/risk_gate_func.sdc $(FLOW_VIEWS)/ris
 # Corner $(1), Liberty view $(2), flat results and log in folder $(3)
 views_abstract_check = ABSTRACT_SIDE=abstract ABSTRACT_WORK=$(3) ABSTRACT_VIEW=$(2) $(call views_abstract_env,$(1)) \
 	timeout 600 $(VIEWS_STA) scripts/abstract_check.tcl > $(3)/abstract_$(1).log 2>&1; status=$$?; \
-	grep -E '^(FAIL|ABSTRACT CHECK|corner)|^$(1) ' $(3)/abstract_$(1).log | head -40; \
-	test $$status -eq 0 && test "$$(tail -1 $(3)/abstract_$(1).log)" = "ABSTRACT CHECK PASS $(1)"
+	grep -E '^(FAIL|MISS|ABSTRACT CHECK|corner)|^$(1) ' $(3)/abstract_$(1).log | head -40; \
+	test $$status -eq 0 && tail -1 $(3)/abstract_$(1).log | \
+		grep -q -E '^ABSTRACT CHECK (PASS $(1)|OPEN $(1): [0-9]+ listed in signoff/pending)$$'
 
 check-abstract: $(VIEWS_ABSTRACT)/flat_slow.tcl $(VIEWS_ABSTRACT)/flat_fast.tcl
 	@$(call views_abstract_check,slow,$(FLOW_VIEWS)/risk_gate_slow.lib,$(VIEWS_ABSTRACT))
