@@ -19,7 +19,7 @@ module                    instance                     job
 ========================  ===========================  ================================================
 ``rg_ingress``            ``u_ingress``                input flops, ``gw_ready``, decode, throttle
 ``rg_bank_arbiter``       ``u_arbiter``                slot issue, firm forwarding, scoreboard, sweep
-``rg_trader_lane``        ``u_trader_lane``            trader checks and forwarding
+``rg_trader_lane``        ``u_trader_lane``            trader checks, forwarding and ages
 ``rg_firm_checker``       ``g_checker[i].u_checker``   add and compare of one leg, breach flop
 ``rg_purge_sequencer``    ``u_purge``                  squash bus and its compares, mass cancel records
 ``rg_egress``             ``u_egress``                 verdict and cancel queues, east output flops
@@ -35,9 +35,10 @@ module                    instance                     job
 bank. Below 4 a bank-to-checker multiplexer lets any checker take any bank, so any two legs in
 different groups share a slot.
 
-**N_CHECKERS = 4.** The function synthesizes to 20,709 cells at 4 checkers, with 3,178 flops and
-50 clock gates, and places at 20,931 cells (run place-04). A quick synthesis of the same RTL gave
-18,042 cells at 4 and 17,806 at 2, so fewer checkers save little and cost four-leg orders a slot.
+**N_CHECKERS = 4.** The function synthesizes to 29,297 cells at 4 checkers, with 5,264 flops and
+51 clock gates, and routes at 33,532 cells (run rel-1.5). A quick synthesis of the trial RTL of run
+place-04, before release 1.0, gave 18,042 cells at 4 and 17,806 at 2, and was not repeated since.
+Fewer checkers therefore save little and cost four-leg orders a slot.
 The requirements' estimate of about 50,000 cells is not reached by the function at any setting.
 We take 4, the top of the range, and add no logic to reach a size. The planned size is corrected
 to what the function measures (Budgets, Planned size).
@@ -57,7 +58,7 @@ stage  edge   work
 IN     t      ``gw_data`` into flops beside the west pins, gated by ``gw_ready``, slot count
 DC     t+1    format check, decode, kill bits, session read, verdict entry allocated
 IS     t+2    slot issued, throttle flag joined to the first slot, trader limits read
-RD     t+3    firm and trader counter banks read, forward hits and bank selects registered
+RD     t+3    counter and position banks read, forward hits, bank selects and trader age registered
 CK     t+4    add and compare in the checkers and the trader lane, breach bits, forward load
 CM     t+5    reasons and breaches joined, and on the last slot commit, squash and verdict reason
 WB     t+6    touched banks written on one edge or none, verdict result written, cancel queued
@@ -65,16 +66,33 @@ OUT    t+7    verdict in the east output flops, ``vd_valid`` high
 =====  =====  ==================================================================================
 
 Each further slot adds two cycles. The trader rate-window test is two parallel compares against
-the window's bounds rather than a subtract and a compare.
+the window's bounds rather than a subtract and a compare, ORed with the trader's age flag.
 
 Session throttle
   The session read and the throttled test (a forward compare, a stamp compare and a zero test)
   run from the macro clock to the IS flops. The stamp subtract, the saturating add and the
   decrement take the next cycle into a one-entry session forward register, which is written back
   at t+4. The next message reads the macro at t+3, so it takes the forward register when the
-  sessions match. The two-bit ages are flops. An age advances at cycle C when C > 0 and the low
-  ``REFILL_SHIFT`` + 16 bits of C are zero, so a jump of T from a ``REFILL_SHIFT`` write is not a
-  roll-over.
+  sessions match.
+
+  T is an 18-bit tick counter of its own, beside a 15-bit refill phase. A tick falls at the end of
+  a cycle whose phase is at least ``2^REFILL_SHIFT - 1``, and then T steps by one and the phase
+  returns to zero. A ``REFILL_SHIFT`` write therefore changes only the spacing of later ticks and
+  never moves T. The two-bit session ages are flops, and every age below 3 advances at the second
+  edge after the tick that steps the low 16 bits of T to zero.
+
+Trader ages
+  The window start is a 32-bit count of 1,024-cycle units, so ``rg_trader_lane`` keeps an age for
+  each of the 1,024 traders, from 0 to 2 in two flops. The window time (now in Interface of
+  risk_gate, Checks) steps onto a multiple of 2^30 at the end of a cycle in which C[39:0] is 3, and
+  every age below 2 advances one edge later. The first such step after a core reset, from all ones
+  to zero, is not counted. A core reset sets every age to 2. A committed write of the trader's
+  counter entry that sets a new window start (a new order that opened a window, or a register write
+  of word 1) clears the age at its WB edge. The age of the trader at IS is read into a flop at the
+  RD edge, beside the forward hit, and an owner that clears the age at that edge reads as 0. At CK
+  an age of 2 counts as an expired window. The window length is held to 2^30 units. Below age 2 the
+  start lies less than 2^32 units back, even when a roll-over at the edge that set the age is
+  missed, so the 32-bit compares are exact.
 
 Forward registers
   Message k writes its banks at t+6, but message k+1 reads them at t+5. Each firm bank keeps one
@@ -161,10 +179,11 @@ Admission and queues
 
 Init sweep
   After the core reset ends, the arbiter writes zero to every address of every macro in 256 cycles.
-  Forward registers are cleared, and kill bits, ages (to 3) and settings are reset. ``gw_ready``
-  rises at the first slot boundary after the sweep, which is cycle C = 0, and register requests are
-  taken from then. C is a 42-bit cycle counter, which covers the tick count up to bit
-  ``REFILL_SHIFT`` + 17 and the window time in bits 41 to 10.
+  Forward registers are cleared, and kill bits, session ages (to 3), trader ages (to 2) and
+  settings are reset. Register requests are taken from the first slot boundary after the sweep,
+  and one that waited takes that slot. ``gw_ready`` rises at the first boundary that no register
+  slot takes, which is cycle C = 0. C is a 42-bit cycle counter and serves only the window time,
+  its bits 41 to 10. T and the refill phase start from zero at C = 0.
 
 Memories
 --------
@@ -210,15 +229,17 @@ Every register group with a shared enable sits behind an ``rg_clock_gate``, whic
 ICG cell. The gate opens on its enable, on its domain's synchronized reset and on ``scan_en``
 (the cell's test enable). Opening on reset lets the synchronous reset reach every gated flop.
 
-Three gates do not open on reset: the core's capture of the request word, the core response
-register and ``rp_rdata``. These registers have no reset, and each captures a word from the other
-domain only under its synchronized level. The core response must also survive a core reset.
+Four gates do not open on reset: the register port's request word, the core's capture of it, the
+core response register and ``rp_rdata``. These registers have no reset. The request word loads
+only at the edge that raises the request level, and each of the other three captures a word from
+the other domain only under its synchronized level. The core response must also survive a core
+reset.
 
 ==================================  =========  =========  ===================================
 signal                              from       to         method
 ==================================  =========  =========  ===================================
 request level                       rp_clk     clk        ``rg_sync`` (``u_req_sync``)
-``rp_we``, address, write data      rp_clk     clk        held while the request is high
+``rp_we``, address, write data      rp_clk     clk        held from the rise of the request
 acknowledge level                   clk        rp_clk     ``rg_sync``
 read data                           clk        rp_clk     held while the acknowledge is high
 core-ready level                    clk        rp_clk     ``rg_sync``
@@ -234,6 +255,28 @@ delay of one clk period, with no hold check. Core-ready is the init-done flop. C
 when the synchronized request is low, no register access is waiting or in flight, and the
 acknowledge is low.
 
+The bound of 7 ``rp_clk`` cycles from ``rp_req`` to ``rp_ack`` in Interface of risk_gate
+(Registers) follows from the two crossings and the slot, for an access with both domains out of
+reset, the sweep over and no kill write waiting for a cancel entry. Let E be the ``rp_clk`` edge
+that raises the request level, with ``clk`` at 1.176 ns (T) and ``rp_clk`` at 10 ns.
+
+- The core takes the request at the third ``clk`` edge after E, or the fourth when the
+  synchronizer's first flop misses the level, so between 2T and 4T after E.
+- The slot is granted at the next edge before a boundary, T or 2T later. Behind a message of four
+  slots accepted at the next boundary it is granted 8T later.
+- The core raises its acknowledge at the slot's WB edge, 7T after the grant. That is 10T to 19T
+  (11.8 to 22.3 ns) after E, and at most 13T (15.3 ns) without a message of three or more slots
+  ahead.
+- The acknowledge is caught at edge E + 2, or at E + 3 behind a message of three or four slots,
+  and ``rp_ack`` rises two edges later, at E + 4 or E + 5.
+- E is the first ``rp_clk`` edge after ``rp_req`` rises, or the second when ``rp_req`` rises
+  straight after ``rp_ack`` falls at the earliest edge. The previous request level fell at the
+  edge at which ``rp_ack`` rose, core-idle rises at most 5T (5.9 ns) later, and the port's
+  synchronizer shows it high from the second edge after that one.
+
+So ``rp_ack`` rises by the seventh ``rp_clk`` edge after ``rp_req`` rises. A slower ``clk`` or a
+faster ``rp_clk`` needs the bound derived again.
+
 Resets
 ------
 
@@ -246,17 +289,23 @@ at r+3.
 
 Core reset alone
   The early output clears ``gw_ready`` at r+2, one edge before the core flops reset at r+3, so no
-  transfer completes on the edge at which the reset takes hold. ``rp_ack`` stays low until
-  core-ready returns after the sweep, and a request not yet acknowledged is served then. An
-  acknowledge that crossed just before core-ready fell still carries the data of an access done
-  before the reset. The register port's own state is kept.
+  transfer completes on the edge at which the reset takes hold. A request not yet acknowledged
+  gets no ``rp_ack`` until core-ready returns after the sweep, and is served then. An acknowledge
+  that crossed just before core-ready fell still carries the data of an access done before the
+  reset. An ``rp_ack`` that is already high stays high until ``rp_req`` falls, since the port
+  holds it on ``rp_req`` alone, and its access is not run again because the port's request level
+  fell when ``rp_ack`` rose. The register port's own state is kept.
 
 Register port reset alone
-  The domain reset clears ``rp_ack`` and the request level at r+3. The core completes any access
-  it has taken, a waiting kill included, and lowers its acknowledge once it sees the request low.
-  After its reset, ``rg_regport`` waits two cycles for fresh samples of the synchronized levels
-  and then for core-idle before it passes a new request, so an old response cannot acknowledge a
-  new request. The core keeps running. When both resets act, each does as above.
+  The early output, high from r+1, keeps any request from passing at r+2, and the domain reset
+  clears ``rp_ack`` and the request level at r+3 and holds off new requests until it ends. The
+  request word's gate opens only for a passed request, so the reset leaves the word as it was,
+  and the core, which can still take the old request for two ``clk`` edges after the level falls,
+  takes it with its own word. The core completes any access it has taken, a waiting kill
+  included, and lowers its acknowledge once it sees the request low. After its reset,
+  ``rg_regport`` waits two cycles for fresh samples of the synchronized levels and then for
+  core-idle before it passes a new request, so an old response cannot acknowledge a new request.
+  The core keeps running. When both resets act, each does as above.
 
 Design for test
 ---------------
@@ -272,8 +321,9 @@ gate, share a subtree of the clock tree and arrive within a few ps of each other
 groups' mean arrivals lie up to some tens of ps apart. The flops of each clock are ordered group
 by group, the groups from west to east by the centre of their flops and each group by nearest
 neighbour, and the sequence is cut into chains of equal length. A link then crosses groups only
-where a group ends: 50 of the 3,169 links between flops, against 1,577 when the chains were
-stitched by location alone (full-03), which had put 1,889 hold buffers on those links.
+where a group ends: 50 of the 5,255 links between flops in rel-1.5. When the chains were stitched
+by location alone, in run full-03 of release 1.0 with 3,169 links, 1,577 crossed groups and took
+1,889 hold buffers. That trial was not repeated.
 
 ``SDFH`` has only QN, so each chain inverts at every flop. No chain ends on a synchronizer flop.
 ``scan_out`` is tied low in the RTL and driven after stitching.
@@ -318,14 +368,29 @@ Power grid
   each rail lie under every bump pad. M7 carries power only in the via stacks from M6 to M9, of
   two cuts a side. The bumps are given in Integration notes (Power and bumps).
 
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of the whole block, built by the flow from its own RTL with no ECO or
+spare stage. The RTL holds the reserved-bit check of releases 1.2 and 1.4 from the start.
+``in_reserved`` holds the OR of bits 31:28 beside ``in_data``, under the same clock gate, and the
+format error is ``in_kind[1] | (in_reserved & ~in_kind[0])``, so the kind bit acts after the
+input registers and the gateway's input timing is not touched. The register port's reset and
+request word (Clocking, Resets), the refill ticks and the trader ages (Pipeline) are as described
+above. Ports, message formats, registers, latency and throughput are those of release 1.4, and a
+``RATE_WINDOW`` above 2^30 acts as 2^30.
+
+The three sections below describe releases 1.2 to 1.4, which were built as stages on the routed
+database of release 1.1. Their layout figures do not apply to release 1.5.
+
 Release 1.2 ECO
 ---------------
 
 Release 1.2 rejects a message with any reserved bit set (bits 31:28) for format. We made the
-change as an ECO on the routed database of release 1.1, and the released RTL, constraints and
-flow still build release 1.1. ``eco/reserved_field`` holds the RTL and bench patches, which make
-applies to a copy of the sources under ``build/``, and ``eco.tcl``, a flow stage on release
-1.1's ``6_final.odb`` in a variant of its own.
+change as an ECO on the routed database of release 1.1 and left its RTL, constraints and flow as
+they were. ``eco/reserved_field`` holds the RTL and bench patches, which the build of release 1.2
+applied to a copy of the sources under ``build/``, and ``eco.tcl``, a flow stage on release 1.1's
+``6_final.odb`` in a variant of its own.
 
 In the RTL, ``in_reserved`` holds the OR of the four bits beside ``in_data``, under the same
 clock gate, and is ORed into the format error, so the check adds no stage. In the layout the
@@ -348,9 +413,8 @@ Release 1.3 spare cells
 Release 1.3 carries spare cells, so that a fix after tape-out can be a change of the metal and via
 masks alone. The spares carry no function. They are a provision for metal-only fixes, not part of
 the planned size, and the targets script counts them apart. We added them as a stage on the routed
-database of release 1.2, and the released sources and the release 1.2 ECO still build releases 1.1
-and 1.2. ``eco/spare_cells`` holds the stage, a flow variant of its own that finds every object by
-query.
+database of release 1.2 and left the sources of releases 1.1 and 1.2 as they were.
+``eco/spare_cells`` holds the stage, a flow variant of its own that finds every object by query.
 
 Spare plan
   The spares stand in islands in free sites among the logic, so that every standard cell lies
@@ -445,9 +509,10 @@ cancel. No counter, verdict field, latency, throughput or register changes.
 
 In the RTL the kind bit masks the held ``in_reserved`` after the input registers, so the format
 error becomes ``in_kind[1] | (in_reserved & ~in_kind[0])`` and the gateway's input timing is not
-touched. ``eco/cancel_reserved`` holds the RTL and bench patches, which make applies after those of
-release 1.2. Release 1.4 is built as a metal-only fix on the routed database of release 1.3, from
-a two-input NAND and an inverter of one spare island (Release 1.3 spare cells, Metal-only fixes).
+touched. ``eco/cancel_reserved`` holds the RTL and bench patches, which the build of release 1.4
+applied after those of release 1.2. Release 1.4 is built as a metal-only fix on the routed database
+of release 1.3, from a two-input NAND and an inverter of one spare island (Release 1.3 spare cells,
+Metal-only fixes).
 
 Budgets
 -------
@@ -463,18 +528,25 @@ Ports
 CK cycle
   The path runs from the macro clock through the read, the wire to the checker, the forward mux and
   a 33-bit add and compare (32-bit exposure plus 13-bit quantity, against a 32-bit limit) to the
-  breach and candidate flops. The macro's clock to output is 218 ps, and its typical-only view
-  takes a further 10% (22 ps). With 35 ps of uncertainty and about 30 ps of ``SDFH`` setup at SS,
-  1,176 - 218 - 22 - 35 - 30 = 871 ps remain for the wire, the forward mux and the add and compare.
-  We first estimated the path near 650 ps, but as placed it arrives at 1,136 ps, with a 240 ps
-  macro read and 27 gate levels. The delay is in the logic, since each bank sits at its channel's
-  mouth. The macro clock's early offset will give the path about 57 ps more, which we do not count.
+  breach and candidate flops. The macro's clock to output is 218 ps in its typical-only view. The
+  SDC scales the macros' own delays by the factors that the kit's LVT flops and strong buffers show
+  from TT to SS and FF, with the 5% OCV on top, so by 1.60 late (1.52 x 1.05) and 0.66 early
+  (0.70 x 0.95) at every corner, and the read counts 349 ps at SS. With 35 ps of uncertainty and
+  about 30 ps of ``SDFH`` setup at SS, 1,176 - 349 - 35 - 30 = 762 ps remain for the wire, the
+  forward mux and the add and compare. We first estimated the path near 650 ps, but as placed in
+  run place-04, before release 1.0 and with the earlier 10% macro derate, it arrived at 1,136 ps,
+  with a 240 ps macro read and 27 gate levels. The delay is in the logic, since each bank sits at
+  its channel's mouth. The macro clock's early offset gives the path 40.3 to 60.3 ps more at SS
+  in rel-1.5, which we do not count.
 
   **CK slack at SS after placement (run place-04):** -24.2 ps on ``g_checker[0]`` behind
-  ``u_firm0_lo``, on ideal clocks. After routing, with the macro clocks' early offset and the
-  routed SPEF, sign-off of run full-02 reads +29.9 ps at SS on this loop
-  (``u_arbiter.rd_forward_hit[1]`` to ``g_checker[1].u_checker.breach``), the worst setup path
-  of the block. The macro timing rests on typical-only views, so it is an estimate.
+  ``u_firm0_lo``, on ideal clocks with the earlier derate. Placement alone was not timed again.
+  After routing in rel-1.5, with the new derate, the macro clocks' early offset and the routed
+  SPEF, sign-off reads +25.3 ps at SS from ``u_firm0_lo`` to ``g_checker[0].u_checker.breach``
+  and +21.9 ps from ``u_firm3_lo`` to the candidate flops of bank 3
+  (``u_arbiter.g_bank[3].entry[50]``). The worst setup path of the block, +13.4 ps, runs from
+  ``u_arbiter.rd_forward_hit[3]`` to the register read data in ``u_csr.core_read_data[12]``. The
+  macro timing rests on typical-only views, so it is an estimate.
 
 Squash bus
   The bus flops sit with the purge logic in the east of the band, and the bus crosses about 190 um
@@ -483,9 +555,8 @@ Squash bus
   setup at SS take about 90 ps together in the kit's Liberty, so 1,176 - 35 - 90 = 1,051 ps remain
   for the buffered wire and the compares, and the bus needs no pipeline stage.
 
-  **Squash bus at SS (run full-02):** every setup path has at least +29.9 ps at SS in sign-off,
-  and the worst is the CK loop, so the bus meets its cycle. Its own worst slack was not
-  separated out.
+  **Squash bus at SS (run rel-1.5):** every setup path has at least +13.4 ps at SS in sign-off,
+  so the bus meets its cycle. Its own worst slack was not separated out.
 
 Hold at macro inputs
   The macros' clock pins are left off the tree during clock tree synthesis and then hung on the
@@ -494,10 +565,10 @@ Hold at macro inputs
   sized at FF to about 35 ps, which the same buffers stretch to about 57 ps at SS. It comes out of
   the setup of the 1,388 macro input pins, which keep 1,176 - 57 - 55 - 35 = 1,029 ps.
 
-  **Hold at macro inputs (runs full-01 and full-02):** the early offset came out at 26.3 to
-  47.8 ps at FF and 57.6 to 82.9 ps at SS in full-02. Hold repair put 12 buffers on chains into
-  macro inputs in full-01 and none in full-02, against the thousands that an offset sized at SS
-  would need. Sign-off hold at FF passes on every macro input.
+  **Hold at macro inputs (run rel-1.5):** the early offset comes out at 17.8 to 42.2 ps at FF and
+  40.3 to 60.3 ps at SS. Hold repair put no buffer on chains into macro inputs (12 in run full-01,
+  before release 1.0), against the thousands that an offset sized at SS would need. Sign-off hold
+  at FF passes on every macro input, by 15.7 ps or more.
 
 Clock tree
   The clock pin is on the south edge, and the tree is built of ``BUFx12f``, with its wires
@@ -509,20 +580,25 @@ Clock tree
   registers, so insertion delay does not reduce them. The macros hang on the register tree ahead
   of the registers (Hold at macro inputs), and their clock pins are not counted in the skew.
 
-  The tree builder balances the 48 clock gates' subtrees against the ungated register tree by
-  its own delay model, which left the gates' register groups up to 52 ps apart while each group
-  was tight inside itself. Once the tree is built, we move each gate whose group lies more than
+  The tree builder balances the 49 clock gates' subtrees against the ungated register tree by
+  its own delay model, which left the gates' register groups up to 52 ps apart in run full-03
+  while each group was tight inside itself. Once the tree is built, we move each gate whose group lies more than
   4 ps off the mean arrival to the net of the ungated tree that brings the group closest to it,
   chosen by trial in three passes.
 
-  **Clock tree at SS (run full-04, release 1.1):** ``clk`` skew 39.2 ps and insertion delay
-  301.4 ps, 10.8 ps inside the skew target. Release 1.0 (full-03) had 48.7 ps and 308.7 ps, and
-  66.3 ps and 306.4 ps before the gates were balanced (eco-01). The tree's scripts are the same in
-  both releases; the placement under the tree changed with the scan stitch (Design for test), and
-  which difference narrowed the skew was not traced. ``rp_clk`` skew 15.0 ps and insertion delay
-  168.0 ps. At FF, by the same latest arrivals, ``clk`` skew is 29.9 ps and insertion delay
-  187.5 ps (35.1 and 193.3 ps in release 1.0), ``rp_clk`` 11.7 and 101.6 ps (runs, clock-03). Two further balance trials on full-03 gained nothing (runs, clock-02), and with 10.8 ps
-  to spare the balance was not taken up again.
+  **Clock tree at SS (run rel-1.5):** ``clk`` skew 63.9 ps and insertion delay 315.6 ps, which
+  misses the skew target by 13.9 ps, and ``rp_clk`` skew 10.3 ps and insertion delay 171.2 ps
+  (targets script). The flow's final report, which takes the midpoint of the early and late
+  arrival at each pin, reads a ``clk`` skew of 60.1 ps at SS and 38.4 ps at FF, with the latest
+  arrival at 293.2 and 177.3 ps. Release 1.5 is not signed off while the skew misses.
+
+  The earlier layouts were not measured again. In release 1.1 (run full-04) the ``clk`` skew was
+  39.2 ps and the insertion delay 301.4 ps at SS, and 29.9 and 187.5 ps at FF by latest arrivals
+  (runs, clock-03). Release 1.0 (full-03) had 48.7 and 308.7 ps at SS, and 66.3 and 306.4 ps
+  before the gates were balanced (eco-01). The tree's scripts were the same in both releases, but
+  the placement under the tree changed with the scan stitch (Design for test), and which
+  difference narrowed the skew was not traced. Two further balance trials on full-03 gained
+  nothing (runs, clock-02).
 
 Hold margin
   The flow repairs hold at the tree and at global route, first every endpoint to a 12 ps margin
@@ -539,45 +615,52 @@ Hold margin
   1,683 hold buffers against 1,247 (runs, hold-01).
 
   The flow reads its parasitics before the SDC in every session, since each port budget takes its
-  reference register when the SDC is read, so its final hold figures equal sign-off's within
-  0.6 ps in both modes at SS and FF (full-03; in full-04 both read +10.4 ps at FF).
+  reference register when the SDC is read, so its final hold figures equalled sign-off's within
+  0.6 ps in both modes at SS and FF in run full-03. In rel-1.5 both read +10.2 ps at FF, and at SS
+  the flow reads +29.5 ps against sign-off's +27.7 ps.
 
-  **Hold (run full-04, release 1.1):** sign-off reads +25.3 ps at SS, +18.2 ps at TT and +10.4 ps
-  at FF in both modes, against +12.8, +9.2 and +4.0 ps in release 1.0. 1,259 of the 22,772 routed
-  cells are hold buffers, against 2,598 of 24,110: 13 on chains into macro inputs, 136 on scan
-  inputs (75 of them on links inside a group), 465 on paths from input ports and 645 on paths
-  between registers. At FF the scan links inside a group are the tightest class (+10.4 ps); the
-  port inputs keep +12.9 ps and the paths between registers +11.0 ps (``make hold-classes``).
+  **Hold (run rel-1.5):** sign-off reads +27.7 ps at SS, +18.0 ps at TT and +10.2 ps at FF in
+  both modes, against +25.3, +18.2 and +10.4 ps in release 1.1 (full-04). 1,473 of the 33,532
+  routed cells are hold buffers: none on chains into macro inputs, 364 on scan inputs (321 of them
+  on links inside a group), 492 on paths from input ports and 617 on paths between registers. At
+  FF the scan links inside a group are the tightest class (+10.2 ps), and the port inputs keep
+  +14.0 ps, the paths between registers +15.0 ps and the macro inputs +15.7 ps, by sign-off's
+  endpoint slacks. ``make hold-classes`` was not run on release 1.5.
 
 Planned size
-  The requirements estimated about 50,000 cells as placed, before the function was written. The
-  whole function measures 20,567 cells after synthesis with ``N_CHECKERS`` at 4, the top of its
-  range, and 23,615 routed (run eco-01), so we plan 24,000 cells, the routed count rounded up.
-  Nothing is added to reach the first estimate and nothing of the function is left out. The
-  targets script holds the routed count within 10% of the plan (21,600 to 26,400), since the clock
-  tree (about 700 buffers) and the hold buffers (about 1,260 in release 1.1, most on port inputs
-and between registers) are built anew
-  in every run and move with the tree and the hold margin. The locked limits allow twice the plan.
-  With fewer cells the core at 52% is about half the planned size, which gives the 7.9 um pin
-  channels below and about 2.9 W/mm2 over the core (Power and IR drop).
+  The requirements estimated about 50,000 cells as placed, before the function was written. At
+  RTL freeze the whole function measured 20,567 cells after synthesis with ``N_CHECKERS`` at 4,
+  the top of its range, and 23,615 routed (run eco-01), so the plan was 24,000 cells. Release 1.5
+  adds the trader ages, 2,048 flops with their next-state logic and read multiplexer, and
+  measures 29,297 cells after synthesis and 32,828 routed (run rg15-02), so we now plan 33,000
+  cells, the routed count rounded up. Nothing is added to reach the first estimate and nothing of
+  the function is left out. The targets script holds the routed count within 10% of the plan
+  (29,700 to 36,300), since the clock tree (about 750 buffers) and the hold buffers (about 1,400,
+  most on port inputs and between registers) are built anew in every run and move with the tree
+  and the hold margin. The locked limits allow 48,000.
 
 Outline and utilization
-  The core is sized at 52% as initialize_floorplan counts it, that is the standard-cell area of
-  the synthesized netlist after the scan swap plus the macros, over the core area. The macros
-  cover 16 x 702.24 + 4 x 351.12 + 87.78 = 12,728.1 um2. The 20,567 cells of the frozen RTL come
-  to 2,762.2 um2 after the scan swap, with each ``DFFHQN`` counted at its ``SDFH`` area. That is
-  about half of our first estimate of 6,000 um2 (about 50,000 cells at 0.12 um2).
+  The core was sized at RTL freeze at 52% as initialize_floorplan counts it, that is the
+  standard-cell area of the synthesized netlist after the scan swap plus the macros, over the
+  core area. The macros cover 16 x 702.24 + 4 x 351.12 + 87.78 = 12,728.1 um2. The 20,567 cells
+  of the frozen RTL came to 2,762.2 um2 after the scan swap, with each ``DFFHQN`` counted at its
+  ``SDFH`` area, about half of our first estimate of 6,000 um2 (about 50,000 cells at 0.12 um2).
 
   ===================  =============================================
   die                  194.400 x 162.000 um (1.2 to 1)
   core                 190.080 x 157.680 um, at (2.16, 2.16)
-  utilization          51.68%, as counted above
+  utilization          51.68% at RTL freeze, 56.52% in release 1.5
   pin channels         7.88 um
   ===================  =============================================
 
+  The outline is fixed at RTL freeze (see RTL freeze) and held by the locked limits, so the
+  release 1.5 netlist, 4,213.2 um2 counted the same way, fills the same core to 56.52%. The 52%
+  of the plan is not met again, and the miss stands in ``signoff/pending``. The cells then fill
+  36% of the free core between the macros, where the placer needs a density of at least 0.37.
+
   Two rows of 190.08 um hold 301 um of row macros, so each of the ten channels is 7.88 um wide
   rather than the 11 um first estimated, and the 2 um halo on each side leaves about 3.9 um for pin
-  escape and hold buffers. The outline is fixed at RTL freeze (see RTL freeze).
+  escape and hold buffers.
 
 Power and IR drop
   Every macro is taken as active, at 1.8 mW for a ``fakeram_256x64`` and scaled by bits for the
@@ -765,12 +848,12 @@ What the models leave out
     clear takes no slot. The core reacts to a change of the request level within one ``rp_clk``
     cycle, and the init sweep outlasts the port's reaction to a core reset.
   - The pipeline model has no verdict or cancel queue, admission back-pressure, mass cancel or
-    register crossing, which the messages model covers. A message takes at most two slots, so
-    three or four legs in one group are not covered, and the bank-to-checker multiplexer of
-    ``N_CHECKERS`` below 4 is left out. The trader limits and their writes, the order-rate
-    window, the session refill, stamp and age, the settings, format rejects, the high half of
-    a firm entry and the init sweep are left out. A core reset is one step that leaves every
-    counter at zero and every bucket full.
+    register crossing, which the messages model covers. A message takes at most two slots, so three
+    or four legs in one group are not covered, and the bank-to-checker multiplexer of
+    ``N_CHECKERS`` below 4 is left out. The trader limits and their writes, the order-rate window
+    with its trader ages, the session refill, stamp and age, the settings, format rejects, the high
+    half of a firm entry and the init sweep are left out. A core reset is one step that leaves
+    every counter at zero and every bucket full.
   - Neither model has field widths or the cycle count C.
 
 Counterexamples

@@ -2,8 +2,9 @@ Runs
 ====
 
 One row per flow run that decided something. Slack is at the slow corner (SS, 0.63 V,
-100 C) with 5% OCV, 10% on the macros and 35 ps setup uncertainty, ideal clocks and
-estimated parasitics until the clock tree exists. Hold is not timed before the tree.
+100 C) with 5% OCV, 10% on the macros (1.60 late and 0.66 early from release 1.5 on) and 35 ps
+setup uncertainty, ideal clocks and estimated parasitics until the clock tree exists. Hold is not
+timed before the tree.
 
 =========  ========  ==============  =======  ========  =====  ===========  ====  ============  ===========================================
 run        commit    stage reached   WNS ps   TNS ps    hold   overflow     DRC   cell area     result
@@ -69,6 +70,15 @@ rel-1.4    51b0d0a   GDS, ECO,       +39.3    0         +9.4   0            0   
                      spares,                                                                    --release of four configurations:
                      cancel,                                                                    SIGNOFF PASS
                      sign-off
+rg15-01    (none)    GDS, sign-off   +45.6    0         +6.9   0            0     4,531 um2     release 1.5 from synthesis: die grew to
+                                                                                                202.176 x 168.480 um; clk skew 64.0 ps,
+                                                                                                clock pin slew 63.2 ps at TT
+gp-01      (none)    global place    n/a      n/a       n/a    n/a          n/a   n/a           frozen outline: timing-driven placement
+                                                                                                diverged at 0.37 to 0.60, converged without
+rg15-02    (none)    GDS, sign-off   +5.1     0         +7.1   0            0     4,760 um2     frozen outline: all but electrical (19 slew
+                                                                                                pins) and record passed; clk skew 54.6 ps
+cts-03     (none)    clock tree      n/a      n/a       n/a    n/a          n/a   n/a           leaves of the ungated tree balanced: 50.7
+                                                                                                and 71.8 ps at the tree, not taken
 =========  ========  ==============  =======  ========  =====  ===========  ====  ============  ===========================================
 
 Records: ``place_01_grid_stall.rst``, ``place_02_density.rst``, ``place_03_sdc_copies.rst``,
@@ -77,7 +87,8 @@ Records: ``place_01_grid_stall.rst``, ``place_02_density.rst``, ``place_03_sdc_c
 ``clock_02_balance_trials.rst``, ``release_1_0.rst``, ``scan_01_groups.rst``,
 ``hold_01_margins.rst``, ``release_1_1.rst``, ``eco_02_reserved_field.rst``, ``release_1_2.rst``,
 ``spares_01_islands.rst`` (spares-01 to spares-06), ``release_1_3.rst``,
-``cancel_01_fix.rst`` (cancel-01 to cancel-03), ``release_1_4.rst``.
+``cancel_01_fix.rst`` (cancel-01 to cancel-03), ``release_1_4.rst``,
+``rg15_01_new_layout.rst`` (rg15-01, gp-01, rg15-02, cts-03).
 From full-01 on, WNS is sign-off's setup slack at SS and hold its worst hold slack over every
 corner and mode, on the routed SPEF with propagated clocks. The DRC count is the sign-off deck's
 count of rules that stock blocks do not break, over the windows it drew. The overflow figure of place-04 is the placer's routability estimate
