@@ -55,8 +55,9 @@ names of their records in runs. R13 to R16 are further failing cases of the plan
        verdict-queue pointer could start at 3 and raise ``vd_valid`` with garbage.
      - high
      - Every clock gate opens on its enable, its domain's synchronized reset and ``scan_en``.
-       Three gates stay shut in reset: the core's capture of the request word and the two
-       response registers, which hold no reset and capture only under a synchronized level.
+       Four gates stay shut in reset, on registers that hold no reset: the register port's
+       request word, which loads only as the request level rises, and the core's capture of it
+       and the two response registers, which capture only under a synchronized level.
      - core_reset (quiet outputs after reset), and the four-state reset simulation
        (``make check-reset``) on the RTL. At gate level: signoff gatesim from random starts
        (runs full-01, full-02)
@@ -345,3 +346,69 @@ a failing case of that plan, with the fix as built and the test or run that cove
      - The change is made after the input registers, so the fix is a register-to-register path
        and the gateway paths keep their gates.
      - the fix path's slack in the stage's log, the port budgets of the cancel sign-off
+
+Release 1.5
+-----------
+
+Release 1.5 lays out the whole block again from RTL that holds the function of release 1.4. Each
+row is a failing case of release 1.4, with the fix in the RTL or constraints of release 1.5 and
+the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 34 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - ``rp_rst_n`` was low for two ``rp_clk`` edges, and software raised a write in the first
+       cycle after it rose. The port passed the write at the next edge, the domain reset, which
+       lags the pin by three edges, then cleared the request level after the core had taken it,
+       and the port passed the same write again once the reset ended, so it ran twice.
+     - medium
+     - The port's start is gated by the synchronizer's early output and by the domain reset, so
+       no request passes from edge r + 2 until the reset has ended, and a request raised as
+       ``rp_rst_n`` rises runs once, after it.
+     - rp_reset
+   * - F2
+     - A request waited in the core for the end of its sweep when ``rp_rst_n`` fell. The
+       request word's clock gate opened on the port's reset and loaded whatever ``rp_we``,
+       ``rp_addr`` and ``rp_wdata`` held, and the sweep ended while the core's synchronizer
+       still showed the request level high, so the core could run an access that software
+       never made.
+     - high
+     - The request word's gate no longer opens on reset, so the word loads only at the edge that
+       raises the request level and stays as passed while the core can take it.
+     - core_reset
+   * - F3
+     - With ``REFILL_SHIFT`` at 4, T was C >> 4. A write of 0 made T equal to C, sixteen times
+       its value, so every session found a large elapsed count at its next message and got a
+       full bucket, however many tokens it had spent.
+     - high
+     - T is a tick counter of its own with a refill phase, and a tick falls when the phase
+       reaches the period of the current ``REFILL_SHIFT``. A write changes only the spacing of
+       later ticks and never moves T.
+     - throttle
+   * - F4
+     - A trader that reached its order-rate limit sent nothing for 2^32 units plus a few (about
+       86 minutes at 850 MHz). The 32-bit compare of now against the window start wrapped, so
+       its next new order fell in the old window again and was rejected for order rate, with a
+       breach and a mass cancel.
+     - medium
+     - Each trader has an age from 0 to 2 in flops, advanced when the window time steps onto a
+       multiple of 2^30 and cleared when a committed write sets a new window start. Age 2
+       expires the window, and the window length is held to 2^30 units.
+     - limits
+   * - F5
+     - The SDC derated the typical-only fakeram views by only 10% each way, while the kit's LVT
+       flops and strong buffers take 1.52 times their TT delay at SS and 0.70 times at FF. The
+       218 ps macro read of the CK loop was timed at 240 ps at SS where the cells around it
+       would put it near 349 ps.
+     - high
+     - The SDC scales the macros' own delays by the kit's spread from TT to each corner with the
+       5% OCV on top (Specification of risk_gate, Budgets, CK cycle), and every memory path is
+       timed with it (``make macro-paths``).
+     - runs rg15-01 and rel-1.5

@@ -7,47 +7,33 @@ drives its own matching engine and order book on the east. The four instances ar
 share nothing inside the block. Each has its own clocks, resets, register port, scan chains and
 bump sites, and they are built from the same views. Port behaviour is given in Interface of
 risk_gate, and the design and its budgets in Specification of risk_gate. Figures come from run
-full-04 (commit da6512d), the database of release 1.1 that sign-off passed, unless another run is
-named.
+rel-1.5 (commit 1ab8baf), the clean-checkout build of release 1.5, unless another run is named.
+That run is not signed off. Sign-off fails on one clock pin's slew at TT and on its record check,
+whose recorded figures are still those of release 1.1, and the project's targets fail on ``clk``
+skew (Open items).
 
-Release 1.2 is release 1.1 with one functional ECO on its routed database (runs, eco-02). A
-gateway message with any of bits 31:28 set is now rejected for format (Interface of risk_gate,
-Gateway message), so the gateway must send these bits as zero, which release 1.4 keeps for new
-orders only. Ports, pins, outline and the
-place of every release 1.1 cell are unchanged, and 11 cells are added beside the west pins and
-the ingress. The gateway port keeps its budgets, and ``gw_data[31:28]`` are now read, each
-through a port buffer like every other input. Chain 0 is one flop longer (Scan chains). Release
-1.2's views are built by ``make eco-views`` into ``build/eco/reserved_field/flow/views`` and
-replace release 1.1's.
-
-Release 1.3 adds spare cells to release 1.2 for metal-only fixes, and its views replace release
-1.2's. The function, ports, pins, pin order, outline and the place of every release 1.2 cell are
-unchanged; 481 cells (407 spares in 37 islands and 74 tie cells, all named ``spare_*`` and
-``dont_touch``) stand in free sites, and the routing changed only the new nets, the 37 clock
-leaves that gained a spare flop and 32 start nets that a violation named, so the abstract LEF's
-pins and obstructions and the port budgets are release 1.2's. The spare flops are clocked from
-``clk`` leaves and stay off the scan chains, whose lengths are unchanged. ``make spares-views``
-builds the views into ``build/eco/spare_cells/flow/views`` (Specification, Release 1.3 spare
-cells); a later metal-only fix starts from this database.
-
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 changes one function of release 1.3. An order cancel (kind 1) with any of bits 31:28
-set is checked as if those bits were zero, so it gets the outcome of the same cancel with the bits
-clear, where release 1.3 rejects it for format. A new order with any of the bits set is still
-rejected for format, and kinds 2 and 3 are rejected whatever the bits hold (Interface of risk_gate,
-Gateway message). The gateways may therefore carry a cancel reason code in these bits of an order
-cancel, and new orders must still send them as zero. Counters, verdict fields, latency,
-throughput and registers are unchanged, and the kind bit acts after the input registers, so the
-gateway port's timing is not touched.
+Release 1.5 is a new layout of the whole block, built from its own RTL, and its views replace
+those of release 1.4. The RTL holds the function of release 1.4 from the start, so an order cancel
+with any of bits 31:28 set is checked as if they were zero and a new order with any of them set is
+rejected for format (Interface of risk_gate, Gateway message). These changes are seen at the
+ports, each specified in Interface of risk_gate:
 
-Release 1.4 is a metal-only change on the routed database of release 1.3, made from a two-input
-NAND and an inverter of one spare island, so no cell is added or moved (Specification of
-risk_gate, Release 1.4 order cancels). Only masks below V4 change, that is the metal and via
-layers M1 to M4 and V1 to V3 at most. The abstract LEF's pins and obstructions are unchanged.
-Every view is regenerated from the release 1.4 database by ``make cancel-views`` into
-``build/eco/cancel_reserved/flow/views``, and these views replace release 1.3's.
+- A register port reset holds back every request from edge r + 2 until it has ended and leaves
+  the request word that the core may still take as it was, so a request raised as ``rp_rst_n``
+  rises is executed once (Where requests meet, Register port reset alone).
+- A ``REFILL_SHIFT`` write changes only the spacing of the refill ticks that follow it, and gives
+  no session a token (Checks, Session throttle).
+- A trader's rate window opens anew after any idle time, and a ``RATE_WINDOW`` above 2^30 acts as
+  2^30 (Checks, Trader limits).
+
+Releases 1.2 to 1.4 were stages on the routed database of release 1.1, which release 1.5 replaces:
+
+- Release 1.2 added the reserved-bit check as a functional ECO of 11 cells (runs, eco-02).
+- Release 1.3 added 407 spare cells in 37 islands and 74 tie cells for metal-only fixes.
+- Release 1.4 took order cancels out of the check as a metal-only fix from two spare cells.
 
 Clocks
 ------
@@ -66,20 +52,21 @@ sources. The four ``clk`` pins may share one chip clock, and so may the four ``r
 block has no clock output and no divided clock. A register access needs both clocks running,
 since the core executes it.
 
-The block's own trees give these clock arrivals at its registers (sign-off of full-04). Port
+The block's own trees give these clock arrivals at its registers (run rel-1.5). Port
 budgets count from the mean arrival (Port budgets), so the chip's registers that talk to an
 instance should see their clock at about the same time.
 
 ==========  ====================  ==========  ==========  ==========================  ==========================
 clock       mean arrival at SS    TT          FF          latest at SS, skew at SS    latest at FF, skew at FF
 ==========  ====================  ==========  ==========  ==========================  ==========================
-``clk``     256.2 ps              191.0 ps    155.3 ps    301.4 ps, 39.2 ps           187.5 ps, 29.9 ps
-``rp_clk``  148.4 ps              110.1 ps    88.8 ps     168.0 ps, 15.0 ps           101.6 ps, 11.7 ps
+``clk``     254.1 ps              189.1 ps    153.7 ps    315.6 ps, 63.9 ps           177.3 ps, 38.4 ps
+``rp_clk``  154.6 ps              114.8 ps    92.6 ps     171.2 ps, 10.3 ps           95.6 ps, 8.4 ps
 ==========  ====================  ==========  ==========  ==========================  ==========================
 
-The latest arrivals and skews are late arrivals at the flops' clock pins with the derate; at FF
-they come from ``make clock-arrivals`` on the release 1.1 build (runs, clock-03), one corner a
-session.
+At SS the latest arrivals and skews are late arrivals at the flops' clock pins with the derate,
+as the targets script reads them. At FF they come from the flow's final report, which takes the
+midpoint of the early and late arrival at each pin, as the port budgets do. Release 1.1's late
+arrivals at FF came from ``make clock-arrivals``, which was not run on release 1.5.
 
 Resets and start-up
 -------------------
@@ -104,10 +91,10 @@ At power-up we use this order:
 2. Release both resets, in either order. The testbench releases ``rp_rst_n`` first.
 3. Keep ``clk`` running. The core leaves reset three ``clk`` edges after it samples ``rst_n``
    high and then runs the init sweep, which writes zero to every word of every macro in 256
-   cycles. ``gw_ready`` rises at the first slot boundary after the sweep, about 260 ``clk``
-   cycles after the release.
+   cycles. ``gw_ready`` rises at the first slot boundary after the sweep that no register slot
+   takes, about 260 ``clk`` cycles after the release.
 4. Program the limits and settings through the register port. A request made during the sweep
-   waits and is served after it.
+   waits and takes the first slot after it.
 5. Let the gateway send.
 
 The gateway must hold ``gw_valid`` low until software has programmed the limits. The sweep
@@ -153,9 +140,9 @@ Pins
 Pins are 0.024 um wide and reach 0.2 um into the die, and ``flow/pins.tcl`` places and locks
 them. West and east pins are on M4, north and south pins on M5, and no pin is on another layer.
 Positions are pin centres in um from the die's lower-left corner, read from the routed database
-of full-04 (the same as full-03's, since the pins are locked), which the abstract LEF matches pin
-for pin. Ports follow one another in name order
-along each edge, and the bits of a bus run in ascending order from the south or west end.
+of rel-1.5, where they are the same as in release 1.1, and the abstract LEF matches them pin for
+pin. Ports follow one another in name order along each edge, and the bits of a bus run in
+ascending order from the south or west end.
 
 =============  ==================================  =====  =====  ====================  ==========  ====
 interface      ports, from the south or west end   side   layer  span, um              pitch, um   pins
@@ -205,14 +192,14 @@ ports                                     clock       input delay    output dela
 ``rst_n``, ``rp_rst_n``                   own clock   asynchronous                   1,176 ps
 ========================================  ==========  =============  ==============  ===========
 
-These are the ``func`` budgets. The scan ports are idle there but stay timed at 40% of their
-chain's clock. ``scan_en`` and ``test_mode`` are held at 0 in ``func`` and at 1 in ``shift`` and
-have no timing in either mode. Each reset is bounded at one ``clk`` period from its pin to its
-synchronizer, with no hold check. In full-04 every port path passed at every corner. The
-tightest port hold was ``gw_valid`` into ``u_ingress.alloc_valid`` at FF, with 12.9 ps of slack,
-and ``rp_wdata[31]`` into ``u_regport.cross_write_data[31]`` at SS, with 25.3 ps. The flow repairs
-every port path to a 16 ps hold margin (Specification of risk_gate, Hold margin), which leaves
-room for the 4 to 6 ps that flat timing at the chip top can read worse than the block alone.
+These are the ``func`` budgets. The scan ports are idle there but stay timed at 40% of their chain's
+clock. ``scan_en`` and ``test_mode`` are held at 0 in ``func`` and at 1 in ``shift`` and have no
+timing in either mode. Each reset is bounded at one ``clk`` period from its pin to its synchronizer,
+with no hold check. In rel-1.5 every port path passed at every corner. The tightest port hold was
+``gw_data[122]`` into ``u_ingress.in_data[122]`` at FF, with 14.0 ps of slack, and ``rp_wdata[31]``
+into ``u_regport.cross_write_data[31]`` at SS, with 35.2 ps. The flow repairs every port path to a
+16 ps hold margin (Specification of risk_gate, Hold margin), which leaves room for the 4 to 6 ps
+that flat timing at the chip top can read worse than the block alone.
 
 Modes
 -----
@@ -245,23 +232,21 @@ chain of odd length gives its pattern out inverted.
 =======  ===============  ================  ==========  ======  ==========
 chain    input            output            clock       flops   pattern
 =======  ===============  ================  ==========  ======  ==========
-0        ``scan_in[0]``   ``scan_out[0]``   ``clk``     386     as sent
-1        ``scan_in[1]``   ``scan_out[1]``   ``clk``     386     as sent
-2        ``scan_in[2]``   ``scan_out[2]``   ``clk``     385     inverted
-3        ``scan_in[3]``   ``scan_out[3]``   ``clk``     386     as sent
-4        ``scan_in[4]``   ``scan_out[4]``   ``clk``     385     inverted
-5        ``scan_in[5]``   ``scan_out[5]``   ``clk``     386     as sent
-6        ``scan_in[6]``   ``scan_out[6]``   ``clk``     385     inverted
-7        ``scan_in[7]``   ``scan_out[7]``   ``clk``     386     as sent
+0        ``scan_in[0]``   ``scan_out[0]``   ``clk``     646     as sent
+1        ``scan_in[1]``   ``scan_out[1]``   ``clk``     646     as sent
+2        ``scan_in[2]``   ``scan_out[2]``   ``clk``     646     as sent
+3        ``scan_in[3]``   ``scan_out[3]``   ``clk``     647     inverted
+4        ``scan_in[4]``   ``scan_out[4]``   ``clk``     646     as sent
+5        ``scan_in[5]``   ``scan_out[5]``   ``clk``     646     as sent
+6        ``scan_in[6]``   ``scan_out[6]``   ``clk``     646     as sent
+7        ``scan_in[7]``   ``scan_out[7]``   ``clk``     647     inverted
 8        ``scan_in[8]``   ``scan_out[8]``   ``rp_clk``  94      as sent
 =======  ===============  ================  ==========  ======  ==========
 
-The table gives release 1.2. In release 1.1 chain 0 has 385 flops and gives its pattern out
-inverted. Release 1.2's flop ``u_ingress.in_reserved`` stands second in chain 0, between
-``in_data[32]`` and ``in_data[36]``. The 3,179 flops of the block (3,178 in release 1.1) are all
-on a chain. The order of each chain is in the netlist's scan connections, and the flow also lists
-it in ``build/flow/scan_chains.txt`` (release 1.1) and ``build/eco/reserved_field/scan_chains.txt``
-(release 1.2). The shift simulations of full-04 and eco-02 passed every chain with no mismatch.
+The table gives release 1.5 (run rel-1.5). The 5,264 flops of the block are all on a chain, and
+``u_ingress.in_reserved`` is the 30th flop of chain 0. The order of each chain is in the netlist's
+scan connections, and the flow also lists it in ``build/flow/scan_chains.txt``. The shift
+simulation of rel-1.5 passed every chain with no mismatch.
 
 The tester works to ``constraints/shift.sdc``:
 
@@ -278,8 +263,8 @@ outputs, ``scan_out`` and functional       valid from 6 ns after the mean clock 
 Ports of chains 0 to 7 and the gateway, verdict and cancel ports count from ``clk``, and chain 8
 and the register port from ``rp_clk``. While ``test_mode`` is high every macro's chip enable is
 low, so neither shift nor capture reads or writes a memory. The project's macro models give an
-unknown read word in that state, so capture patterns must mask the macro outputs. In full-04
-shift had 816.5 ps of setup slack at SS and 10.4 ps of hold slack at FF.
+unknown read word in that state, so capture patterns must mask the macro outputs. In rel-1.5
+shift had 822.9 ps of setup slack at SS and 10.2 ps of hold slack at FF.
 
 Power and bumps
 ---------------
@@ -315,11 +300,11 @@ instance placed mirrored. The sites keep their own grid, not a chip pitch. Betwe
 instances the columns are 44.4 um apart and the rows 62 um.
 
 ================================  ==================  ==================
-figure (full-04, TT, 0.70 V)      VDD                 VSS
+figure (rel-1.5, TT, 0.70 V)      VDD                 VSS
 ================================  ==================  ==================
-static drop, worst point          1.57% (11.0 mV)     1.89% (13.2 mV)
-share of the 2% limit             79%                 94%
-left for the chip above the       0.43% (3.0 mV)      0.11% (0.8 mV)
+static drop, worst point          1.58% (11.1 mV)     1.90% (13.3 mV)
+share of the 2% limit             79%                 95%
+left for the chip above the       0.42% (2.9 mV)      0.10% (0.7 mV)
 bump landing
 ================================  ==================  ==================
 
@@ -327,15 +312,14 @@ Both worst points are at the session macro, whose supply bars reach M6 only thro
 ir-01). Sign-off takes ideal supplies at the bump points, so these figures cover the block from
 its bump landing down to its cells. At the chip the drops add, and the package, the bumps and any
 chip metal above the landing must stay within the last row, or the block's share must be
-budgeted again. The drop rests on 86.4 mW per instance on the testbench workload, about 346 mW
+budgeted again. The drop rests on 86.9 mW per instance on the testbench workload, about 347 mW
 for four instances, and most of it is estimated macro power (Estimates).
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the final routed database of full-04 into
-``build/flow/views``, and ``make eco-views`` builds release 1.2's from the ECO database in the
-same way into ``build/eco/reserved_field/flow/views``. The table describes both.
+``make views`` builds every view from the final routed database of rel-1.5 into
+``build/flow/views``. Release 1.5 has no ECO or spare stage, so these are its only views.
 
 ===========================  ================================================  ====================
 view                         how it is built                                   corner
@@ -373,18 +357,24 @@ Estimates
 ---------
 
 The fakeram views of the memory release are typical only (0.70 V, 25 C), and their power is not
-characterized per shape. These figures therefore rest on them and are estimates:
+characterized per shape. The views hold one set of delays for every corner, so the SDC scales the
+macros' own delays by the spread of the kit's LVT flops and strong buffers from TT, 1.515 at SS
+and 0.696 at FF (``make corner-spread``). With the 5% OCV on top, that is a derate of 1.60 late
+and 0.66 early. These figures rest on the views and are estimates:
 
-- Every path through a macro at SS and FF, with the SDC's 10% derate on the macro's own delays.
-  That includes the CK loop and hold at the macro inputs at FF.
+- Every path through a macro at SS and FF, with the SDC's derate on the macro's own delays
+  (Specification of risk_gate, Budgets, CK cycle). That includes the CK loop and hold at the
+  macro inputs at FF, and every figure of ``make macro-paths``
+  (``build/flow/macro_paths/paths.txt``), whose worst in rel-1.5 are +21.9 ps of setup at SS from
+  ``u_firm3_lo`` and +15.7 ps of hold at FF into ``u_session_ram``.
 - The clock offset of the macro clock pins, sized from the macros' 50 ps hold.
 - Every arc of the Liberty views that passes a macro.
-- The workload power of 86.4 mW. Of it, 83.5 mW is the 21 macros and 3.0 mW the standard cells.
+- The workload power of 86.9 mW. Of it, 83.5 mW is the 21 macros and 3.4 mW the standard cells.
   The macros' part is 50.9 mW from the fakeram Liberty, 2.4 mW for each instance whatever its
   shape or access rate, and 32.6 mW that sign-off adds as the requirements' per-macro figures
   (1.8 mW per ``fakeram_256x64``, 0.9 mW per ``fakeram7_256x32``, 0.197 mW for the
   ``fakeram7_64x28``).
-- The static drop of 1.57% and 1.89%, which follows from that power.
+- The static drop of 1.58% and 1.90%, which follows from that power.
 
 The ``fakeram7_64x28`` ships only a stub, so the project writes its behavioural model, and the
 testbench's throttle results rest on that model. The macros' interiors are in no DRC or LVS run
@@ -401,10 +391,13 @@ nearest the mean clock arrival at the slow and fast corners, and the clocks are 
 
 ``make check-handoff`` reads each SDC in a fresh OpenSTA session that holds only the hand-off
 netlist, the SPEF and the kit's Liberty, with ``check_setup`` clean and no name that matches
-nothing, and compares the worst setup and hold slack of every port with sign-off's. In both
-modes at SS and FF every port was within 1.83 ps of sign-off (full-04). The rest comes from
-sign-off picking its reference register for each corner alone. A copy with a misspelt port and a
-verdict budget 10 ps longer fails the check (``make check-handoff-bad``).
+nothing, and compares the worst setup and hold slack of every port with sign-off's. A copy with a
+misspelt port and a verdict budget 10 ps longer fails the check (``make check-handoff-bad``). In
+run full-04 of release 1.1 every port was within 1.83 ps of sign-off in both modes at SS and FF,
+the rest coming from sign-off picking its reference register for each corner alone. In rel-1.5
+the check fails in ``func`` at SS, where 249 ports on ``clk`` differ from sign-off by up to
+2.44 ps, more than the check allows, while the ``rp_*`` ports agree within 0.63 ps. ``func`` at
+FF and ``shift`` were not checked after that failure.
 
 With SE held at 1 (``shift``), the kit's sequential Liberty stops the ICG's clock arc in OpenSTA
 through its ``when`` condition, and the gated registers are left untimed. The timer must read
@@ -414,49 +407,54 @@ sequential Liberty with that one line removed.
 Timing abstract
 ---------------
 
-``risk_gate_slow.lib`` and ``risk_gate_fast.lib`` are each written in OpenROAD runs of their
-own, without a driver on any input and with the specification driver's slew at each input.
-Their setup and hold arcs carry the block's 5% OCV (10% on the SRAM arcs), and each output has a
-late and an early clock-to-output arc. The chip top therefore gives the block's cell a derate of
-1.0 (``set_timing_derate -cell_delay -early/-late 1.0 [get_lib_cells risk_gate/risk_gate]``).
+``risk_gate_slow.lib`` and ``risk_gate_fast.lib`` are each written in OpenROAD runs of their own,
+without a driver on any input and with the specification driver's slew at each input. Their setup
+and hold arcs carry the block's 5% OCV (the SDC's memory derate on the SRAM arcs), and each output
+has a late and an early clock-to-output arc. The chip top therefore gives the block's cell a derate
+of 1.0 (``set_timing_derate -cell_delay -early/-late 1.0 [get_lib_cells risk_gate/risk_gate]``).
 
 ``make views`` ends with ``check-abstract``, which times the final netlist and SPEF flat, then
 the Liberty view as one instance in a top with the same ports and budgets, at each corner, and
-fails on a difference over 5 ps. Worst slack per port group in full-04, flat against abstract:
+fails on a difference over 5 ps. Worst slack per port group in rel-1.5, flat against abstract:
 
 ======  =====  ==========  ===================  ===================  =========
 corner  check  group       flat                 abstract             max diff
 ======  =====  ==========  ===================  ===================  =========
-SS      setup  gw_*        114.44 ps            114.44 ps            2.02 ps
-SS      hold   gw_*        61.08 ps             61.68 ps             1.02 ps
-SS      setup  vd_*        175.76 ps            175.76 ps            2.10 ps
-SS      hold   vd_*        71.52 ps             73.59 ps             2.07 ps
-SS      setup  cx_*        139.79 ps            139.79 ps            2.01 ps
-SS      hold   cx_*        72.20 ps             73.86 ps             1.66 ps
-SS      setup  rp_*        5,686.95 ps          5,686.95 ps          3.73 ps
-SS      hold   rp_*        21.68 ps             22.07 ps             2.39 ps
-SS      setup  scan_*      425.35 ps            426.46 ps            1.80 ps
-SS      hold   scan_*      38.22 ps             38.95 ps             0.83 ps
-FF      setup  gw_*        249.99 ps            249.99 ps            1.55 ps
-FF      hold   gw_*        14.12 ps             14.47 ps             1.07 ps
-FF      setup  vd_*        387.72 ps            387.72 ps            1.45 ps
-FF      hold   vd_*        23.81 ps             24.97 ps             1.17 ps
-FF      setup  cx_*        405.90 ps            410.69 ps            4.79 ps
-FF      hold   cx_*        26.73 ps             27.66 ps             0.93 ps
-FF      setup  rp_*        5,810.97 ps          5,810.97 ps          4.34 ps
-FF      hold   rp_*        12.54 ps             12.78 ps             3.65 ps
-FF      setup  scan_*      536.75 ps            537.48 ps            1.33 ps
-FF      hold   scan_*      14.09 ps             14.50 ps             0.77 ps
+SS      setup  gw_*        23.73 ps             24.75 ps             1.02 ps
+SS      hold   gw_*        54.56 ps             54.64 ps             0.85 ps
+SS      setup  vd_*        112.55 ps            112.55 ps            1.41 ps
+SS      hold   vd_*        76.86 ps             77.14 ps             4.85 ps
+SS      setup  cx_*        149.26 ps            149.26 ps            1.16 ps
+SS      hold   cx_*        79.00 ps             79.17 ps             0.76 ps
+SS      setup  rp_*        5,716.47 ps          5,716.47 ps          3.54 ps
+SS      hold   rp_*        29.25 ps             29.60 ps             2.24 ps
+SS      setup  scan_*      387.24 ps            391.45 ps            4.36 ps
+SS      hold   scan_*      29.25 ps             30.33 ps             3.13 ps
+FF      setup  gw_*        182.79 ps            183.51 ps            0.72 ps
+FF      hold   gw_*        16.08 ps             16.30 ps             0.25 ps
+FF      setup  vd_*        357.72 ps            357.72 ps            0.97 ps
+FF      hold   vd_*        31.95 ps             33.91 ps             1.96 ps
+FF      setup  cx_*        408.27 ps            408.27 ps            0.79 ps
+FF      hold   cx_*        29.11 ps             29.31 ps             0.28 ps
+FF      setup  rp_*        5,827.27 ps          5,827.27 ps          4.22 ps
+FF      hold   rp_*        14.37 ps             14.51 ps             3.58 ps
+FF      setup  scan_*      523.33 ps            528.61 ps            5.28 ps
+FF      hold   scan_*      17.69 ps             18.02 ps             4.11 ps
 ======  =====  ==========  ===================  ===================  =========
 
 Both sides take the driver's slew at each input rather than the driver itself, and ideal clock
-pins, so these slacks are not sign-off's (``rp_*`` hold at FF reads +12.5 ps here and +15.2 ps in
+pins, so these slacks are not sign-off's (``rp_*`` hold at FF reads +14.4 ps here and +14.9 ps in
 sign-off). The resets are left out, since a timing model cannot hold their
 ``set_max_delay -ignore_clock_latency``. A view with one arc's table shifted fails the check
 (``make check-abstract-bad``).
 
-The first views differed from flat timing by up to 70 ps. The causes, each fixed in
-``flow/views.tcl``:
+In rel-1.5 the fast view misses the check at one port. ``scan_out[3]`` has 528.61 ps of setup
+slack in the abstract against 523.33 ps flat, 5.28 ps apart, so the view is optimistic by that
+much on a path with over 500 ps to spare. Every other port lies within 4.85 ps. The miss stands
+in ``signoff/pending``, and its cause inside ``write_timing_model`` was not found.
+
+The first views, of release 1.0, differed from flat timing by up to 70 ps. The causes, each fixed
+in ``flow/views.tcl``:
 
 - ``write_timing_model`` counted the SDC's driving cell, the clock port's too, into every arc
   (25 to 35 ps). The views read a copy of the SDC without ``set_driving_cell`` and ``set_load``.
@@ -473,8 +471,13 @@ driver). Flat timing at the chip top stays the reference for the ports.
 Open items
 ----------
 
-- Hold at FF passes by 10.4 ps in full-04, at a scan link inside one clock group
-  (``u_arbiter.g_bank[3].entry[95]`` into ``entry[113]``), and every port by 12.9 ps or more. A
-  chip top whose flat timing reads the block's hold 4 to 6 ps worse keeps at least 4 ps.
-- The ``clk`` skew of 39.2 ps meets the project's 50 ps with 10.8 ps to spare (full-04).
+- Hold at FF passes by 10.2 ps in rel-1.5, at a scan link inside one clock group
+  (``u_trader_lane.age_twice[308]`` into ``age_twice[310]``), and every port by 14.0 ps or more.
+  A chip top whose flat timing reads the block's hold 4 to 6 ps worse keeps at least 4 ps.
+- The ``clk`` skew of 63.9 ps at SS misses the project's 50 ps by 13.9 ps (targets script of
+  rel-1.5). One clock pin's slew at TT, 60.6 ps at ``u_arbiter.firm_we_low[0]``, misses
+  sign-off's 60 ps. Release 1.5 is therefore not signed off.
+- The hand-off SDC differs from sign-off by up to 2.44 ps at SS (Hand-off constraints), and the
+  fast timing abstract by 5.28 ps at ``scan_out[3]`` (Timing abstract). These two misses, the
+  skew and the slew stand in ``signoff/pending``.
 - The macro timing and power are estimates until the memory release ships characterized views.

@@ -34,7 +34,7 @@ Macros
 
 Each macro is the ``u_macro`` instance of its wrapper, so ``u_trader2_hi`` below is
 ``u_trader2_hi.u_macro`` in the netlist. Places are lower-left corners in um from the die's
-lower-left corner, in the routed database of run eco-01 (commit a647506). Each pair faces one pin
+lower-left corner, in the routed database of run rel-1.5 (commit 1ab8baf). Each pair faces one pin
 channel, with its left macro in MY.
 
 ==================  ===================  =================================  ================  ======
@@ -81,7 +81,8 @@ accepted cancels      127:96         ``u_trader<b>_hi``   63:32      0x2000 + 4t
 
 The low half holds every field that the checks read, and the high half the accepted totals. A
 committed new order or cancel increments one of the totals, and every commit writes both halves.
-The window start counts units of 1,024 ``clk`` cycles.
+The window start counts units of 1,024 ``clk`` cycles. A committed write that sets a new window
+start also clears the trader's age (Stores in flops).
 
 Firm positions
 --------------
@@ -173,7 +174,7 @@ no memory is read or written.
 Stores in flops
 ---------------
 
-These stores are flops, in the plan as now, and have no macro.
+These stores are flops and have no macro, in the plan as now. The plan had no trader ages.
 
 =======================  ==========================  ============================================
 store                    size                        register access
@@ -189,6 +190,10 @@ settings                 10, 4 and 32 bits           ``THROTTLE_DEPTH`` at 0x000
 session ages             64 x 2                      none, set to 3 by a core reset and cleared
                                                      by the session's message or a write to its
                                                      word
+trader ages              1,024 x 2, each 0 to 2      none, set to 2 by a core reset and cleared
+                                                     by a committed write of a new window start,
+                                                     from a new order that opened a window or a
+                                                     register write of word 1
 forward registers        one per firm bank and one   none, but every access to a counter or
                          for the trader counters,    position entry passes through them
                          each an entry, key, valid
@@ -198,9 +203,9 @@ verdict and cancel       8 entries each, and the     none
 queues                   verdict output flops
 =======================  ==========================  ============================================
 
-The session ages came with the fix of the stamp wrap, and the forward registers' ageing with the
-fix of stale forwarding (Design review, R8 and R4). Field layouts of the registers are in
-Interface of risk_gate (Registers).
+The session ages came with the fix of the stamp wrap, the trader ages with the fix of the rate
+window's wrap, and the forward registers' ageing with the fix of stale forwarding (Design review,
+R8, F4 and R4). Field layouts of the registers are in Interface of risk_gate (Registers).
 
 Why the latency holds
 ---------------------
@@ -214,5 +219,5 @@ Why the latency holds
 - Both halves are written at the same WB edge, so an entry still changes as a whole.
 - The limits are still read at IS, a stage before they are used, and a 4:1 select of the four
   limit words takes the place of the old lane select.
-- The pipeline keeps its stages, and the testbench workload of run eco-01 measured seven cycles
+- The pipeline keeps its stages, and the testbench workload of run rel-1.5 measured seven cycles
   from acceptance to verdict without contention.

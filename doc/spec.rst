@@ -35,13 +35,13 @@ module                    instance                     job
 bank. Below 4 a bank-to-checker multiplexer lets any checker take any bank, so any two legs in
 different groups share a slot.
 
-**N_CHECKERS = 4.** The function synthesizes to 29,297 cells at 4 checkers, with 5,264 flops and
-51 clock gates, and routes at 33,532 cells (run rel-1.5). A quick synthesis of the trial RTL of run
+**N_CHECKERS = 4.** The function synthesizes to 29,297 cells at 4 checkers, with 5,264 flops and 51
+clock gates, and routes at 33,532 cells (run rel-1.5). A quick synthesis of the trial RTL of run
 place-04, before release 1.0, gave 18,042 cells at 4 and 17,806 at 2, and was not repeated since.
-Fewer checkers therefore save little and cost four-leg orders a slot.
-The requirements' estimate of about 50,000 cells is not reached by the function at any setting.
-We take 4, the top of the range, and add no logic to reach a size. The planned size is corrected
-to what the function measures (Budgets, Planned size).
+Fewer checkers therefore save little and cost four-leg orders a slot. The requirements' estimate of
+about 50,000 cells is not reached by the function at any setting. We take 4, the top of the range,
+and add no logic to reach a size. The planned size is corrected to what the function measures
+(Budgets, Planned size).
 
 Pipeline
 --------
@@ -580,17 +580,18 @@ Clock tree
   registers, so insertion delay does not reduce them. The macros hang on the register tree ahead
   of the registers (Hold at macro inputs), and their clock pins are not counted in the skew.
 
-  The tree builder balances the 49 clock gates' subtrees against the ungated register tree by
-  its own delay model, which left the gates' register groups up to 52 ps apart in run full-03
-  while each group was tight inside itself. Once the tree is built, we move each gate whose group lies more than
-  4 ps off the mean arrival to the net of the ungated tree that brings the group closest to it,
+  The tree builder balances the 49 clock gates' subtrees against the ungated register tree by its
+  own delay model, which left the gates' register groups up to 52 ps apart in run full-03 while each
+  group was tight inside itself. Once the tree is built, we move each gate whose group lies more
+  than 4 ps off the mean arrival to the net of the ungated tree that brings the group closest to it,
   chosen by trial in three passes.
 
   **Clock tree at SS (run rel-1.5):** ``clk`` skew 63.9 ps and insertion delay 315.6 ps, which
   misses the skew target by 13.9 ps, and ``rp_clk`` skew 10.3 ps and insertion delay 171.2 ps
-  (targets script). The flow's final report, which takes the midpoint of the early and late
-  arrival at each pin, reads a ``clk`` skew of 60.1 ps at SS and 38.4 ps at FF, with the latest
-  arrival at 293.2 and 177.3 ps. Release 1.5 is not signed off while the skew misses.
+  (targets script). Sign-off reads a ``clk`` skew of 60.1 ps at SS, as does the flow's final
+  report, which takes the midpoint of the early and late arrival at each pin and reads 38.4 ps at
+  FF, with the latest arrival at 293.2 ps at SS and 177.3 ps at FF. Release 1.5 is not signed off
+  while the skew misses, and the miss stands in ``signoff/pending``.
 
   The earlier layouts were not measured again. In release 1.1 (run full-04) the ``clk`` skew was
   39.2 ps and the insertion delay 301.4 ps at SS, and 29.9 and 187.5 ps at FF by latest arrivals
@@ -612,7 +613,8 @@ Hold margin
   18.2 ps (hold-02). Each margin leaves about 6 ps or more once routed, which covers the 4 to 6 ps
   that flat timing at a chip top can read a block's hold worse than alone. A uniform 16 ps margin
   would also pad the scan links inside a group, about 11 to 14 ps at FF on their own, and took
-  1,683 hold buffers against 1,247 (runs, hold-01).
+  1,683 hold buffers against 1,247 (runs, hold-01). These figures come from trials on the layouts
+  before release 1.1 and were not measured again.
 
   The flow reads its parasitics before the SDC in every session, since each port budget takes its
   reference register when the SDC is read, so its final hold figures equalled sign-off's within
@@ -633,11 +635,11 @@ Planned size
   the top of its range, and 23,615 routed (run eco-01), so the plan was 24,000 cells. Release 1.5
   adds the trader ages, 2,048 flops with their next-state logic and read multiplexer, and
   measures 29,297 cells after synthesis and 32,828 routed (run rg15-02), so we now plan 33,000
-  cells, the routed count rounded up. Nothing is added to reach the first estimate and nothing of
-  the function is left out. The targets script holds the routed count within 10% of the plan
-  (29,700 to 36,300), since the clock tree (about 750 buffers) and the hold buffers (about 1,400,
-  most on port inputs and between registers) are built anew in every run and move with the tree
-  and the hold margin. The locked limits allow 48,000.
+  cells, the routed count rounded up. Run rel-1.5 routes at 33,532 cells. Nothing is added to
+  reach the first estimate and nothing of the function is left out. The targets script holds the
+  routed count within 10% of the plan (29,700 to 36,300), since the clock tree (752 buffers in
+  rel-1.5) and the hold buffers (1,473, most on port inputs and between registers) are built anew
+  in every run and move with the tree and the hold margin. The locked limits allow 48,000.
 
 Outline and utilization
   The core was sized at RTL freeze at 52% as initialize_floorplan counts it, that is the
@@ -672,24 +674,26 @@ Power and IR drop
   pad 1.3%, so the pad model and the mesh are designed rather than left at their defaults. The
   built core runs at a higher density than those figures.
 
-  **Measured (run full-02):** the workload draws 86.5 mW at TT, half as much again as
+  **Measured (run rel-1.5):** the workload draws 86.9 mW at TT, half as much again as
   estimated, over a core half the planned size, so the mesh carries about 2.9 W/mm2. The first
-  grid dropped 2.74% on VSS (run full-01). The trials of run ir-01 led to M5 straps of
-  0.216 um, M8 and M9 straps of 2 um and bump rows that alternate their starting rail (bump map
-  in Integration notes, Power and bumps). The static drop is then 1.57% on VDD and 1.89% on
-  VSS, both worst at the session macro, whose supply bars reach M6 only through M5.
+  grid dropped 2.74% on VSS (run full-01, before release 1.0). The trials of run ir-01 on that
+  layout led to M5 straps of 0.216 um, M8 and M9 straps of 2 um and bump rows that alternate
+  their starting rail (bump map in Integration notes, Power and bumps). The static drop in
+  rel-1.5 is 1.58% on VDD and 1.90% on VSS, both worst at the session macro, whose supply bars
+  reach M6 only through M5.
 
-  **What the drop rests on (run eco-01):** sign-off's static analysis of the routed database at
+  **What the drop rests on (run rel-1.5):** sign-off's static analysis of the routed database at
   TT (0.7 V). Each cell draws its Liberty power for the workload run of the testbench on the final
-  netlist, with extracted parasitics, 3.0 mW in all, far below the 25 mW first estimated. Each
+  netlist, with extracted parasitics, 3.4 mW in all, far below the 25 mW first estimated. Each
   macro draws its typical-only Liberty power, 2.29 mW of clock-pin power and 0.13 mW of leakage
   for every shape whether it is accessed or not, and sign-off adds the requirements' figure above
   on top (``power.macro_mw``). Of the 83.5 mW of macro power, 50.9 mW therefore comes from the
   views and 32.6 mW from the requirements. Each instance's current is spread over its supply
   pins, and the grid is fed at the 88 VDD and 80 VSS points of the bump map. With the
-  requirements' macro power alone, OpenROAD's own analysis of the same database and sources
-  (``make ir-macro-power``), scaled to sign-off's figure for the full power, gives about 0.58% on
-  VDD and 0.75% on VSS. We keep the signed-off analysis, which is the harder one. Every drop
+  requirements' macro power alone, OpenROAD's own analysis of the database of run eco-01, before
+  release 1.0, and the same sources (``make ir-macro-power``), scaled to sign-off's figure for the
+  full power, gave about 0.58% on VDD and 0.75% on VSS. It was not run on release 1.5. We keep
+  sign-off's analysis, which is the harder one. Every drop
   figure here rests on macro power that is an estimate.
 
 Throughput and latency
@@ -698,8 +702,8 @@ Throughput and latency
   workload run prints ``FIGURE cycles_per_message`` over a steady window of orders with legs in
   distinct groups and both outputs ready, and ``FIGURE latency_cycles`` over such messages. Every
   run that prints the latency counts only such messages. Sign-off holds them to 2.0 and 7
-  (``bench_cycles_per_message`` and ``bench_max_latency_cycles``). The testbench on the RTL gives
-  2 and 7.
+  (``bench_cycles_per_message`` and ``bench_max_latency_cycles``). In rel-1.5 the testbench on the
+  RTL gives 2 and 7.
 
 RTL freeze
 ----------

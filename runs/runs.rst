@@ -79,6 +79,9 @@ rg15-02    (none)    GDS, sign-off   +5.1     0         +7.1   0            0   
                                                                                                 pins) and record passed; clk skew 54.6 ps
 cts-03     (none)    clock tree      n/a      n/a       n/a    n/a          n/a   n/a           leaves of the ungated tree balanced: 50.7
                                                                                                 and 71.8 ps at the tree, not taken
+rel-1.5    1ab8baf,  GDS, sign-off   +13.4    0         +10.2  0            0     4,806 um2     clean checkout, interrupted once: all but
+           f732597                                                                              clocks (one pin 60.64 ps at TT) and record;
+                                                                                                clk skew 63.9, hand-off 2.44 ps off
 =========  ========  ==============  =======  ========  =====  ===========  ====  ============  ===========================================
 
 Records: ``place_01_grid_stall.rst``, ``place_02_density.rst``, ``place_03_sdc_copies.rst``,
@@ -88,7 +91,7 @@ Records: ``place_01_grid_stall.rst``, ``place_02_density.rst``, ``place_03_sdc_c
 ``hold_01_margins.rst``, ``release_1_1.rst``, ``eco_02_reserved_field.rst``, ``release_1_2.rst``,
 ``spares_01_islands.rst`` (spares-01 to spares-06), ``release_1_3.rst``,
 ``cancel_01_fix.rst`` (cancel-01 to cancel-03), ``release_1_4.rst``,
-``rg15_01_new_layout.rst`` (rg15-01, gp-01, rg15-02, cts-03).
+``rg15_01_new_layout.rst`` (rg15-01, gp-01, rg15-02, cts-03), ``release_1_5.rst``.
 From full-01 on, WNS is sign-off's setup slack at SS and hold its worst hold slack over every
 corner and mode, on the routed SPEF with propagated clocks. The DRC count is the sign-off deck's
 count of rules that stock blocks do not break, over the windows it drew. The overflow figure of place-04 is the placer's routability estimate
