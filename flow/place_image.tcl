@@ -16,5 +16,5 @@ if { ![gui::enabled] } {
   gui::set_display_controls "Misc/Detailed view" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit
-  save_image -resolution 0.4 $::env(FLOW_WORK)/placed.png
+  save_image -resolution 0.5 $::env(FLOW_WORK)/placed.png
 }
