@@ -21,7 +21,7 @@ verdict and cancel pins on the east edge and the register port on the north edge
 faults of release 1.4 mended in the RTL, the functions of releases 1.2 and 1.4 in the RTL from
 the start, and the memory paths timed at the kit's own corner spread. One `make signoff` from a
 clean checkout (run rel-1.5, built from commit 1ab8baf and signed off at f732597, which adds the
-abstract check's listed misses) gave every sign-off check but two a PASS, 28 checks:
+abstract check's listed misses) passed 28 sign-off checks and failed two:
 
 - `clocks` failed on one clock pin, `u_arbiter.firm_we_low[0]`, at 60.64 ps of slew at TT
   against 60 ps, in both modes. It is listed in `signoff/pending`;
@@ -32,8 +32,8 @@ abstract check's listed misses) gave every sign-off check but two a PASS, 28 che
 Of the project's own scripts, the scan shift through all nine chains, the four-state reset
 simulation and the 256x128 search passed. The targets script missed `clk` skew (63.9 ps against
 the project's 50 ps) and the starting utilization (0.5652 of the frozen outline against 0.52),
-the hand-off SDC check read the slacks of all 249 ports on `clk` 2.43 to 2.45 ps off sign-off's at SS (against 2 ps),
-and the fast timing abstract reads `scan_out[3]` 5.28 ps optimistic (against 5 ps). Each of these
+the hand-off SDC check read the slacks of all 249 ports on `clk` 2.43 to 2.45 ps off sign-off's
+at SS (against 2 ps), and the fast timing abstract reads `scan_out[3]` 5.28 ps optimistic (against 5 ps). Each of these
 stands in `signoff/pending` with its figure and cause. No `--release` was run. Releases 1.0 to
 1.4 stay signed off at their commits.
 
