@@ -200,21 +200,28 @@ Trader limits (new orders only)
 
       open    = open_orders + 1             breach open orders when open > open_limit
       now = C >> 10, taken as a 32-bit count
-      expired = age[t] == 2  or  (now - start) mod 2^32 >= W
+      expired = (now - start) mod 2^32 >= W
       if expired:  count = 1, start = now
       else:        count = rate_count + 1
       breach order rate when count > rate_limit
 
-  The start wraps after 2^32 units, so each trader also has an age from 0 to 2, held in flops.
-  Whenever the low 30 bits of now roll over to zero, every age below 2 advances by one. An accepted
-  new order that opens a window sets its trader's age to 0 when it commits, and so does a register
-  write to the trader's window start (word 1). A core reset sets every age to 2. A roll-over within
-  a few cycles of the order or write that sets a trader's age, or of an order's check, may or may
-  not be counted. An age of 2 therefore means that more than 2^30 units have passed since the start
-  was set, and an age below 2 that fewer than 2^32 have. The outcome is exactly that of an
-  unwrapped count, so a new window opens when the current one is at least W units old, however long
-  the trader was idle, and the first new order of a trader after a core reset opens a window unless
-  software has written the trader's window start since the reset.
+  The start wraps after 2^32 units, so the block refreshes one trader's window start at a time,
+  trader 0 to 1,023 in turn. A refresh is due at the end of every cycle in which C mod 64 is 0. It
+  takes the next slot boundary at which no slot is issued. If none has come by the end of the next
+  cycle in which C mod 65,536 is 0, no message is admitted until the refresh has its slot, which
+  costs the link one slot. A refresh reads the trader's entry as it stands after every older
+  accepted message and register write. With now as for a message issued in the same slot, when
+  ``(now - start) mod 2^32 >= 2^30`` it writes ``start = (now + 2^31) mod 2^32`` with the rest of
+  the entry unchanged. It writes nothing otherwise, and it gives no verdict and no acknowledge.
+  Every trader is refreshed at least once every 2^17 units, so a start set by a new order is
+  rewritten within 2^30 + 2^17 units, long before its count wraps, and a rewritten start is
+  rewritten again before it comes within 2^30 units of now. Since W is at most 2^30, the outcome
+  is exactly that of an unwrapped count: a new window opens when the current one is at least W
+  units old, however long the trader was idle. A read of word 1 returns the start as it stands,
+  rewritten or not. A start that software writes is compared as written, and counts as
+  ``(now - start) mod 2^32`` units old at the write. The init sweep sets every start to
+  0x8000_0000, 2^31 units before C = 0, so the first new order of a trader after a core reset opens
+  a window unless software has written the trader's window start since the reset.
 
 Firm position limits
   For each leg of a new order, the firm's exposure on the leg's side in the leg's group grows by
@@ -269,8 +276,9 @@ verdict transfer is one edge later, when no older verdict or mass cancel is wait
 ``vd_ready`` is high. A verdict or mass cancel that waits behind another output item is presented
 from the edge at which that item transfers. ``gw_ready`` is low while the block is in reset or in
 its init sweep, while a message's further slots or a register access are being issued, and while
-the verdict or cancel queue cannot take one more message. Without back-pressure and with
-single-slot messages, one message is accepted every two cycles.
+the verdict or cancel queue cannot take one more message, and for the one slot that a late window
+refresh takes (Checks, Trader limits). Without back-pressure and with single-slot messages, one
+message is accepted every two cycles, less at most one slot in every 65,536 cycles.
 
 Queue space is reserved at acceptance. A message holds one of 8 verdict entries from its acceptance
 until its verdict enters the output flops, and one of 8 cancel entries until its write-back, or
@@ -309,7 +317,7 @@ address         type  reset        field
 0x0010-0x0017   RO    0            kill bits, word i holds firms 32i to 32i+31
 0x0100-0x013F   RW    0            session s: [9:0] tokens, [27:10] stamp
 0x1000-0x13FF   RW    0            trader t: [15:0] open-order limit, [31:16] order-rate limit
-0x2000-0x2FFF   RW    0            trader t at 0x2000 + 4t + w, see below
+0x2000-0x2FFF   RW    see below    trader t at 0x2000 + 4t + w, see below
 0x4000-0x4FFF   RW    0            group g, firm f at 0x4000 + 1024g + 4f + w, see below
 ==============  ====  ===========  ============================================================
 
@@ -323,8 +331,9 @@ word   trader counters                                 firm position
 =====  ==============================================  ====================================
 
 The memory-backed registers read as zero after every core reset, since the init sweep writes
-zero to every word. Zero limits reject every new order, with a breach and a mass cancel, until
-software programs them.
+zero to every word, except each trader's rate window start (word 1), which reads 0x8000_0000.
+Zero limits reject every new order, with a breach and a mass cancel, until software programs
+them.
 
 Where requests meet
 -------------------

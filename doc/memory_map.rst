@@ -168,13 +168,16 @@ write rewrites both halves of the entry, and a firm position write only the half
 word. A limit or session write replaces the whole word.
 
 After every core reset the init sweep writes zero to every word of every macro before any
-register access is served. While ``test_mode`` is high every macro's chip enable is held low, so
+register access is served, except the window start of each trader counter entry (bits 63:32 of
+each ``_lo`` half), which it sets to 0x8000_0000. The window refresh (Specification of risk_gate,
+Pipeline) reads one trader counter entry every 64 cycles in a free slot and rewrites the window
+start of an entry whose window is 2^30 or more units old. While ``test_mode`` is high every macro's chip enable is held low, so
 no memory is read or written.
 
 Stores in flops
 ---------------
 
-These stores are flops and have no macro, in the plan as now. The plan had no trader ages.
+These stores are flops and have no macro, in the plan as now.
 
 =======================  ==========================  ============================================
 store                    size                        register access
@@ -190,10 +193,6 @@ settings                 10, 4 and 32 bits           ``THROTTLE_DEPTH`` at 0x000
 session ages             64 x 2                      none, set to 3 by a core reset and cleared
                                                      by the session's message or a write to its
                                                      word
-trader ages              1,024 x 2, each 0 to 2      none, set to 2 by a core reset and cleared
-                                                     by a committed write of a new window start,
-                                                     from a new order that opened a window or a
-                                                     register write of word 1
 forward registers        one per firm bank and one   none, but every access to a counter or
                          for the trader counters,    position entry passes through them
                          each an entry, key, valid
@@ -203,8 +202,7 @@ verdict and cancel       8 entries each, and the     none
 queues                   verdict output flops
 =======================  ==========================  ============================================
 
-The session ages came with the fix of the stamp wrap, the trader ages with the fix of the rate
-window's wrap, and the forward registers' ageing with the fix of stale forwarding (Design review,
+The session ages came with the fix of the stamp wrap, and the forward registers' ageing with the fix of stale forwarding (Design review,
 R8, F4 and R4). Field layouts of the registers are in Interface of risk_gate (Registers).
 
 Why the latency holds

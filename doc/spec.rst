@@ -19,7 +19,7 @@ module                    instance                     job
 ========================  ===========================  ================================================
 ``rg_ingress``            ``u_ingress``                input flops, ``gw_ready``, decode, throttle
 ``rg_bank_arbiter``       ``u_arbiter``                slot issue, firm forwarding, scoreboard, sweep
-``rg_trader_lane``        ``u_trader_lane``            trader checks, forwarding and ages
+``rg_trader_lane``        ``u_trader_lane``            trader checks, forwarding, window refresh
 ``rg_firm_checker``       ``g_checker[i].u_checker``   add and compare of one leg, breach flop
 ``rg_purge_sequencer``    ``u_purge``                  squash bus and its compares, mass cancel records
 ``rg_egress``             ``u_egress``                 verdict and cancel queues, east output flops
@@ -58,7 +58,7 @@ stage  edge   work
 IN     t      ``gw_data`` into flops beside the west pins, gated by ``gw_ready``, slot count
 DC     t+1    format check, decode, kill bits, session read, verdict entry allocated
 IS     t+2    slot issued, throttle flag joined to the first slot, trader limits read
-RD     t+3    counter and position banks read, forward hits, bank selects and trader age registered
+RD     t+3    counter and position banks read, forward hits and bank selects registered
 CK     t+4    add and compare in the checkers and the trader lane, breach bits, forward load
 CM     t+5    reasons and breaches joined, and on the last slot commit, squash and verdict reason
 WB     t+6    touched banks written on one edge or none, verdict result written, cancel queued
@@ -66,7 +66,7 @@ OUT    t+7    verdict in the east output flops, ``vd_valid`` high
 =====  =====  ==================================================================================
 
 Each further slot adds two cycles. The trader rate-window test is two parallel compares against
-the window's bounds rather than a subtract and a compare, ORed with the trader's age flag.
+the window's bounds rather than a subtract and a compare.
 
 Session throttle
   The session read and the throttled test (a forward compare, a stamp compare and a zero test)
@@ -81,18 +81,19 @@ Session throttle
   never moves T. The two-bit session ages are flops, and every age below 3 advances at the second
   edge after the tick that steps the low 16 bits of T to zero.
 
-Trader ages
-  The window start is a 32-bit count of 1,024-cycle units, so ``rg_trader_lane`` keeps an age for
-  each of the 1,024 traders, from 0 to 2 in two flops. The window time (now in Interface of
-  risk_gate, Checks) steps onto a multiple of 2^30 at the end of a cycle in which C[39:0] is 3, and
-  every age below 2 advances one edge later. The first such step after a core reset, from all ones
-  to zero, is not counted. A core reset sets every age to 2. A committed write of the trader's
-  counter entry that sets a new window start (a new order that opened a window, or a register write
-  of word 1) clears the age at its WB edge. The age of the trader at IS is read into a flop at the
-  RD edge, beside the forward hit, and an owner that clears the age at that edge reads as 0. At CK
-  an age of 2 counts as an expired window. The window length is held to 2^30 units. Below age 2 the
-  start lies less than 2^32 units back, even when a roll-over at the edge that set the age is
-  missed, so the 32-bit compares are exact.
+Window refresh
+  The window start is a 32-bit count of 1,024-cycle units and wraps, so a refresh walks the trader
+  counter banks and moves every start that lies 2^30 or more units back to 2^31 units back
+  (Interface of risk_gate, Checks). It needs no state per trader. ``rg_ingress`` raises a request
+  every 64 cycles from C, and ``rg_bank_arbiter`` keeps the pending request and a 10-bit trader
+  count. The refresh takes a boundary at which no slot issues and enters the trader lane at IS like
+  a register write. At RD the lane subtracts the start from the window time, and when bit 31 or 30
+  of the difference is set it loads the forward register with the new start, which commits at WB
+  without the scoreboard. An unchanged start loads nothing, so the bank is only read. Other
+  messages meet the refresh in the forward register as they meet any committed write. A refresh
+  still waiting at the next C mod 65,536 mark holds ``gw_ready`` low until a boundary comes free,
+  so a saturated link loses one slot in 32,768 and every trader is visited at least once in 2^17
+  units.
 
 Forward registers
   Message k writes its banks at t+6, but message k+1 reads them at t+5. Each firm bank keeps one
@@ -165,7 +166,7 @@ Register slots
 Admission and queues
   ``gw_ready`` is a flop, decided one edge before the boundary. It is high when the init sweep is
   done, no further slot is to issue, no register request is waiting (register slots go first),
-  and the queues hold a free verdict entry and cancel entry for every message in flight plus the
+  no late window refresh is waiting, and the queues hold a free verdict entry and cancel entry for every message in flight plus the
   new one. A kill set write also waits for a cancel entry, which it holds until its cancel
   transfers.
 
@@ -178,9 +179,10 @@ Admission and queues
   every earlier verdict has transferred.
 
 Init sweep
-  After the core reset ends, the arbiter writes zero to every address of every macro in 256 cycles.
-  Forward registers are cleared, and kill bits, session ages (to 3), trader ages (to 2) and
-  settings are reset. Register requests are taken from the first slot boundary after the sweep,
+  After the core reset ends, the arbiter writes zero to every address of every macro in 256 cycles,
+  except the window start of each trader counter entry, which it sets to 0x8000_0000. Forward
+  registers are cleared, and kill bits, session ages (to 3), the window refresh and settings are
+  reset. Register requests are taken from the first slot boundary after the sweep,
   and one that waited takes that slot. ``gw_ready`` rises at the first boundary that no register
   slot takes, which is cycle C = 0. C is a 42-bit cycle counter and serves only the window time,
   its bits 41 to 10. T and the refill phase start from zero at C = 0.
@@ -376,8 +378,8 @@ spare stage. The RTL holds the reserved-bit check of releases 1.2 and 1.4 from t
 ``in_reserved`` holds the OR of bits 31:28 beside ``in_data``, under the same clock gate, and the
 format error is ``in_kind[1] | (in_reserved & ~in_kind[0])``, so the kind bit acts after the
 input registers and the gateway's input timing is not touched. The register port's reset and
-request word (Clocking, Resets), the refill ticks and the trader ages (Pipeline) are as described
-above. Ports, message formats, registers, latency and throughput are those of release 1.4, and a
+request word (Clocking, Resets), the refill ticks and the window refresh (Pipeline) are as
+described above. Ports, message formats, registers, latency and throughput are those of release 1.4, and a
 ``RATE_WINDOW`` above 2^30 acts as 2^30.
 
 The three sections below describe releases 1.2 to 1.4, which were built as stages on the routed
