@@ -49,13 +49,10 @@ export PDN_TCL           = flow/pdn.tcl
 export POST_PDN_TCL      = flow/post_pdn.tcl
 
 # PLACEMENT
-# Cells fill 36% of the free core, so the placer raises the density of 0.30
-# to 0.37. With timing-driven placement its resizing adds 4.5% of cell area,
-# the overflow stalls at 0.10 and the placer diverges (GPL-0305) at 0.37,
-# 0.50 and 0.60. Without it, placement converged at 0.37 and 0.42 and
-# diverged at 0.55; timing is repaired after the tree instead.
+# Cells fill only a quarter of the free area between the macro rows. From a
+# density of 0.38 up, the placer's overflow stalls between 0.12 and 0.22 and
+# it diverges (GPL-0305), with or without the channel blockages.
 export PLACE_DENSITY     = 0.30
-export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export POST_RESIZE_TCL   = flow/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = flow/connect_supplies.tcl
@@ -65,9 +62,6 @@ export POST_DETAIL_PLACE_TCL = flow/connect_supplies.tcl
 # the register tree afterwards. Timing is repaired in POST_CTS_TCL, once
 # the SDC has been read again on the built tree.
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
-# Sink clusters of at most 25 um. With the tool's own diameter a leaf of the
-# ungated tree spanned 68 um of the band and its far flops came 40 ps late.
-export CTS_CLUSTER_DIAMETER   = 25
 export PRE_CTS_TCL            = flow/cts_pre.tcl
 export POST_CTS_TCL           = flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -83,11 +77,6 @@ export FLOW_SDC_FILE          = constraints/func.sdc
 # keeps about +6 ps or more routed, which covers the 4 to 6 ps that flat
 # timing at a chip top can take off a block's hold.
 export SETUP_SLACK_MARGIN         = 10
-# Slew and capacitance are repaired 20% inside the Liberty limits, since the
-# extracted wires of rg15-02 took 19 pins up to 22% past the slew limit of
-# 320 ps that the global route estimate had met.
-export SLEW_MARGIN                = 20
-export CAP_MARGIN                 = 20
 export HOLD_SLACK_MARGIN          = 12
 export FLOW_HOLD_GROUP_MARGIN     = 16
 export FLOW_HOLD_SCAN_PORT_MARGIN = 28

@@ -297,7 +297,8 @@ $(FLOW_VIEWS)/risk_gate_%.sdc: constraints/%.sdc flow/handoff_sdc.tcl $(VIEWS_RE
 # HAND-OFF SDC AGAINST SIGN-OFF
 # Each mode and corner in a fresh sta session of the hand-off netlist, SPEF
 # and SDC, against the sign-off's port slacks of the current run. It reads
-# that run's reports, so it runs after make signoff.
+# that run's reports, so it runs after make signoff. Every mode and corner
+# runs, and any failure fails the target.
 # Mode $(1), sign-off corner $(2) on Liberty list $(3), views in $(4), log $(5)
 views_handoff_check = HANDOFF_VIEWS=$(4) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SIGNOFF=$(VIEWS_SIGNOFF)/timing \
 	HANDOFF_LIBERTY="$$(cat $(VIEWS_LIBERTY)/$(3).txt)" \
@@ -311,10 +312,12 @@ check-handoff: $(FLOW_VIEWS)/risk_gate_func.sdc $(FLOW_VIEWS)/risk_gate_shift.sd
 	@signed=$$(grep -o '"$(VIEWS_RESULTS)/6_final.odb": "[0-9a-f]*"' $(VIEWS_SIGNOFF)/report.json | sed 's/.*: "//; s/"$$//'); \
 		test -n "$$signed" && test "$$signed" = "$$(sha256sum < $(VIEWS_RESULTS)/6_final.odb | cut -d' ' -f1)" || \
 		{ echo "ERROR: $(VIEWS_SIGNOFF) does not sign off $(VIEWS_RESULTS)/6_final.odb"; exit 1; }
-	@$(call views_handoff_check,func,SS,slow,$(FLOW_VIEWS),$(VIEWS_CHECKS)/func_SS.log)
-	@$(call views_handoff_check,func,FF,fast,$(FLOW_VIEWS),$(VIEWS_CHECKS)/func_FF.log)
-	@$(call views_handoff_check,shift,SS,slow,$(FLOW_VIEWS),$(VIEWS_CHECKS)/shift_SS.log)
-	@$(call views_handoff_check,shift,FF,fast,$(FLOW_VIEWS),$(VIEWS_CHECKS)/shift_FF.log)
+	@status=0; \
+	( $(call views_handoff_check,func,SS,slow,$(FLOW_VIEWS),$(VIEWS_CHECKS)/func_SS.log) ) || status=1; \
+	( $(call views_handoff_check,func,FF,fast,$(FLOW_VIEWS),$(VIEWS_CHECKS)/func_FF.log) ) || status=1; \
+	( $(call views_handoff_check,shift,SS,slow,$(FLOW_VIEWS),$(VIEWS_CHECKS)/shift_SS.log) ) || status=1; \
+	( $(call views_handoff_check,shift,FF,fast,$(FLOW_VIEWS),$(VIEWS_CHECKS)/shift_FF.log) ) || status=1; \
+	exit $$status
 
 # A copy of the func SDC with a verdict budget 10 ps longer and a port name
 # that matches nothing must fail on both.
@@ -352,9 +355,8 @@ $(VIEWS_ABSTRACT)/flat_%.tcl: $(FLOW_VIEWS)/risk_gate_func.sdc $(FLOW_VIEWS)/ris
 # Corner $(1), Liberty view $(2), flat results and log in folder $(3)
 views_abstract_check = ABSTRACT_SIDE=abstract ABSTRACT_WORK=$(3) ABSTRACT_VIEW=$(2) $(call views_abstract_env,$(1)) \
 	timeout 600 $(VIEWS_STA) scripts/abstract_check.tcl > $(3)/abstract_$(1).log 2>&1; status=$$?; \
-	grep -E '^(FAIL|MISS|ABSTRACT CHECK|corner)|^$(1) ' $(3)/abstract_$(1).log | head -40; \
-	test $$status -eq 0 && tail -1 $(3)/abstract_$(1).log | \
-		grep -q -E '^ABSTRACT CHECK (PASS $(1)|OPEN $(1): [0-9]+ listed in signoff/pending)$$'
+	grep -E '^(FAIL|ABSTRACT CHECK|corner)|^$(1) ' $(3)/abstract_$(1).log | head -40; \
+	test $$status -eq 0 && test "$$(tail -1 $(3)/abstract_$(1).log)" = "ABSTRACT CHECK PASS $(1)"
 
 check-abstract: $(VIEWS_ABSTRACT)/flat_slow.tcl $(VIEWS_ABSTRACT)/flat_fast.tcl
 	@$(call views_abstract_check,slow,$(FLOW_VIEWS)/risk_gate_slow.lib,$(VIEWS_ABSTRACT))
@@ -411,8 +413,8 @@ check-floorplan: $(PLACED_ODB)
 	timeout 900 $(FLOW_ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl \
 		RUN_LOG_NAME_STEM=check_floorplan
 
-# The case states gw_ on the east edge and R0 alone, against the placed
-# database, and must fail on both.
+# The case states gw_ on the east edge, R0 alone and a utilization of 0.60,
+# against the placed database, and must fail on all three.
 FLOW_BAD_CASE := tests/cases/check_floorplan_wrong_side.mk
 
 check-floorplan-bad: $(PLACED_ODB)
@@ -421,7 +423,8 @@ check-floorplan-bad: $(PLACED_ODB)
 		> $(FLOW_WORK)/check_floorplan_bad.log 2>&1; then \
 		echo "ERROR: check_floorplan passed $(FLOW_BAD_CASE)"; exit 1; fi
 	@grep -q 'FAIL: pin gw_valid is not on the east edge' $(FLOW_WORK)/check_floorplan_bad.log && \
-		grep -q 'is in MY, allowed: R0' $(FLOW_WORK)/check_floorplan_bad.log || \
+		grep -q 'is in MY, allowed: R0' $(FLOW_WORK)/check_floorplan_bad.log && \
+		grep -q -E 'FAIL: utilization [0-9.]+ is not 0.60' $(FLOW_WORK)/check_floorplan_bad.log || \
 		{ echo "ERROR: check_floorplan failed on $(FLOW_BAD_CASE) for another reason," \
 			"see $(FLOW_WORK)/check_floorplan_bad.log"; exit 1; }
 	@echo "check_floorplan rejects $(FLOW_BAD_CASE) as expected"

@@ -191,21 +191,6 @@ set_timing_derate -cell_delay -late 1.0 $block
 # which a timing model can't hold, so they are left out.
 set tolerance 5.0
 set groups {gw_* vd_* cx_* rp_* scan_*}
-
-# A difference listed in signoff/pending under abstract_CORNER_PORT_MINMAX is a MISS
-proc listed_miss { port min_max } {
-  set key [string trim [regsub -all {[^A-Za-z0-9]+} "abstract_$::corner\_${port}_$min_max" _] _]
-  set stream [open signoff/pending]
-  set lines [split [read $stream] "\n"]
-  close $stream
-  foreach line $lines {
-    if { [lindex [split [string trim $line]] 0] == $key } {
-      return 1
-    }
-  }
-  return 0
-}
-set misses 0
 set resets {rst_n rp_rst_n}
 set abstract [port_slacks]
 set failures 0
@@ -228,11 +213,7 @@ dict for {port slacks} $flat {
     }
     set model [dict get $abstract $port $min_max]
     set difference [expr { $model - $slack }]
-    if { abs($difference) > $tolerance && [listed_miss $port $min_max] } {
-      puts [format "MISS: %s %s slack %.2f ps in the abstract, %.2f ps flat, listed in signoff/pending" \
-        $port $min_max $model $slack]
-      incr misses
-    } elseif { abs($difference) > $tolerance } {
+    if { abs($difference) > $tolerance } {
       puts [format "FAIL: %s %s slack %.2f ps in the abstract, %.2f ps flat" $port $min_max $model $slack]
       incr failures
     }
@@ -279,9 +260,5 @@ foreach group $groups {
 if { $failures } {
   puts "ABSTRACT CHECK FAIL $corner: $failures failures"
   exit 1
-}
-if { $misses } {
-  puts "ABSTRACT CHECK OPEN $corner: $misses listed in signoff/pending"
-  exit 0
 }
 puts "ABSTRACT CHECK PASS $corner"

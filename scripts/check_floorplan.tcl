@@ -13,19 +13,6 @@ proc fail { message } {
   puts "FAIL: $message"
 }
 
-# A miss listed in signoff/pending under the project's own key
-proc pending_row { key } {
-  set stream [open signoff/pending]
-  set rows [split [read $stream] "\n"]
-  close $stream
-  foreach line $rows {
-    if { [lindex [split [string trim $line]] 0] == $key } {
-      return $line
-    }
-  }
-  return ""
-}
-
 proc um { value } {
   return [expr { double($value) / $::dbu }]
 }
@@ -50,12 +37,7 @@ set utilization [expr { $counted_area / $core_area }]
 puts [format "utilization %.4f (target %.2f, tolerance %.3f)" $utilization \
   $::env(FLOW_UTILIZATION) $tolerance]
 if { abs($utilization - $::env(FLOW_UTILIZATION)) > $tolerance } {
-  set message [format "utilization %.4f is not %.2f" $utilization $::env(FLOW_UTILIZATION)]
-  if { [pending_row targets_utilization] != "" } {
-    puts "MISS: $message, listed in signoff/pending"
-  } else {
-    fail $message
-  }
+  fail [format "utilization %.4f is not %.2f" $utilization $::env(FLOW_UTILIZATION)]
 }
 
 # OUTLINE

@@ -134,7 +134,7 @@ check-targets:
 		> $(CHECK_WORK)/targets.log 2>&1; status=$$?; \
 		sed -n '/^targets of /,$$p' $(CHECK_WORK)/targets.log | grep -v '^make\|^Error: targets.tcl'; \
 		grep -m1 -E '^Error' $(CHECK_WORK)/targets.log; \
-		test $$status -eq 0 && grep -q -E '^TARGETS (PASS|OPEN: [0-9]+ listed in signoff/pending)$$' $(CHECK_WORK)/targets.log
+		test $$status -eq 0 && grep -q '^TARGETS PASS$$' $(CHECK_WORK)/targets.log
 
 # Two copies of the database: half of the LVT and RVT cells swapped to SLVT,
 # and 5,000 buffers added. Each must fail its own row.

@@ -16,23 +16,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set rows {}
 
-# A missed target whose key is listed in signoff/pending is a MISS, not a FAIL
-proc pending_row { key } {
-  set stream [open signoff/pending]
-  set lines [split [read $stream] "\n"]
-  close $stream
-  foreach line $lines {
-    if { [lindex [split [string trim $line]] 0] == $key } {
-      return $line
-    }
-  }
-  return ""
-}
-
-proc row { target measured limit verdict { key "" } } {
-  if { $verdict == "FAIL" && $key != "" && [pending_row $key] != "" } {
-    set verdict MISS
-  }
+proc row { target measured limit verdict } {
   lappend ::rows [list $target $measured $limit $verdict]
 }
 
@@ -71,9 +55,9 @@ foreach inst [[[$synth_db getChip] getBlock] getInsts] {
 set core [$block getCoreArea]
 set core_area [expr { double([$core dx]) * [$core dy] / ($dbu * $dbu) }]
 set utilization [expr { $counted_area / $core_area }]
-set verdict [expr { abs($utilization - $planned_utilization) <= $utilization_tolerance ? "PASS" : "FAIL" }]
 row "utilization as planned" [format "%.4f" $utilization] \
-  [format "%.2f +- %.3f" $planned_utilization $utilization_tolerance] $verdict targets_utilization
+  [format "%.2f +- %.3f" $planned_utilization $utilization_tolerance] \
+  [expr { abs($utilization - $planned_utilization) <= $utilization_tolerance ? "PASS" : "FAIL" }]
 
 # CELLS
 # Standard cells with logic, so taps and fillers are left out and the count
@@ -81,7 +65,7 @@ row "utilization as planned" [format "%.4f" $utilization] \
 # measures routed, and the band holds the clock tree and the hold and repair
 # buffers, which each run builds anew. Spare cells and their tie cells carry
 # no function and are counted apart.
-set cells_target 33000
+set cells_target 24000
 set cells_tolerance 0.10
 set slvt_limit 35.0
 set cell_count 0
@@ -178,7 +162,7 @@ foreach clock_name {clk rp_clk} {
   set latest [tcl::mathfunc::max {*}$arrivals]
   set skew [expr { $latest - $earliest }]
   row "$clock_name skew" [format "%.1f ps" $skew] "<= $skew_limit ps" \
-    [expr { $skew <= $skew_limit ? "PASS" : "FAIL" }] targets_clock_skew
+    [expr { $skew <= $skew_limit ? "PASS" : "FAIL" }]
   row "$clock_name insertion delay" [format "%.1f ps" $latest] "<= $insertion_limit ps" \
     [expr { $latest <= $insertion_limit ? "PASS" : "FAIL" }]
 }
@@ -194,12 +178,7 @@ foreach entry $rows {
     incr failures
   }
 }
-set misses [llength [lsearch -all -index 3 $rows MISS]]
 if { $failures > 0 } {
   error "targets: $failures of [llength $rows] targets missed"
 }
-if { $misses > 0 } {
-  puts "TARGETS OPEN: $misses listed in signoff/pending"
-} else {
-  puts "TARGETS PASS"
-}
+puts "TARGETS PASS"
