@@ -205,23 +205,29 @@ Trader limits (new orders only)
       else:        count = rate_count + 1
       breach order rate when count > rate_limit
 
-  The start wraps after 2^32 units, so the block refreshes one trader's window start at a time,
-  trader 0 to 1,023 in turn. A refresh is due at the end of every cycle in which C mod 64 is 0. It
-  takes the next slot boundary at which no slot is issued. If none has come by the end of the next
-  cycle in which C mod 65,536 is 0, no message is admitted until the refresh has its slot, which
-  costs the link one slot. A refresh reads the trader's entry as it stands after every older
-  accepted message and register write. With now as for a message issued in the same slot, when
+  The start wraps after 2^32 units, so the block refreshes the window start of one trader at a
+  time: trader 0 first after a core reset, then 1 to 1,023 and 0 again in turn. A refresh falls
+  due in every cycle in which C mod 64 is 2, and one that falls due while another waits is merged
+  with it. A waiting refresh takes the first slot boundary, at the end of that cycle or later, at
+  which no slot is issued. Let m be a cycle in which C mod 65,536 is 0. If a refresh is still
+  waiting in cycle m + 1, no message is accepted at the end of cycle m + 3 or later until the
+  refresh has its slot, except at the boundary that the refresh itself takes, so a saturated link
+  loses one slot. A refresh reads the trader's entry as it stands after every older accepted
+  message and register write. With now as for a message issued in the same slot, when
   ``(now - start) mod 2^32 >= 2^30`` it writes ``start = (now + 2^31) mod 2^32`` with the rest of
   the entry unchanged. It writes nothing otherwise, and it gives no verdict and no acknowledge.
+
   Every trader is refreshed at least once every 2^17 units, so a start set by a new order is
   rewritten within 2^30 + 2^17 units, long before its count wraps, and a rewritten start is
   rewritten again before it comes within 2^30 units of now. Since W is at most 2^30, the outcome
-  is exactly that of an unwrapped count: a new window opens when the current one is at least W
-  units old, however long the trader was idle. A read of word 1 returns the start as it stands,
-  rewritten or not. A start that software writes is compared as written, and counts as
-  ``(now - start) mod 2^32`` units old at the write. The init sweep sets every start to
-  0x8000_0000, 2^31 units before C = 0, so the first new order of a trader after a core reset opens
-  a window unless software has written the trader's window start since the reset.
+  for a window opened by a new order is exactly that of an unwrapped count: a new window opens
+  when the current one is at least W units old, however long the trader was idle. A read of word
+  1 returns the start as it stands, rewritten or not. A start that software writes is compared as
+  written, and its trader's refreshes treat it by the same rule. A start written ahead of now
+  therefore reads as expired until now passes it, unless a refresh has moved it first. The init
+  sweep sets every start to 0x8000_0000, 2^31 units before C = 0, so the first new order of a
+  trader after a core reset opens a window unless software has written the trader's window start
+  since the reset.
 
 Firm position limits
   For each leg of a new order, the firm's exposure on the leg's side in the leg's group grows by

@@ -91,9 +91,10 @@ Window refresh
   of the difference is set it loads the forward register with the new start, which commits at WB
   without the scoreboard. An unchanged start loads nothing, so the bank is only read. Other
   messages meet the refresh in the forward register as they meet any committed write. A refresh
-  still waiting at the next C mod 65,536 mark holds ``gw_ready`` low until a boundary comes free,
-  so a saturated link loses one slot in 32,768 and every trader is visited at least once in 2^17
-  units.
+  still waiting at the next C mod 65,536 mark holds ``gw_ready`` low until it issues, but not for
+  the boundary that it takes, which admission knows one edge ahead from the empty input register
+  and slot count. A saturated link therefore loses one slot in 32,768, and every trader is
+  visited at least once in 2^17 units.
 
 Forward registers
   Message k writes its banks at t+6, but message k+1 reads them at t+5. Each firm bank keeps one
