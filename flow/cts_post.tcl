@@ -1,6 +1,7 @@
 # CLOCK GATES AND MACRO CLOCKS
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] cts_macros.tcl]
+source [file join [file dirname [info script]] cts_leaves.tcl]
 source [file join [file dirname [info script]] cts_balance.tcl]
 foreach inst [[ord::get_db_block] getInsts] {
   if { [string match macro_clock_* [$inst getName]] } {

@@ -40,7 +40,8 @@ FLOW_PLACE_INPUTS     = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorp
 	$(FLOW_CONFIG) flow/scan_stitch.tcl flow/clock_groups.tcl flow/connect_supplies.tcl
 FLOW_REPORT_SCRIPTS   = flow/stage_report.tcl flow/clock_report.tcl flow/clock_groups.tcl
 FLOW_CTS_INPUTS       = $(PLACED_ODB) $(FLOW_RESULTS)/3_place.sdc $(FLOW_CONFIG) $(FLOW_SDC_FILES) \
-	flow/cts_pre.tcl flow/cts_balance.tcl flow/cts_macros.tcl flow/cts_post.tcl flow/hold_groups.tcl \
+	flow/cts_pre.tcl flow/cts_leaves.tcl flow/cts_balance.tcl flow/cts_macros.tcl flow/cts_post.tcl \
+	flow/hold_groups.tcl \
 	flow/connect_supplies.tcl \
 	$(FLOW_REPORT_SCRIPTS)
 FLOW_GRT_INPUTS       = $(CTS_ODB) $(FLOW_CONFIG) $(FLOW_SDC_FILES) flow/route_global.tcl flow/hold_groups.tcl \
