@@ -53,7 +53,7 @@ export POST_PDN_TCL      = flow/post_pdn.tcl
 # density of 0.38 up, the placer's overflow stalls between 0.12 and 0.22 and
 # it diverges (GPL-0305), with or without the channel blockages.
 export PLACE_DENSITY     = 0.30
-export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl
 export POST_RESIZE_TCL   = flow/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = flow/connect_supplies.tcl
 

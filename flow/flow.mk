@@ -37,7 +37,8 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc 
 	flow/scan_swap.tcl flow/macros.tcl flow/macro_check.tcl flow/pdn.tcl flow/post_pdn.tcl \
 	flow/bumps.tcl flow/supply_check.tcl flow/connect_supplies.tcl
 FLOW_PLACE_INPUTS     = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc \
-	$(FLOW_CONFIG) flow/scan_stitch.tcl flow/clock_groups.tcl flow/connect_supplies.tcl
+	$(FLOW_CONFIG) flow/global_place_post.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/geometry.tcl \
+	flow/clock_groups.tcl flow/connect_supplies.tcl
 FLOW_REPORT_SCRIPTS   = flow/stage_report.tcl flow/clock_report.tcl flow/clock_groups.tcl
 FLOW_CTS_INPUTS       = $(PLACED_ODB) $(FLOW_RESULTS)/3_place.sdc $(FLOW_CONFIG) $(FLOW_SDC_FILES) \
 	flow/cts_pre.tcl flow/cts_leaves.tcl flow/cts_balance.tcl flow/cts_macros.tcl flow/cts_post.tcl \
