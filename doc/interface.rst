@@ -46,8 +46,9 @@ scan_out        out   9                scan chain outputs
 ==============  ====  =====  ========  ==========================================
 
 While ``test_mode`` is high every memory is disabled: memory-backed registers are neither read
-nor written, and messages must not be sent. Functional operation holds ``test_mode`` and
-``scan_en`` low.
+nor written, window refreshes (Checks, Trader limits) go on through the traders but write
+nothing, and messages must not be sent. Functional operation holds ``test_mode`` and ``scan_en``
+low.
 
 Gateway message
 ---------------
@@ -190,8 +191,8 @@ Session throttle
   write came at the old rate and ticks after it come at the new one, the cycles counted in P carry
   across the write, and when P has already reached the new ``2^REFILL_SHIFT - 1`` the next tick
   occurs at the end of the first cycle with the new value. No session gains a token that no tick
-  gave it. The new value stands from edge s + 1, where s is the edge at which the write's slot
-  is issued (the edge at which a message in that slot would have been accepted).
+  gave it. The new value stands from edge s + 1, where s is the edge at which a message in the
+  write's slot would have been accepted.
 
 Trader limits (new orders only)
   The trader's entry holds open orders, the count of new orders in the current rate window and
@@ -207,19 +208,21 @@ Trader limits (new orders only)
 
   The start wraps after 2^32 units, so the block refreshes the window start of one trader at a
   time: trader 0 first after a core reset, then 1 to 1,023 and 0 again in turn. A refresh falls
-  due in every cycle in which C mod 64 is 2, and one that falls due while another waits is merged
-  with it. A waiting refresh takes the first slot boundary, at the end of that cycle or later, at
-  which no slot is issued. Let m be a cycle in which C mod 65,536 is 0. If a refresh is still
+  due in every cycle in which C mod 64 is 2, from C = 66 on, and one that falls due while another
+  waits is merged with it. Slots are issued at boundary edges, a message's first slot two cycles
+  after its acceptance (IS in Specification of risk_gate, Pipeline). A waiting refresh is issued
+  at the first boundary edge, at the end of the cycle in which it falls due or later, at which no
+  other slot is issued. Let m be a cycle in which C mod 65,536 is 0. If a refresh is still
   waiting in cycle m + 1, no message is accepted at the end of cycle m + 3 or later until the
-  refresh has its slot, except at the boundary that the refresh itself takes, so a saturated link
-  loses one slot. A refresh reads the trader's entry as it stands after every older accepted
+  refresh is issued, except at the edge at which it is issued, so a saturated link loses one
+  slot. A refresh reads the trader's entry as it stands after every older accepted
   message and register write. With now as for a message issued in the same slot, when
   ``(now - start) mod 2^32 >= 2^30`` it writes ``start = (now + 2^31) mod 2^32`` with the rest of
   the entry unchanged. It writes nothing otherwise, and it gives no verdict and no acknowledge.
 
-  Every trader is refreshed at least once every 2^17 units, so a start set by a new order is
-  rewritten within 2^30 + 2^17 units, long before its count wraps, and a rewritten start is
-  rewritten again before it comes within 2^30 units of now. Since W is at most 2^30, the outcome
+  With ``test_mode`` low, every trader is refreshed at least once every 2^17 units, so a start
+  set by a new order is rewritten within 2^30 + 2^17 units, long before its count wraps, and a
+  rewritten start is rewritten again before it comes within 2^30 units of now. Since W is at most 2^30, the outcome
   for a window opened by a new order is exactly that of an unwrapped count: a new window opens
   when the current one is at least W units old, however long the trader was idle. A read of word
   1 returns the start as it stands, rewritten or not. A start that software writes is compared as

@@ -1,6 +1,6 @@
-// A core reset sets every trader age to 2, which stands for a trader idle longer than any
-// window, whatever the start left by the sweep. Rate counts sit at the rate limit of 3, so an
-// order is accepted only when it opens a new window.
+// The init sweep sets every window start to 0x8000_0000, 2^31 units before C = 0, which
+// stands for a trader idle longer than any window. Rate counts sit at the rate limit of 3, so
+// an order is accepted only when it opens a new window.
 task automatic case_trader_age();
   int first;
   int first_cancel;
@@ -15,8 +15,8 @@ task automatic case_trader_age();
   core_reset(4, clk_drive_ns());
   wait_ready();
 
-  // Only word 0 is written for traders 200 and 201. Trader 202 also gets word 1, with the
-  // zero that the sweep left, which clears its age alone.
+  // Only word 0 is written for traders 200 and 201. Trader 202 also gets word 1 written with
+  // zero, a start a few units before now, so its window is still open.
   open_firm(200);
   for (int t = 200; t < 203; t++) begin
     set_trader_limits(t, 16'hFFFF, 3);
@@ -29,12 +29,12 @@ task automatic case_trader_age();
   for (int t = 200; t < 203; t++)
     send(order(23, t, 200, t % 4, 0, 1), 12);
   drain();
-  expect_reason(first, REASON_ACCEPT, "trader age after a core reset, trader with a window before the reset");
-  expect_reason(first + 1, REASON_ACCEPT, "trader age after a core reset, trader without orders");
-  expect_reason(first + 2, REASON_RATE, "trader age cleared by a write of the window start");
+  expect_reason(first, REASON_ACCEPT, "window start after a core reset, trader with a window before the reset");
+  expect_reason(first + 1, REASON_ACCEPT, "window start after a core reset, trader without orders");
+  expect_reason(first + 2, REASON_RATE, "window start written as zero after a core reset");
   if (sb.cancels.size() != first_cancel + 1
       || sb.cancels[first_cancel].data !== make_cancel(CAUSE_BREACH, 1'b1, 202, 200, 4'b0000, sb.accepts[first + 2].data[47:32]))
-    fail($sformatf("trader age: %0d mass cancels, expected one for the rate breach of trader 202",
+    fail($sformatf("window start after a core reset: %0d mass cancels, expected one for the rate breach of trader 202",
                    sb.cancels.size() - first_cancel));
   for (int t = 200; t < 202; t++) begin
     expect_read(16'h2000 + 16'(4 * t), {16'd1, 16'd1}, $sformatf("rate count of trader %0d in its new window", t));
@@ -56,8 +56,9 @@ task automatic case_trader_age();
   reg_write(16'h000A, 32'h400);
 
   // Every trader opens a window after a core reset, and its second order falls inside that
-  // window after all the other traders have opened theirs. Each age is its own pair of flops,
-  // so each trader is taken. A rate limit of 1 turns the second order into a breach.
+  // window after all the other traders have opened theirs. Each start comes from the sweep
+  // word of its own entry, so each trader is taken. A rate limit of 1 turns the second order
+  // into a breach.
   core_reset(4, clk_drive_ns());
   wait_ready();
   open_firm(62);
@@ -71,5 +72,5 @@ task automatic case_trader_age();
   drain();
   for (int i = 0; i < 2048; i++)
     expect_reason(first + i, i < 1024 ? REASON_ACCEPT : REASON_RATE,
-                  $sformatf("trader age of every trader, %s order of trader %0d", i < 1024 ? "first" : "second", i % 1024));
+                  $sformatf("window start of every trader, %s order of trader %0d", i < 1024 ? "first" : "second", i % 1024));
 endtask
