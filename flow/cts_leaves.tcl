@@ -1,12 +1,13 @@
 # The tree builder hangs the registers of a gated group on the leaves of an
 # H-tree laid over the group's bounding box, and where the group's flops
-# lie in a long row a leaf net can span up to 98 um. Its wire alone then
-# takes the clock pin slew at TT to 60 ps, sign-off's limit. A leaf whose
-# register pins span more than leaf_span_um is split along its longer side,
-# and the half farther from the leaf buffer gets a buffer of its own, of the
-# same master and on the same input net, at the half's centre. The halves
-# are split again until each lies within the span.
-set leaf_span_um 40.0
+# lie in a long row a leaf net can span up to 98 um (u_ingress.dc_clk). A
+# leaf whose register pins span more than leaf_span_um is split along its
+# longer side, and the half farther from the leaf buffer gets a buffer of
+# its own, of the same master and on the same input net, at the half's
+# centre. The halves are split again until each lies within the span. Each
+# new buffer loads the net above, so at 40 um the 14 splits spread the
+# dc_clk group by 27 ps; at 60 um only the longest leaves are split.
+set leaf_span_um 60.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
