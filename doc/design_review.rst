@@ -347,12 +347,12 @@ a failing case of that plan, with the fix as built and the test or run that cove
        and the gateway paths keep their gates.
      - the fix path's slack in the stage's log, the port budgets of the cancel sign-off
 
-Release 1.5
+Release 1.6
 -----------
 
-Release 1.5 lays out the whole block again from RTL that holds the function of release 1.4. Each
-row is a failing case of release 1.4, with the fix in the RTL or constraints of release 1.5 and
-the test or run that covers it.
+Release 1.6 lays out the whole block again from RTL that holds the function of release 1.4. Rows
+F1 to F5 are failing cases of release 1.4, and rows G1 to G6 failing cases of the first layout of
+this repair (run rel-1.5), each with the fix in release 1.6 and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -398,9 +398,9 @@ the test or run that covers it.
        its next new order fell in the old window again and was rejected for order rate, with a
        breach and a mass cancel.
      - medium
-     - Each trader has an age from 0 to 2 in flops, advanced when the window time steps onto a
-       multiple of 2^30 and cleared when a committed write sets a new window start. Age 2
-       expires the window, and the window length is held to 2^30 units.
+     - The window length is held to 2^30 units, and a window refresh visits one trader every
+       64 cycles in a free slot and moves a start that lies 2^30 or more units back to 2^31 units
+       back, so no start comes within reach of a wrap (G1).
      - limits
    * - F5
      - The SDC derated the typical-only fakeram views by only 10% each way, while the kit's LVT
@@ -412,3 +412,60 @@ the test or run that covers it.
        5% OCV on top (Specification of risk_gate, Budgets, CK cycle), and every memory path is
        timed with it (``make macro-paths``).
      - runs rg15-01 and rel-1.5
+   * - G1
+     - The first mend of F4 kept an age for each trader in two flops: 2,048 flops, each with its
+       own update, and a 1,024-way read. The netlist grew from 20,567 to 29,297 cells and filled
+       the frozen outline to 0.5652 as the plan counts it, against 0.52.
+     - high
+     - The state lives in the trader counter macros: the window refresh reads one entry every 64
+       cycles through the lane and forward register and rewrites an old start. It costs a 10-bit
+       trader count and a subtract, and the netlist counts 0.5204.
+     - ``window_refresh`` case of the limits run, the targets script (run rel-1.6)
+   * - G2
+     - At 0.5652 timing-driven global placement diverged and was turned off, and the tree
+       builder hung a flop directly on a first-level buffer of the ungated tree, whose pin slew
+       at TT read 60.64 ps against sign-off's 60 ps.
+     - high
+     - At the planned utilization the flow takes release 1.4's placement and tree settings
+       again: timing-driven placement, the tool's own sink clusters, and slew repaired to the
+       Liberty limits.
+     - sign-off ``clocks`` (run rel-1.6)
+   * - G3
+     - ``clk`` skew was 63.9 ps at SS in the targets script, against the project's 50 ps. The
+       ungated tree's leaves lay up to 56 ps apart.
+     - medium
+     - As G2, and clock leaves longer than 60 um are split after the tree. The gate balance
+       brings the tree within the target (runs rg16-01 to rg16-04 and rel-1.6).
+     - targets script (run rel-1.6)
+   * - G4
+     - The hand-off SDC's slacks on all 249 ports timed on ``clk`` lay 2.43 to 2.45 ps off
+       sign-off's at SS, against the check's 2 ps, and the check stopped there, so it never
+       compared FF or shift.
+     - medium
+     - The cause was not confirmed, since the build of rel-1.5 was not kept. An offset the same
+       on every ``clk`` port and none on ``rp_clk`` is the distance of the views' one reference
+       register from the mean arrival that sign-off counts from at each corner, and rel-1.5's
+       reference register was the flop hung on a first-level buffer (G2). On the rebalanced
+       tree the views' register lies near the mean at both corners, and the database session
+       that picks it and the netlist session that checks it read the same arrival at every
+       register. The check runs every mode and corner before it fails.
+     - ``make check-handoff`` (run rel-1.6)
+   * - G5
+     - The fast timing abstract read ``scan_out[3]`` 5.28 ps optimistic against flat timing,
+       over the check's 5 ps, and the first build of release 1.6 read ``rp_ack`` 5.03 ps
+       optimistic at SS. ``rp_ack``'s buffer stood 80 um inside the band, so its port net ran
+       110 um through the pin channel with 38.9 ps of wire delay, which a Liberty pin lumps into
+       one capacitance.
+     - minor
+     - After global placement every buffer of a north or south pin that lies deeper in the band
+       than its edge moves to the edge, in line with its pin, so the port net is at most the
+       channel. Where rel-1.5's ``scan_out[3]`` buffer stood was not read.
+     - ``check-abstract`` (run rel-1.6)
+   * - G6
+     - The targets script, the floorplan check and the abstract check turned a missed target
+       whose key stood in ``signoff/pending`` into a pass with a listed miss, so ``make ci`` and
+       ``make signoff`` passed with targets missed.
+     - high
+     - The three checks read no pending list and fail every missed target. The floorplan check's
+       bad case also states a utilization of 0.60, which the check must reject.
+     - ``make check-floorplan-bad``, ``make check-targets-bad``, ``make check-abstract-bad``
