@@ -435,7 +435,7 @@ this repair (run rel-1.5), each with the fix in release 1.6 and the test or run 
        ungated tree's leaves lay up to 56 ps apart.
      - medium
      - As G2, and clock leaves longer than 60 um are split after the tree. The gate balance
-       brings the tree within the target (runs rg16-01 to rg16-04 and rel-1.6).
+       brings the tree within the target (runs rg16-01 to rg16-06 and rel-1.6).
      - targets script (run rel-1.6)
    * - G4
      - The hand-off SDC's slacks on all 249 ports timed on ``clk`` lay 2.43 to 2.45 ps off
@@ -452,14 +452,15 @@ this repair (run rel-1.5), each with the fix in release 1.6 and the test or run 
      - ``make check-handoff`` (run rel-1.6)
    * - G5
      - The fast timing abstract read ``scan_out[3]`` 5.28 ps optimistic against flat timing,
-       over the check's 5 ps, and the first build of release 1.6 read ``rp_ack`` 5.03 ps
-       optimistic at SS. ``rp_ack``'s buffer stood 80 um inside the band, so its port net ran
+       over the check's 5 ps, and the first build of this repair (run rg16-03) read ``rp_ack``
+       5.03 ps optimistic at SS. ``rp_ack``'s buffer stood 80 um inside the band, so its port net ran
        110 um through the pin channel with 38.9 ps of wire delay, which a Liberty pin lumps into
        one capacitance.
      - minor
      - After global placement every buffer of a north or south pin that lies deeper in the band
        than its edge moves to the edge, in line with its pin, so the port net is at most the
-       channel. Where rel-1.5's ``scan_out[3]`` buffer stood was not read.
+       channel, and the ``rp_*`` ports lie within 4.07 ps at SS. Where rel-1.5's ``scan_out[3]``
+       buffer stood was not read.
      - ``check-abstract`` (run rel-1.6)
    * - G6
      - The targets script, the floorplan check and the abstract check turned a missed target

@@ -34,8 +34,9 @@ Macros
 
 Each macro is the ``u_macro`` instance of its wrapper, so ``u_trader2_hi`` below is
 ``u_trader2_hi.u_macro`` in the netlist. Places are lower-left corners in um from the die's
-lower-left corner, in the routed database of run rel-1.5 (commit 1ab8baf). Each pair faces one pin
-channel, with its left macro in MY.
+lower-left corner, as ``flow/macros.tcl`` places and fixes them at floorplan in run rel-1.6
+(commit 43c9ead). They are the same as in run rel-1.5. Each pair faces one pin channel, with its
+left macro in MY.
 
 ==================  ===================  =================================  ================  ======
 instance            shape                store, entry bits                  place, um         orient
@@ -81,8 +82,9 @@ accepted cancels      127:96         ``u_trader<b>_hi``   63:32      0x2000 + 4t
 
 The low half holds every field that the checks read, and the high half the accepted totals. A
 committed new order or cancel increments one of the totals, and every commit writes both halves.
-The window start counts units of 1,024 ``clk`` cycles. A committed write that sets a new window
-start also clears the trader's age (Stores in flops).
+The window start counts units of 1,024 ``clk`` cycles. The window refresh rewrites the start of
+an entry whose window is 2^30 or more units old, and the init sweep sets every start to
+0x8000_0000.
 
 Firm positions
 --------------
@@ -202,8 +204,10 @@ verdict and cancel       8 entries each, and the     none
 queues                   verdict output flops
 =======================  ==========================  ============================================
 
-The session ages came with the fix of the stamp wrap, and the forward registers' ageing with the fix of stale forwarding (Design review,
-R8, F4 and R4). Field layouts of the registers are in Interface of risk_gate (Registers).
+The session ages came with the fix of the stamp wrap (Design review, R8) and the forward
+registers' ageing with the fix of stale forwarding (R4). The rate window's wrap (F4) needs no
+store in flops, since the window refresh keeps it in the trader counter macros. Field layouts of
+the registers are in Interface of risk_gate (Registers).
 
 Why the latency holds
 ---------------------
@@ -217,5 +221,5 @@ Why the latency holds
 - Both halves are written at the same WB edge, so an entry still changes as a whole.
 - The limits are still read at IS, a stage before they are used, and a 4:1 select of the four
   limit words takes the place of the old lane select.
-- The pipeline keeps its stages, and the testbench workload of run rel-1.5 measured seven cycles
+- The pipeline keeps its stages, and the testbench workload of run rel-1.6 measured seven cycles
   from acceptance to verdict without contention.

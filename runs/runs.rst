@@ -82,6 +82,19 @@ cts-03     (none)    clock tree      n/a      n/a       n/a    n/a          n/a 
 rel-1.5    1ab8baf,  GDS, sign-off   +13.4    0         +10.2  0            0     4,806 um2     clean checkout, interrupted once: all but
            f732597                                                                              clocks (one pin 60.64 ps at TT) and record;
                                                                                                 clk skew 63.9, hand-off 2.44 ps off
+rg16-01    (none)    global route    +10.6    0         +12.1  0            n/a   3,135 um2     window refresh, 0.5204; release 1.4's
+                                                                                                settings: clk skew 29.0 ps at the tree
+rg16-02    (none)    global route    +13.5    0         +12.0  0            n/a   3,127 um2     release 1.5's tree settings: 41.1 ps skew,
+                                                                                                56.7 ps slew at the tree; not taken
+rg16-03    65e6c44   GDS, sign-off   +25.4    0         +10.7  0            0     3,153 um2     clean checkout: abstract 5.03 ps at rp_ack
+                                                                                                (port net 110 um); sign-off by hand: all
+                                                                                                but record; hand-off within 0.72 ps
+rg16-04    (none)    global route    n/a      n/a       n/a    0            n/a   n/a           tree trials: sink clusters of 25 um, leaf
+                                                                                                splits at 40 um
+rg16-05    821d01b   global route    +10.5    0         +12.1  0            n/a   n/a           clean checkout, port buffers moved, 14
+                                                                                                splits: skew 44.0 ps at global route
+rg16-06    (none)    global route    +12.5    0         +12.0  0            n/a   3,146 um2     leaf splits at 60 um: skew 30.0 ps at
+                                                                                                global route
 =========  ========  ==============  =======  ========  =====  ===========  ====  ============  ===========================================
 
 Records: ``place_01_grid_stall.rst``, ``place_02_density.rst``, ``place_03_sdc_copies.rst``,
@@ -91,7 +104,8 @@ Records: ``place_01_grid_stall.rst``, ``place_02_density.rst``, ``place_03_sdc_c
 ``hold_01_margins.rst``, ``release_1_1.rst``, ``eco_02_reserved_field.rst``, ``release_1_2.rst``,
 ``spares_01_islands.rst`` (spares-01 to spares-06), ``release_1_3.rst``,
 ``cancel_01_fix.rst`` (cancel-01 to cancel-03), ``release_1_4.rst``,
-``rg15_01_new_layout.rst`` (rg15-01, gp-01, rg15-02, cts-03), ``release_1_5.rst``.
+``rg15_01_new_layout.rst`` (rg15-01, gp-01, rg15-02, cts-03), ``release_1_5.rst``,
+``rg16_01_refresh_layout.rst`` (rg16-01 to rg16-06), ``release_1_6.rst``.
 From full-01 on, WNS is sign-off's setup slack at SS and hold its worst hold slack over every
 corner and mode, on the routed SPEF with propagated clocks. The DRC count is the sign-off deck's
 count of rules that stock blocks do not break, over the windows it drew. The overflow figure of place-04 is the placer's routability estimate

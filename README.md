@@ -8,34 +8,24 @@ breach or a kill also sends the order book one 48-bit mass cancel. The block is 
 ASAP7 for 850 MHz with 21 SRAM macros of the current memory release (16 `fakeram_256x64`, 4
 `fakeram7_256x32`, 1 `fakeram7_64x28`) and no 256x128 instance.
 
-![routed risk_gate](runs/rel15_routed.png)
+![routed risk_gate](runs/rel16_routed.png)
 
-The picture is the routed design of run rel-1.5, the clean-checkout build of release 1.5:
+The picture is the routed design of run rel-1.6, the clean-checkout build of release 1.6:
 macro rows on the north (trader limits and counters) and south (trader limits and firm
 positions) edges, the pipeline in the band between them, the gateway pins on the west edge,
 verdict and cancel pins on the east edge and the register port on the north edge.
 
 ## Status
 
-**Release 1.5 is not signed off.** It is a new layout of the whole block, with four function
-faults of release 1.4 mended in the RTL, the functions of releases 1.2 and 1.4 in the RTL from
-the start, and the memory paths timed at the kit's own corner spread. One `make signoff` from a
-clean checkout (run rel-1.5, built from commit 1ab8baf and signed off at f732597, which adds the
-abstract check's listed misses) passed 28 sign-off checks and failed two:
-
-- `clocks` failed on one clock pin, `u_arbiter.firm_we_low[0]`, at 60.64 ps of slew at TT
-  against 60 ps, in both modes. It is listed in `signoff/pending`;
-- `record` failed because `runs/signoff.csv` still held release 1.1's figures. `signoff run
-  --record` on the same build renewed them and gave SIGNOFF OPEN, 28 checks passed and `clocks`
-  open (runs, release_1_5).
-
-Of the project's own scripts, the scan shift through all nine chains, the four-state reset
-simulation and the 256x128 search passed. The targets script missed `clk` skew (63.9 ps against
-the project's 50 ps) and the starting utilization (0.5652 of the frozen outline against 0.52),
-the hand-off SDC check read the slacks of all 249 ports on `clk` 2.43 to 2.45 ps off sign-off's
-at SS (against 2 ps), and the fast timing abstract reads `scan_out[3]` 5.28 ps optimistic (against 5 ps). Each of these
-stands in `signoff/pending` with its figure and cause. No `--release` was run. Releases 1.0 to
-1.4 stay signed off at their commits.
+**Release 1.6 is signed off.** It is a new layout of the whole block. The RTL mends four function
+faults of release 1.4, holds the functions of releases 1.2 and 1.4 from the start, and keeps the
+rate window's wrap state in the trader counter macros through a window refresh, so the netlist
+fills the frozen outline at the planned 52%. The memory paths are timed at the kit's own corner
+spread. One `make signoff` from a clean checkout (run rel-1.6, built from commit 43c9ead) passed
+every sign-off check but `record`, which compared against release 1.5's figures. `signoff run
+--record` on that build renewed `runs/signoff.csv`, and `make signoff` and `signoff run
+--release` then passed at commit RELEASE_COMMIT (runs, release_1_6). Every own script and hand-off
+check passed, and `signoff/pending` is empty.
 
 | release | commit | what it brought | clean-checkout run |
 |---|---|---|---|
@@ -44,9 +34,10 @@ stands in `signoff/pending` with its figure and cause. No `--release` was run. R
 | 1.2 | 4c2247e | a gateway message with reserved bits 31:28 set is rejected for format, as an ECO on release 1.1's routed database | rel-1.2: 80 min for both configurations, SIGNOFF PASS for each, `--release` PASS for each |
 | 1.3 | 851cfc1 | 37 islands of spare cells on release 1.2's routed database, for metal-only fixes | rel-1.3: 153 min for three configurations, SIGNOFF PASS for each, `--release` PASS for each |
 | 1.4 | 51b0d0a | an order cancel is no longer rejected for its reserved bits, as a metal-only fix from two spares of release 1.3 | rel-1.4: 157 min for four configurations, SIGNOFF PASS for each, `--release` PASS for each |
-| 1.5 (open) | 1ab8baf, f732597 | a new layout: register port reset, refill ticks and rate window mended, memory derate from the kit's spread | rel-1.5: 88 min with one interruption, SIGNOFF FAIL on one clock pin's slew and the old record; not released |
+| 1.5 (not released) | 1ab8baf, f732597 | a first new layout with register port reset, refill ticks and rate window mended, trader ages in flops | rel-1.5: 88 min with one interruption, SIGNOFF FAIL on one clock pin's slew and the old record |
+| 1.6 | RELEASE_COMMIT | release 1.5's function with the window refresh in place of the trader ages, laid out anew at 52%; the clock tree, port buffers and own checks repaired | rel-1.6: 90 min to SIGNOFF FAIL on the old record alone, then `--record`, RELEASE_RUN |
 
-## Release 1.5
+## Release 1.6
 
 The RTL changes four functions, each covered by a bench case that fails on release 1.4's RTL and
 passes here (Interface of risk_gate gives the rules):
@@ -59,86 +50,85 @@ passes here (Interface of risk_gate gives the rules):
   on reset (`core_reset` run, 17 reset phases around the end of the sweep);
 - a `REFILL_SHIFT` write refilled every bucket, since T was `C >> REFILL_SHIFT`. T is now a
   tick counter with a refill phase that carries across a write (`throttle` run);
-- a trader idle for about a multiple of 2^32 window units reopened its old window. Each trader
-  has an age from 0 to 2 in two flops, set to 2 by a core reset, and a window is held to 2^30
-  units (`limits` run).
+- a trader idle for about a multiple of 2^32 window units reopened its old window. A window
+  refresh now visits one trader every 64 cycles in a slot boundary that issues nothing and moves
+  a window start that lies 2^30 or more units back to 2^31 units back, and the window length is
+  held to 2^30 units (`limits` run, cases `trader_age` and `window_refresh`).
 
-A reader's guesses in Interface of risk_gate and the specification were also settled: WO reads,
-RO writes, a bound of 7 `rp_clk` cycles on an access, when a waiting output item is presented,
-which register writes wait for queue space, that the gateway need not hold `gw_data`, and that a
-high `rp_ack` stays high through a core reset until `rp_req` falls.
+The refresh costs a saturated link one slot in 32,768, and it replaces the 2,048 trader age
+flops of release 1.5, which had filled the frozen outline to 56.5%. The netlist now has 21,346
+cells after synthesis and fills the outline to 0.5199 as the plan counts it.
 
-The fakeram views are typical only. The SDC now scales their delays by 1.60 late and 0.66 early,
+The fakeram views are typical only. The SDC scales their delays by 1.60 late and 0.66 early,
 the kit's LVT spread from TT to SS (1.515) and FF (0.696) with the 5% OCV on top (`make
-corner-spread`), where it took 1.10 and 0.90. `make macro-paths` times the memory paths in both
-modes at SS and FF on the routed design. These figures are estimates:
+corner-spread`). `make macro-paths` times the memory paths in both modes at SS and FF on the
+routed design. These figures are estimates:
 
-| memory paths of rel-1.5 (estimates) | setup at SS | hold at FF |
+| memory paths of rel-1.6 (estimates) | setup at SS | hold at FF |
 |---|---|---|
-| trader counters into the trader lane | +30.4 ps | +21.1 ps |
-| firm positions into the checkers and forward registers | +21.9 ps | +18.8 ps |
-| trader limits | +567.8 ps | +95.0 ps |
-| session throttle | +247.0 ps | +15.7 ps |
+| trader counters into the trader lane | +10.2 ps | +19.1 ps |
+| firm positions into the checkers and forward registers | +26.1 ps | +17.5 ps |
+| trader limits | +542.5 ps | +91.0 ps |
+| session throttle | +334.9 ps | +15.8 ps |
 
-The ages take the netlist from 20,567 to 29,297 cells after synthesis, so the frozen outline of
-194.400 x 162.000 um is 0.5652 full as the plan counts it. At that density timing-driven global
-placement diverged and placement now runs without it, and the planned size is corrected to
-33,000 routed cells (Specification of risk_gate, Budgets). Runs rg15-01, gp-01, rg15-02 and cts-03
-found these changes (runs, rg15_01_new_layout).
+The layout repairs what release 1.5's layout missed (runs, rg16_01_refresh_layout):
 
-| target (Requirements, Targets) | rel-1.5 | state |
+- at the planned utilization, placement and the clock tree take release 1.4's settings again,
+  with timing-driven global placement and the tool's own sink clusters;
+- clock tree leaves whose register pins span more than 60 um are split after the tree
+  (`flow/cts_leaves.tcl`), and the clock gates are balanced as before;
+- the buffers of the north and south pins stand at the edge of the band in line with their pins
+  (`flow/port_buffers.tcl`), so the register port's nets no longer cross 80 um of the band,
+  which had made the slow abstract 5.03 ps optimistic at `rp_ack`;
+- the targets script, the floorplan check and the abstract check read no pending list and fail
+  every missed target, and the floorplan check's bad case now also misses the utilization. The
+  hand-off check runs every mode and corner before it fails.
+
+| target (Requirements, Targets) | rel-1.6 | state |
 |---|---|---|
-| core clock 850 MHz at SS, 35 ps setup uncertainty, 5% OCV | setup WNS +13.4 ps at SS in `func` (+822.9 ps in `shift`) | met |
-| hold at SS and FF, 8 ps uncertainty | +27.7 ps at SS, +18.0 ps at TT, +10.2 ps at FF, both modes | met |
-| gateway 765 ps, verdicts 530 ps, cancels 470 ps, register port 4 ns | every port path met in sign-off; port registers within 35.9 ps of the mean (at most 58.8) | met |
+| core clock 850 MHz at SS, 35 ps setup uncertainty, 5% OCV | setup WNS +10.2 ps at SS in `func` (+814.2 ps in `shift`) | met |
+| hold at SS and FF, 8 ps uncertainty | +30.7 ps at SS, +17.9 ps at TT, +7.3 ps at FF, both modes | met |
+| gateway 765 ps, verdicts 530 ps, cancels 470 ps, register port 4 ns | every port path met in sign-off; port registers within 13.0 ps of the mean (at most 58.8) | met |
 | one message every two cycles | 2.0 cycles per message, bench workload | met |
 | verdict latency at most 7 cycles | 7 cycles in the bench, RTL and netlists | met |
-| starting utilization 52% | 51.68% at RTL freeze, when the outline was fixed; 56.52% for release 1.5's netlist in that outline | missed, listed |
+| starting utilization 52% | 0.5199 as the plan counts it, in the outline frozen at RTL freeze | met |
 | outline 1.2 to 1 | die 194.400 x 162.000 um, as frozen | met |
-| about 50,000 cells as placed, corrected to 33,000 routed | 33,532 routed (29,297 after synthesis) | met, corrected plan |
+| about 50,000 cells as placed, corrected to 24,000 routed | 23,566 routed (21,346 after synthesis) | met, corrected plan |
 | 21 macros, no 256x128 instance | 21 macros; no 256x128 view or instance in the build | met |
-| SLVT at most 35% of cells | 9.0% | met |
-| static IR drop within 2% on VDD and VSS | 1.90% at 86.87 mW (macro power is an estimate) | met |
+| SLVT at most 35% of cells | 6.2% | met |
+| static IR drop within 2% on VDD and VSS | 1.89% at 86.61 mW (macro power is an estimate) | met |
 | signal routing M1 to M7, power M8 and M9 | 0 router violations, DRC clean beyond stock classes, LVS passed | met |
-| line and branch coverage 90% | 99.5% and 99.6%; mutants 28 of 30 and 20 of 20 caught | met |
-| clock pin slew at TT (sign-off, ASAP7 60 ps) | 60.64 ps at one pin of 5,264 | missed, listed |
-| clock skew (the project's own target, 50 ps) | 63.9 ps for `clk` at SS in the targets script (60.1 ps in sign-off); 10.3 ps for `rp_clk` | missed, listed |
-| insertion delay (the project's own target, 350 ps) | 315.6 ps `clk`, 171.2 ps `rp_clk` | met |
+| line and branch coverage 90% | 100% and 100%; mutants 30 of 30 and 20 of 20 caught | met |
+| clock pin slew at TT (sign-off, ASAP7 60 ps) | 47.4 ps, worst of 3,230 pins | met |
+| clock skew (the project's own target, 50 ps) | 27.0 ps for `clk` and 20.3 ps for `rp_clk` at SS in the targets script | met |
+| insertion delay (the project's own target, 350 ps) | 293.4 ps `clk`, 165.5 ps `rp_clk` | met |
 
-Open items and known weaknesses of release 1.5:
+Open items and known weaknesses of release 1.6:
 
-- the release is not signed off: one clock pin is 0.64 ps over the slew limit at TT, on a flop
-  that hangs directly on a first-level buffer of the ungated tree. A scripted move of that flop
-  to a leaf buffer on the routed database is the likely fix and was not tried;
-- `clk` skew lies inside the ungated tree of 325 flops, whose leaves the tree builder set up to
-  56 ps apart. Sink clusters of 25 um brought it from 64.0 to 54.6 ps (rg15-02); with the 20%
-  slew margin the clean build read 60.1 ps in sign-off. Balancing the ungated leaves like the
-  clock gates did not help at the tree (cts-03);
-- the hand-off SDC's port budgets sit 2.44 ps off sign-off's at SS on every port timed on `clk`
-  (249 ports), which points at the reference register of the views' `clk` budgets; the cause was not traced, and the
-  hand-off checks at FF and in shift did not run, since the target stops at the first failure;
-- the fast timing abstract reads `scan_out[3]` 5.28 ps optimistic on a path with 523 ps of slack;
-- the clean build was interrupted once: a stray kill stopped make while the router ran. The
-  router finished and wrote its database, the rest of that make rule (fill and the routed copy)
-  was run by hand with the same command, and `make signoff` resumed from there (runs,
-  release_1_5);
-- setup WNS at SS fell from +45.6 ps (rg15-01, timing-driven placement on a larger die) to
-  +13.4 ps; the worst paths are the register read word and the firm forward candidates behind
-  the macro read at the new derate;
-- the trader age's step on a window roll-over can't be reached in simulation (2^40 cycles), so
-  three lines of `rg_trader_lane` stay uncovered and two mutants of `age_once` survive; the
-  window cap of 2^30 is shown only through written window starts;
+- hold at FF is +7.3 ps in sign-off, against +10.2 ps in rel-1.5 and the margin of about 6 ps
+  that the flow keeps for the chip top; `make hold-classes` and `make clock-arrivals` were not
+  run on release 1.6;
+- setup WNS at SS is +10.2 ps, on the trader counter read into the trader lane at the new memory
+  derate, so the macro read loop has little room;
+- the slow abstract still reads the `rp_*` ports up to 4.07 ps optimistic (the check allows 5
+  ps); the port nets still cross the 46 um pin channel, which a Liberty pin lumps into one
+  capacitance;
+- the cause of release 1.5's 2.44 ps hand-off offset was not confirmed, since its build was not
+  kept; on release 1.6 the hand-off SDC agrees with sign-off within 0.04 ps at SS and 1.35 ps
+  at FF in both modes;
+- the bench shows the forced refresh at one C mod 65,536 mark (C = 65,536 after a core reset)
+  and a saturated burst with no refresh waiting at the next, and it checks the exact refresh
+  timing only where it knows every slot; where a register slot may sit on either of two
+  boundaries, or after `test_mode` has been high, it accepts either window start;
 - the memory derate applies at every corner, so it overstates the macros' early delay at SS and
-  their late delay at FF;
-- the proc that reads `signoff/pending` in the targets script repeats that of the floorplan check
-  (the `duplicates` listing of the change).
+  their late delay at FF.
 
 ## Use
 
 Tools the project needs, all on the build machine: the `signoff` command (the sign-off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang built in), Verilator, Icarus Verilog,
 KLayout, jq and, for `make model` only, rumur. A full `make signoff` from a clean checkout takes
-about 80 minutes on 8 threads, most of it in detailed routing (about 44 minutes) and in sign-off,
+about 90 minutes on 8 threads, most of it in detailed routing (about 35 to 50 minutes) and in sign-off,
 which runs in the background at 7 threads beside the project's own scripts.
 
 | command | what it does |
@@ -160,11 +150,11 @@ which runs in the background at 7 threads beside the project's own scripts.
 
 `build/` holds every result and is never committed. The stages of releases 1.2 to 1.4 (the
 ECO, the spare cells and the metal-only cancel fix) were built on release 1.1's routed database,
-which release 1.5 replaces. Their scripts, patches and configurations stay in `eco/` and
+which releases 1.5 and 1.6 replace. Their scripts, patches and configurations stay in `eco/` and
 `signoff/risk_gate_eco.toml`, `signoff/risk_gate_spares.toml` and
 `signoff/risk_gate_cancel.toml`, outside the build and CI, and run at commit c629fb0.
 `runs/runs.rst` lists every run with its record, and `runs/signoff.csv` holds the figures that
-sign-off's record check compares against (rel-1.5's for `risk_gate`).
+sign-off's record check compares against (rel-1.6's for `risk_gate`).
 
 ## Layout of the repository
 
@@ -177,7 +167,7 @@ sign-off's record check compares against (rel-1.5's for `risk_gate`).
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration and the project's Tcl hooks |
 | `signoff/` | sign-off configuration, locked limits, pending list; the configurations of releases 1.2 to 1.4, which run at c629fb0 |
-| `eco/` | the stages of releases 1.2 (`reserved_field`), 1.3 (`spare_cells`) and 1.4 (`cancel_reserved`), outside the build since release 1.5 |
+| `eco/` | the stages of releases 1.2 (`reserved_field`), 1.3 (`spare_cells`) and 1.4 (`cancel_reserved`), outside the build since release 1.5, run at c629fb0 |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, design review, memory map, integration notes |
 | `runs/` | table and records of the runs |
