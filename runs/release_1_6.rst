@@ -36,7 +36,25 @@ script and hand-off check::
     HANDOFF CHECK PASS shift SS
     HANDOFF CHECK PASS shift FF
 
-RECORD_AND_RELEASE
+``signoff run signoff/risk_gate.toml --record`` on the same build (``--out
+build/signoff/record``, 7 threads) wrote rel-1.6's 15 figures to ``runs/signoff.csv``, committed
+in 1f916f5. The clone was then brought to e052e96, which adds that file and the documents and
+changes no build input, and ``make signoff`` ran again in 16 min 13 s. Every stage of the flow and
+the views were up to date, and the abstract check, sign-off, the own scripts and the hand-off
+check ran again::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS risk_gate: 30 passed; not applicable: frozen, antenna, levels, faults
+    SCAN SHIFT PASS, RESET SIM PASS (three reset cases), NO 256x128 PASS, TARGETS PASS
+    ABSTRACT CHECK PASS slow, fast
+    HANDOFF CHECK PASS func SS, func FF, shift SS, shift FF
+
+``signoff run signoff/risk_gate.toml --release`` on that build at e052e96 (8 threads) then gave::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS risk_gate: 30 passed; not applicable: frozen, antenna, levels, faults
+
+in 11 min 9 s, 30 checks passed and none open. Release 1.6 is commit e052e96.
 
 =========================================  ====================  ====================
 figure                                     rel-1.5               rel-1.6

@@ -95,6 +95,9 @@ rg16-05    821d01b   global route    +10.5    0         +12.1  0            n/a 
                                                                                                 splits: skew 44.0 ps at global route
 rg16-06    (none)    global route    +12.5    0         +12.0  0            n/a   3,146 um2     leaf splits at 60 um: skew 30.0 ps at
                                                                                                 global route
+rel-1.6    43c9ead,  GDS, sign-off   +10.2    0         +7.3   0            0     3,146 um2     clean checkout (90 min): all but record;
+           e052e96                                                                              --record, then make signoff and --release:
+                                                                                                SIGNOFF PASS, own scripts pass
 =========  ========  ==============  =======  ========  =====  ===========  ====  ============  ===========================================
 
 Records: ``place_01_grid_stall.rst``, ``place_02_density.rst``, ``place_03_sdc_copies.rst``,
@@ -108,7 +111,8 @@ Records: ``place_01_grid_stall.rst``, ``place_02_density.rst``, ``place_03_sdc_c
 ``rg16_01_refresh_layout.rst`` (rg16-01 to rg16-06), ``release_1_6.rst``.
 From full-01 on, WNS is sign-off's setup slack at SS and hold its worst hold slack over every
 corner and mode, on the routed SPEF with propagated clocks. The DRC count is the sign-off deck's
-count of rules that stock blocks do not break, over the windows it drew. The overflow figure of place-04 is the placer's routability estimate
+count of rules that stock blocks do not break, over the windows it drew. rg16-01, rg16-02,
+rg16-05 and rg16-06 give the flow's global route figures. The overflow figure of place-04 is the placer's routability estimate
 (1.31% of its tiles), not a global route. scan-01 ran no sign-off: its WNS and hold are the
 flow's final report. hold-02 ran sign-off's slack and clock checks alone, hold-03 no sign-off. spares-01's WNS and
 hold are the flow's final report, since its sign-off report was overwritten by spares-02's.

@@ -24,7 +24,7 @@ fills the frozen outline at the planned 52%. The memory paths are timed at the k
 spread. One `make signoff` from a clean checkout (run rel-1.6, built from commit 43c9ead) passed
 every sign-off check but `record`, which compared against release 1.5's figures. `signoff run
 --record` on that build renewed `runs/signoff.csv`, and `make signoff` and `signoff run
---release` then passed at commit RELEASE_COMMIT (runs, release_1_6). Every own script and hand-off
+--release` then passed at commit e052e96 (runs, release_1_6). Every own script and hand-off
 check passed, and `signoff/pending` is empty.
 
 | release | commit | what it brought | clean-checkout run |
@@ -35,7 +35,7 @@ check passed, and `signoff/pending` is empty.
 | 1.3 | 851cfc1 | 37 islands of spare cells on release 1.2's routed database, for metal-only fixes | rel-1.3: 153 min for three configurations, SIGNOFF PASS for each, `--release` PASS for each |
 | 1.4 | 51b0d0a | an order cancel is no longer rejected for its reserved bits, as a metal-only fix from two spares of release 1.3 | rel-1.4: 157 min for four configurations, SIGNOFF PASS for each, `--release` PASS for each |
 | 1.5 (not released) | 1ab8baf, f732597 | a first new layout with register port reset, refill ticks and rate window mended, trader ages in flops | rel-1.5: 88 min with one interruption, SIGNOFF FAIL on one clock pin's slew and the old record |
-| 1.6 | RELEASE_COMMIT | release 1.5's function with the window refresh in place of the trader ages, laid out anew at 52%; the clock tree, port buffers and own checks repaired | rel-1.6: 90 min to SIGNOFF FAIL on the old record alone, then `--record`, RELEASE_RUN |
+| 1.6 | e052e96 | release 1.5's function with the window refresh in place of the trader ages, laid out anew at 52%; the clock tree, port buffers and own checks repaired | rel-1.6: 90 min to SIGNOFF FAIL on the old record alone, then `--record`; `make signoff` again in 16 min, SIGNOFF PASS, `--release` PASS |
 
 ## Release 1.6
 
@@ -121,7 +121,9 @@ Open items and known weaknesses of release 1.6:
   timing only where it knows every slot; where a register slot may sit on either of two
   boundaries, or after `test_mode` has been high, it accepts either window start;
 - the memory derate applies at every corner, so it overstates the macros' early delay at SS and
-  their late delay at FF.
+  their late delay at FF;
+- `flow/cts_leaves.tcl` creates its buffers with the same six lines as `add_buffer` in
+  `flow/cts_macros.tcl`, which it could call (the `duplicates` listing of the change).
 
 ## Use
 
