@@ -399,8 +399,8 @@ this repair (run rel-1.5), each with the fix in release 1.6 and the test or run 
        breach and a mass cancel.
      - medium
      - The window length is held to 2^30 units, and a window refresh visits one trader every
-       64 cycles in a free slot and moves a start that lies 2^30 or more units back to 2^31 units
-       back, so no start comes within reach of a wrap (G1).
+       64 cycles at edges at which no slot uses its bank and moves a start that lies 2^30 or more
+       units back to 2^31 units back, so no start comes within reach of a wrap (G1, G7).
      - limits
    * - F5
      - The SDC derated the typical-only fakeram views by only 10% each way, while the kit's LVT

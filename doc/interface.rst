@@ -207,22 +207,35 @@ Trader limits (new orders only)
       breach order rate when count > rate_limit
 
   The start wraps after 2^32 units, so the block refreshes the window start of one trader at a
-  time: trader 0 first after a core reset, then 1 to 1,023 and 0 again in turn. A refresh falls
-  due in every cycle in which C mod 64 is 2, from C = 66 on, and one that falls due while another
-  waits is merged with it. Slots are issued at boundary edges, a message's first slot two cycles
-  after its acceptance (IS in Specification of risk_gate, Pipeline). A waiting refresh is issued
-  at the first boundary edge, at the end of the cycle in which it falls due or later, at which no
-  other slot is issued. Let m be a cycle in which C mod 65,536 is 0. If a refresh is still
-  waiting in cycle m + 1, no message is accepted at the end of cycle m + 3 or later until the
-  refresh is issued, except at the edge at which it is issued, so a saturated link loses one
-  slot. A refresh reads the trader's entry as it stands after every older accepted
-  message and register write. With now as for a message issued in the same slot, when
-  ``(now - start) mod 2^32 >= 2^30`` it writes ``start = (now + 2^31) mod 2^32`` with the rest of
-  the entry unchanged. It writes nothing otherwise, and it gives no verdict and no acknowledge.
+  time: trader 0 first after a core reset, then 1 to 1,023 and 0 again in turn. The trader
+  counters lie in four single-port banks, and trader t is in bank t / 256 (rounded down). A slot
+  uses a bank when it is the first slot of a message whose trader is in the bank, or a register
+  access to a trader counter word (0x2000 to 0x2FFF) of a trader in the bank. A refresh needs its
+  bank for one read and, when it changes the start, one write, which it takes at edges at which
+  no slot uses the bank, so it never takes a slot.
 
-  With ``test_mode`` low, every trader is refreshed at least once every 2^17 units, so a start
-  set by a new order is rewritten within 2^30 + 2^17 units, long before its count wraps, and a
-  rewritten start is rewritten again before it comes within 2^30 units of now. Since W is at most 2^30, the outcome
+  A refresh falls due in every cycle in which C mod 64 is 2, from C = 66 on, and waits from that
+  cycle. Slots are issued at boundary edges, a message's first slot two cycles after its
+  acceptance (IS in Specification of risk_gate, Pipeline). A waiting refresh is issued at the
+  first boundary edge e, at the end of a cycle in which it waits, at which neither the slot issued
+  at e nor the slot issued at e - 2 uses its bank and no other refresh was issued at e - 2. It
+  reads the trader's entry at e + 1, as left by every slot issued up to e. With now as for a
+  message issued at e, when ``(now - start) mod 2^32 >= 2^30`` it writes
+  ``start = (now + 2^31) mod 2^32`` with the rest of the entry unchanged at e + 3, unless the slot
+  issued at e + 2 uses its bank. In that case it writes nothing and waits again, for the same
+  trader, from the cycle after e + 2. A refresh that finds a younger start writes nothing. A
+  refresh that falls due in a cycle in which another waits is merged with it, and so is one that
+  falls due after the issue of another and up to the cycle in which that one waits again. A refresh gives no
+  verdict and no acknowledge. When ``test_mode`` is high in the cycle that ends at e + 1, the read
+  returns no entry, so the refresh writes nothing and the next trader follows.
+
+  The outcome above stays exact while every trader is visited at least once in every 2^31 units
+  (2^41 cycles). A refresh waits only while the slots around it use its bank, so when each
+  refresh is done before the next falls due every trader is visited once every 64 units. Only a
+  link that uses one bank in nearly every slot for about 2^41 cycles could hold a trader from its
+  visit for that long, since the bank then has no free edge for the refresh. Within that bound,
+  a start set by a new order is rewritten before its count wraps, and a rewritten start is
+  rewritten again before it comes within 2^30 units of now. Since W is at most 2^30, the outcome
   for a window opened by a new order is exactly that of an unwrapped count: a new window opens
   when the current one is at least W units old, however long the trader was idle. A read of word
   1 returns the start as it stands, rewritten or not. A start that software writes is compared as
@@ -285,9 +298,8 @@ verdict transfer is one edge later, when no older verdict or mass cancel is wait
 ``vd_ready`` is high. A verdict or mass cancel that waits behind another output item is presented
 from the edge at which that item transfers. ``gw_ready`` is low while the block is in reset or in
 its init sweep, while a message's further slots or a register access are being issued, and while
-the verdict or cancel queue cannot take one more message, and for the one slot that a late window
-refresh takes (Checks, Trader limits). Without back-pressure and with single-slot messages, one
-message is accepted every two cycles, less at most one slot in every 65,536 cycles.
+the verdict or cancel queue cannot take one more message. Without back-pressure and with
+single-slot messages, one message is accepted every two cycles.
 
 Queue space is reserved at acceptance. A message holds one of 8 verdict entries from its acceptance
 until its verdict enters the output flops, and one of 8 cancel entries until its write-back, or

@@ -85,16 +85,25 @@ Window refresh
   The window start is a 32-bit count of 1,024-cycle units and wraps, so a refresh walks the trader
   counter banks and moves every start that lies 2^30 or more units back to 2^31 units back
   (Interface of risk_gate, Checks). It needs no state per trader. ``rg_ingress`` raises a request
-  every 64 cycles from C, and ``rg_bank_arbiter`` keeps the pending request and a 10-bit trader
-  count. The refresh takes a boundary at which no slot issues and enters the trader lane at IS like
-  a register write. At RD the lane subtracts the start from the window time, and when bit 31 or 30
-  of the difference is set it loads the forward register with the new start, which commits at WB
-  without the scoreboard. An unchanged start loads nothing, so the bank is only read. Other
-  messages meet the refresh in the forward register as they meet any committed write. A refresh
-  still waiting at the next C mod 65,536 mark holds ``gw_ready`` low until it issues, but not for
-  the boundary that it takes, which admission knows one edge ahead from the empty input register
-  and slot count. A saturated link therefore loses one slot in 32,768, and every trader is
-  visited at least once in 2^17 units.
+  every 64 cycles from C, and ``rg_trader_lane`` keeps the pending request, a 10-bit trader count
+  and a three-stage refresh pipe beside the message pipe. The banks are single-port, and a slot
+  reads its bank at t+3 and writes it at t+6 (the odd edge after IS and the boundary edge after
+  CM). A refresh issued at boundary edge e reads its bank at e+1 and writes the low half of the
+  entry at e+3, an odd edge at which no commit write happens. So it is issued only when neither
+  the slot of e, nor the slot of e-2 (which writes at e+2) uses its bank. It then needs no
+  forwarding in either direction. The slot of e+2 reads at e+3, and when it uses the same bank the
+  refresh drops its write and waits again for the same trader. The lane subtracts the start from
+  the window time at e+2, and when bit 31 or 30 of the difference is set it loads the low half,
+  with the new start, into a 64-bit refresh word. The trader counter banks have separate write
+  enables for their halves, and the low write data takes the refresh word at e+3. An unchanged
+  start writes nothing, so the bank is only read. A read at an edge at which ``test_mode`` holds
+  the macros disabled is flagged, and its refresh writes nothing.
+
+  A refresh never takes a slot, so a saturated link keeps one message every two cycles. A
+  refresh waits only while its bank is used by the slots around it. When it is done before the
+  next request, every trader is visited once every 64 units, against the 2^31 units that keep the
+  window outcome exact. Only a link that uses one bank in nearly every slot for about 2^41 cycles
+  would hold a trader from its visit that long.
 
 Forward registers
   Message k writes its banks at t+6, but message k+1 reads them at t+5. Each firm bank keeps one
@@ -167,7 +176,7 @@ Register slots
 Admission and queues
   ``gw_ready`` is a flop, decided one edge before the boundary. It is high when the init sweep is
   done, no further slot is to issue, no register request is waiting (register slots go first),
-  no late window refresh is waiting, and the queues hold a free verdict entry and cancel entry for every message in flight plus the
+  and the queues hold a free verdict entry and cancel entry for every message in flight plus the
   new one. A kill set write also waits for a cancel entry, which it holds until its cancel
   transfers.
 
@@ -376,22 +385,21 @@ Power grid
   each rail lie under every bump pad. M7 carries power only in the via stacks from M6 to M9, of
   two cuts a side. The bumps are given in Integration notes (Power and bumps).
 
-Release 1.6
+Release 1.7
 -----------
 
-Release 1.6 is a new layout of the whole block, built by the flow from its own RTL with no ECO or
+Release 1.7 is a new layout of the whole block, built by the flow from its own RTL with no ECO or
 spare stage. The RTL holds the reserved-bit check of releases 1.2 and 1.4 from the start.
 ``in_reserved`` holds the OR of bits 31:28 beside ``in_data``, under the same clock gate, and the
 format error is ``in_kind[1] | (in_reserved & ~in_kind[0])``, so the kind bit acts after the
 input registers and the gateway's input timing is not touched. The register port's reset and
 request word (Clocking, Resets), the refill ticks and the window refresh (Pipeline) are as
 described above. Ports, message formats, registers and latency are those of release 1.4, and a
-``RATE_WINDOW`` above 2^30 acts as 2^30. A saturated link loses one slot in 32,768 to the window
-refresh, and every trader's window start reads 0x8000_0000 after a core reset. Release 1.5's
-first layout of this RTL, with trader ages in flops, was not released.
+``RATE_WINDOW`` above 2^30 acts as 2^30. The window refresh takes no slot, and every trader's
+window start reads 0x8000_0000 after a core reset.
 
 The three sections below describe releases 1.2 to 1.4, which were built as stages on the routed
-database of release 1.1. Their layout figures do not apply to release 1.6.
+database of release 1.1. Their layout figures do not apply to release 1.7.
 
 Release 1.2 ECO
 ---------------
