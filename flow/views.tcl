@@ -117,15 +117,63 @@ proc derate_sdf {source target early_only} {
   close $output
 }
 
+# The writer puts a pin pair's conditional delays before and after its
+# unconditional one, and the reader gives an unconditional IOPATH to every
+# arc of the pair, so a condition written before it lost its own delay (5.1
+# ps on an XNOR2 of the cx_ready path). Each pair's unconditional entry
+# therefore comes first.
+proc hoist_iopaths {file} {
+  set input [open $file]
+  set lines [split [read $input] "\n"]
+  close $input
+  set output {}
+  set inside 0
+  foreach line $lines {
+    set trimmed [string trim $line]
+    if { !$inside } {
+      lappend output $line
+      if { $trimmed eq "(ABSOLUTE" } {
+        set inside 1
+        set plain {}
+        set conditions {}
+        set condition ""
+      }
+      continue
+    }
+    if { [string match "(COND *" $trimmed] && ![string match "*(IOPATH *" $trimmed] } {
+      set condition $line
+      continue
+    }
+    if { [string match "(IOPATH *" $trimmed] } {
+      if { $condition eq "" } {
+        lappend plain $line
+      } else {
+        lappend conditions $condition $line
+      }
+      set condition ""
+      continue
+    }
+    if { $condition ne "" } {
+      error "$file: a condition without an IOPATH before '$trimmed'"
+    }
+    lappend output {*}$plain {*}$conditions $line
+    set inside 0
+  }
+  set stream [open $file w]
+  puts -nonewline $stream [join $output "\n"]
+  close $stream
+}
+
 set worst_setup [sta::worst_slack_cmd max]
 set worst_hold [sta::worst_slack_cmd min]
 set sdf $work/views_$corner.sdf
 write_sdf -digits 6 -no_timestamp $sdf
 derate_sdf $sdf $work/views_${corner}_derated.sdf 0
+hoist_iopaths $work/views_${corner}_derated.sdf
 
 # The reader matches some conditional arcs that the writer names by COND
 # to no arc (STA-0191). Those arcs keep the value of the unconditional
-# entry, which moves a slack by well under 1 ps.
+# entry.
 suppress_message STA 191
 read_sdf $work/views_${corner}_derated.sdf
 set_timing_derate -early 1.0
@@ -153,6 +201,7 @@ write_timing_model -scene $corner $views/risk_gate_$corner.lib
 # sdf_cond of its own, since the timer keeps only one of two arcs that
 # agree in pins, type and conditions.
 derate_sdf $sdf $work/views_${corner}_early.sdf 1
+hoist_iopaths $work/views_${corner}_early.sdf
 read_sdf $work/views_${corner}_early.sdf
 write_timing_model -scene $corner $work/views_${corner}_early.lib
 
