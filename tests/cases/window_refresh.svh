@@ -5,9 +5,9 @@ endtask
 
 // After a core reset the refresh of trader k falls due in cycle 64 (k + 1) + 2. A message
 // accepted at the end of cycle c has its first slot issued at the end of cycle c + 2, so the
-// refresh is issued at the end of the cycle in which it falls due when no message was accepted
-// two cycles before and no further slot or register slot is issued there. Its now is then that
-// of cycle 64 (k + 1), in unit (k + 1) / 16 of the first round.
+// refresh is issued at the end of the cycle in which it falls due when neither the slot issued
+// there nor the one issued two cycles before uses the trader's bank. Its now is then that of
+// cycle 64 (k + 1), in unit (k + 1) / 16 of the first round.
 function automatic longint first_refresh_cycle(input int trader);
   return 64 * (longint'(trader) + 1) + 2;
 endfunction
@@ -45,12 +45,14 @@ task automatic case_window_refresh();
   int write_trader [7] = '{642, 644, 646, 648, 650, 652, 654};
   int untouched_trader = 100;
   int first_round_trader [2] = '{110, 111};
-  int merged_trader [2] = '{29, 30};
+  int second_round_trader [2] = '{30, 31};
   int late_trader = 1000;
+  int burst_trader [2] = '{333, 666};
+  int first_round_late [3] = '{980, 1000, 1023};
+  int second_round_early [3] = '{0, 5, 10};
   int firm = 70;
   int first;
   int burst;
-  longint unit;
   logic [31:0] written_start [8];
   logic [31:0] value;
 
@@ -75,6 +77,8 @@ task automatic case_window_refresh();
   set_trader_counts(cancel_trader, 20, 0);
   foreach (order_trader[j])
     open_trader(order_trader[j]);
+  foreach (burst_trader[j])
+    open_trader(burst_trader[j]);
   for (int t = 0; t < 16; t++)
     open_trader(t);
   for (int f = 0; f < 4; f++)
@@ -119,8 +123,9 @@ task automatic case_window_refresh();
                 32'h8000_0000 + 32'(first_refresh_unit(first_round_trader[i])),
                 $sformatf("window start of trader %0d, with trader 0 refreshed first in cycle 66", first_round_trader[i]));
 
-  // Cancels every fourth cycle across the refresh of their trader. The refresh is issued at a
-  // free edge between two of them and must keep the counts that both sides commit.
+  // Cancels every fourth cycle across the refresh of their trader use its bank at every second
+  // boundary, so the refresh waits until they end, in the same unit, and must keep the counts
+  // that they commit.
   wait_until_cycle(first_refresh_cycle(cancel_trader) - 26);
   for (int i = 0; i < 12; i++)
     send(cancel(30, cancel_trader, firm, i % 4, 0, 1), 2);
@@ -174,37 +179,47 @@ task automatic case_window_refresh();
     expect_read(16'h2000 + 16'(4 * start_trader[i] + 1),
                 start_rewritten[i] ? 32'h8000_0000 + 32'(first_refresh_unit(start_trader[i])) : written_start[i],
                 $sformatf("window start %0d units old at its refresh", start_age[i]));
-  if (edge_count - cycle_base >= 65536 - 400)
+  if (edge_count - cycle_base >= 62536 - 100)
     fail($sformatf("window refresh: reads of the first round ended at cycle %0d", edge_count - cycle_base));
 
-  // A saturated link from the end of cycle 65,472 issues a message slot at every edge from the
-  // end of cycle 65,474, so the refresh due there (trader 1,022) still waits in cycle 65,537.
-  // The refresh due in cycle 65,538 is merged with it. No message may be accepted at the end of
-  // cycle 65,540, which leaves the edge at the end of cycle 65,542 to the refresh, and a
-  // message may be accepted there again. The link loses exactly one slot.
-  wait_until_cycle(65472 - 3);
+  // A saturated link of single-slot orders from the end of cycle 62,536 to the end of cycle
+  // 66,300, on traders of banks 1 and 2 only. No slot is lost across C = 65,536. The refreshes
+  // of traders 977 to 1,023 (bank 3) and of traders 0 to 10 in the second round (bank 0) find
+  // their banks free and are issued in the cycles in which they fall due.
+  wait_until_cycle(62536 - 3);
   burst = sb.accepts.size();
-  for (int i = 0; i < 60; i++)
-    send(workload_message(16, 20));
+  for (int i = 0; i < 1883; i++)
+    send(order(i % 64, burst_trader[i % 2], firm, i % 4, i % 2, 1));
   drain();
-  if (sb.accepts[burst].cycle != 65472)
-    fail($sformatf("window refresh: first burst accepted from cycle %0d, expected 65472", sb.accepts[burst].cycle));
-  expect_lost_slot(burst, 60, 65540, "saturated link across C = 65,536");
+  if (sb.accepts[burst].cycle != 62536)
+    fail($sformatf("window refresh: first burst accepted from cycle %0d, expected 62536", sb.accepts[burst].cycle));
+  if (sb.accepts[burst + 1882].cycle != 66300)
+    fail($sformatf("window refresh: first burst ended at cycle %0d, expected 66300", sb.accepts[burst + 1882].cycle));
+  expect_lost_slot(burst, 1883, -1, "saturated link across C = 65,536");
 
-  // The forced refresh follows a message slot directly, so the counters of the burst's
-  // traders are read back, and the scoreboard compares them with the model.
-  for (int t = 0; t < 16; t++)
+  // Trader k of the second round falls due in cycle 65,536 + 64 (k + 1) + 2, in unit 64 on.
+  foreach (first_round_late[i]) begin
+    int t = first_round_late[i];
+    expect_read(16'h2000 + 16'(4 * t + 1), 32'h8000_0000 + 32'(first_refresh_unit(t)),
+                $sformatf("window start of trader %0d, refreshed during the saturated link", t));
+  end
+  foreach (second_round_early[i]) begin
+    int t = second_round_early[i];
+    expect_read(16'h2000 + 16'(4 * t + 1), 32'h8000_0000 + 32'(64 + first_refresh_unit(t)),
+                $sformatf("window start of trader %0d in the second round, refreshed during the saturated link", t));
+  end
+  foreach (burst_trader[j])
     for (int w = 0; w < 4; w++)
-      if (w != 1)
-        reg_read(16'h2000 + 16'(4 * t + w), value);
+      reg_read(16'h2000 + 16'(4 * burst_trader[j] + w), value);
 
-  // The merge leaves trader 1,023 to the refresh due in cycle 65,602 and delays the second
-  // round by one period, so trader 29 is issued at the end of cycle 67,522 in unit 65 and
-  // trader 30 at the end of cycle 67,586 in unit 66. Without the merge both would be in unit 66.
+  // The second round follows the first without a gap, so trader 30 is refreshed at the end of
+  // cycle 67,522 in unit 65 and trader 31 at the end of cycle 67,586 in unit 66.
   wait_until_cycle(67586 + 64);
-  foreach (merged_trader[i])
-    expect_read(16'h2000 + 16'(4 * merged_trader[i] + 1), 32'h8000_0000 + 32'(65 + i),
-                $sformatf("window start of trader %0d in the second round, after a merged refresh", merged_trader[i]));
+  foreach (second_round_trader[i]) begin
+    int t = second_round_trader[i];
+    expect_read(16'h2000 + 16'(4 * t + 1), 32'h8000_0000 + 32'(64 + first_refresh_unit(t)),
+                $sformatf("window start of trader %0d in the second round", t));
+  end
 
   // orders at the rate limit, with the longest window
   reg_write(16'h000A, 32'hFFFF_FFFF);
@@ -217,8 +232,8 @@ task automatic case_window_refresh();
                   $sformatf("order after a start %0d units old at its refresh", start_age[i]));
   reg_write(16'h000A, 32'h400);
 
-  // A saturated link from the end of cycle 131,010 issues no slot at the end of that cycle, so
-  // the refresh due in it is issued there and none waits in cycle 131,073. No slot is lost.
+  // A second saturated link, of traders 0 to 15 in bank 0, from the end of cycle 131,010 across
+  // C = 131,072. The refreshes then due are of traders in bank 3, and no slot is lost.
   wait_until_cycle(131010 - 3);
   burst = sb.accepts.size();
   for (int i = 0; i < 60; i++)
@@ -226,12 +241,10 @@ task automatic case_window_refresh();
   drain();
   if (sb.accepts[burst].cycle != 131010)
     fail($sformatf("window refresh: second burst accepted from cycle %0d, expected 131010", sb.accepts[burst].cycle));
-  expect_lost_slot(burst, 60, -1, "saturated link across C = 131,072 after the refresh had its slot");
+  expect_lost_slot(burst, 60, -1, "saturated link across C = 131,072");
 
-  // second round
-  unit = (edge_count - cycle_base) >>> 10;
-  reg_read(16'h2000 + 16'(4 * untouched_trader + 1), value);
-  if (value - 32'h8000_0000 < 64 || value - 32'h8000_0000 > 32'(unit + 1))
-    fail($sformatf("window refresh: start of trader %0d reads 0x%08h in unit %0d, expected a second-round refresh",
-                   untouched_trader, value, unit));
+  // second round, issued at the end of cycle 72,002
+  expect_read(16'h2000 + 16'(4 * untouched_trader + 1),
+              32'h8000_0000 + 32'(64 + first_refresh_unit(untouched_trader)),
+              $sformatf("window start of trader %0d in the second round", untouched_trader));
 endtask
