@@ -347,12 +347,14 @@ a failing case of that plan, with the fix as built and the test or run that cove
        and the gateway paths keep their gates.
      - the fix path's slack in the stage's log, the port budgets of the cancel sign-off
 
-Release 1.6
------------
+Releases 1.6 and 1.7
+--------------------
 
-Release 1.6 lays out the whole block again from RTL that holds the function of release 1.4. Rows
-F1 to F5 are failing cases of release 1.4, and rows G1 to G6 failing cases of the first layout of
-this repair (run rel-1.5), each with the fix in release 1.6 and the test or run that covers it.
+Release 1.6 laid out the whole block again from RTL that holds the function of release 1.4, and
+release 1.7 lays it out again with the window refresh beside the slots. Rows F1 to F5 are failing
+cases of release 1.4, rows G1 to G6 failing cases of the first layout of this repair (run
+rel-1.5), and rows G7 and G8 failing cases of release 1.6, each with the fix as it stands in
+release 1.7 and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -418,9 +420,9 @@ this repair (run rel-1.5), each with the fix in release 1.6 and the test or run 
        the frozen outline to 0.5652 as the plan counts it, against 0.52.
      - high
      - The state lives in the trader counter macros: the window refresh reads one entry every 64
-       cycles through the lane and forward register and rewrites an old start. It costs a 10-bit
-       trader count and a subtract, and the netlist counts 0.5204.
-     - ``window_refresh`` case of the limits run, the targets script (run rel-1.6)
+       cycles and rewrites an old start. It costs a 10-bit trader count, a subtract and a 64-bit
+       refresh word (G7), and the netlist fills the outline to 0.52 as the plan counts it.
+     - ``window_refresh`` case of the limits run, the targets script (run rel-1.7)
    * - G2
      - At 0.5652 timing-driven global placement diverged and was turned off, and the tree
        builder hung a flop directly on a first-level buffer of the ungated tree, whose pin slew
@@ -470,3 +472,26 @@ this repair (run rel-1.5), each with the fix in release 1.6 and the test or run 
      - The three checks read no pending list and fail every missed target. The floorplan check's
        bad case also states a utilization of 0.60, which the check must reject.
      - ``make check-floorplan-bad``, ``make check-targets-bad``, ``make check-abstract-bad``
+   * - G7
+     - The window refresh of release 1.6 took a boundary at which no slot issued, and on a busy
+       link there was none. A refresh still waiting at a C mod 65,536 mark held ``gw_ready`` low
+       for one boundary, so a saturated link lost the slot of the order that would have been
+       accepted at the end of cycle 65,540, and one at every later mark at which a refresh
+       waited.
+     - high
+     - The refresh runs beside the slots in the trader lane. It reads its bank at an odd edge and
+       writes the low half of the entry at the next odd edge, and it is issued only when neither
+       its own slot nor the slot before uses its bank. When the slot after uses it, the refresh
+       drops its write and waits for the same trader. It never takes a slot (Specification of
+       risk_gate, Pipeline, Window refresh).
+     - limits (``window_refresh``, ``refresh_bank_load``, ``refresh_retry``)
+   * - G8
+     - A refresh issued in the last cycles of ``test_mode`` read its entry while the macros were
+       disabled and wrote the macro model's unknown word back over the trader's counters once
+       ``test_mode`` fell (trader 12, refresh issued at the end of cycle 834, ``test_mode`` low
+       from cycle 836).
+     - high
+     - A flag taken at the refresh's read edge holds whether ``test_mode`` disabled the macros,
+       and a refresh whose read returned no entry writes nothing. Of the accesses that the block
+       makes by itself, the init sweep only writes, so no other write uses such a read.
+     - regport (``refresh_test_mode``)

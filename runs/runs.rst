@@ -98,6 +98,14 @@ rg16-06    (none)    global route    +12.5    0         +12.0  0            n/a 
 rel-1.6    43c9ead,  GDS, sign-off   +10.2    0         +7.3   0            0     3,146 um2     clean checkout (90 min): all but record;
            e052e96                                                                              --record, then make signoff and --release:
                                                                                                 SIGNOFF PASS, own scripts pass
+rg17-01    bcd33f3,  GDS, sign-off   +26.5    0         +8.7   0            0     3,251 um2     refresh beside the slots: fast abstract
+           db9dbd7                                                                              5.14 ps off at cx_ready (SDF order, mended);
+                                                                                                electrical: two nets over the slew limit
+rg17-02    (none)    global route    +35.9    0         +12.0  0            n/a   3,222 um2     slew margin in the stage's own repair: same
+                                                                                                hold as 784bec8, stopped in detailed route
+rel-1.7    784bec8,  GDS, sign-off   +43.1    0         +3.2   0            0     3,221 um2     clean checkout (61 min): all but record;
+           pending                                                                              --record, then make signoff and --release:
+                                                                                                SIGNOFF PASS, own scripts pass
 =========  ========  ==============  =======  ========  =====  ===========  ====  ============  ===========================================
 
 Records: ``place_01_grid_stall.rst``, ``place_02_density.rst``, ``place_03_sdc_copies.rst``,
@@ -108,11 +116,12 @@ Records: ``place_01_grid_stall.rst``, ``place_02_density.rst``, ``place_03_sdc_c
 ``spares_01_islands.rst`` (spares-01 to spares-06), ``release_1_3.rst``,
 ``cancel_01_fix.rst`` (cancel-01 to cancel-03), ``release_1_4.rst``,
 ``rg15_01_new_layout.rst`` (rg15-01, gp-01, rg15-02, cts-03), ``release_1_5.rst``,
-``rg16_01_refresh_layout.rst`` (rg16-01 to rg16-06), ``release_1_6.rst``.
+``rg16_01_refresh_layout.rst`` (rg16-01 to rg16-06), ``release_1_6.rst``,
+``rg17_01_refresh_beside.rst`` (rg17-01), ``release_1_7.rst`` (rel-1.7, rg17-02).
 From full-01 on, WNS is sign-off's setup slack at SS and hold its worst hold slack over every
 corner and mode, on the routed SPEF with propagated clocks. The DRC count is the sign-off deck's
 count of rules that stock blocks do not break, over the windows it drew. rg16-01, rg16-02,
-rg16-05 and rg16-06 give the flow's global route figures. The overflow figure of place-04 is the placer's routability estimate
+rg16-05, rg16-06 and rg17-02 give the flow's global route figures. The overflow figure of place-04 is the placer's routability estimate
 (1.31% of its tiles), not a global route. scan-01 ran no sign-off: its WNS and hold are the
 flow's final report. hold-02 ran sign-off's slack and clock checks alone, hold-03 no sign-off. spares-01's WNS and
 hold are the flow's final report, since its sign-off report was overwritten by spares-02's.

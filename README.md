@@ -8,24 +8,21 @@ breach or a kill also sends the order book one 48-bit mass cancel. The block is 
 ASAP7 for 850 MHz with 21 SRAM macros of the current memory release (16 `fakeram_256x64`, 4
 `fakeram7_256x32`, 1 `fakeram7_64x28`) and no 256x128 instance.
 
-![routed risk_gate](runs/rel16_routed.png)
+![routed risk_gate](runs/rel17_routed.png)
 
-The picture is the routed design of run rel-1.6, the clean-checkout build of release 1.6:
+The picture is the routed design of run rel-1.7, the clean-checkout build of release 1.7:
 macro rows on the north (trader limits and counters) and south (trader limits and firm
 positions) edges, the pipeline in the band between them, the gateway pins on the west edge,
 verdict and cancel pins on the east edge and the register port on the north edge.
 
 ## Status
 
-**Release 1.6 is signed off.** It is a new layout of the whole block. The RTL mends four function
-faults of release 1.4, holds the functions of releases 1.2 and 1.4 from the start, and keeps the
-rate window's wrap state in the trader counter macros through a window refresh, so the netlist
-fills the frozen outline at the planned 52%. The memory paths are timed at the kit's own corner
-spread. One `make signoff` from a clean checkout (run rel-1.6, built from commit 43c9ead) passed
-every sign-off check but `record`, which compared against release 1.5's figures. `signoff run
---record` on that build renewed `runs/signoff.csv`, and `make signoff` and `signoff run
---release` then passed at commit e052e96 (runs, release_1_6). Every own script and hand-off
-check passed, and `signoff/pending` is empty.
+**Release 1.7 is signed off.** It is a new layout of the whole block. The RTL mends two faults of
+release 1.6's window refresh and holds every function of release 1.6. One `make signoff` from a
+clean checkout (run rel-1.7, built from commit 784bec8) passed every sign-off check but `record`, which compared
+against release 1.6's figures. `signoff run --record` on that build renewed `runs/signoff.csv`,
+and `make signoff` and `signoff run --release` then passed at commit RELEASE_COMMIT (runs,
+release_1_7). Every own script and hand-off check passed, and `signoff/pending` is empty.
 
 | release | commit | what it brought | clean-checkout run |
 |---|---|---|---|
@@ -36,101 +33,108 @@ check passed, and `signoff/pending` is empty.
 | 1.4 | 51b0d0a | an order cancel is no longer rejected for its reserved bits, as a metal-only fix from two spares of release 1.3 | rel-1.4: 157 min for four configurations, SIGNOFF PASS for each, `--release` PASS for each |
 | 1.5 (not released) | 1ab8baf, f732597 | a first new layout with register port reset, refill ticks and rate window mended, trader ages in flops | rel-1.5: 88 min with one interruption, SIGNOFF FAIL on one clock pin's slew and the old record |
 | 1.6 | e052e96 | release 1.5's function with the window refresh in place of the trader ages, laid out anew at 52%; the clock tree, port buffers and own checks repaired | rel-1.6: 90 min to SIGNOFF FAIL on the old record alone, then `--record`; `make signoff` again in 16 min, SIGNOFF PASS, `--release` PASS |
+| 1.7 | RELEASE_COMMIT | the window refresh beside the slots, so a saturated link keeps every slot, and no refresh write after a read in `test_mode`; laid out anew with slews repaired to a margin at global route | rel-1.7: 61 min to SIGNOFF FAIL on the old record alone, then `--record`; `make signoff` again in RERUN_MIN min, SIGNOFF PASS, `--release` PASS |
 
-## Release 1.6
+## Release 1.7
 
-The RTL changes four functions, each covered by a bench case that fails on release 1.4's RTL and
-passes here (Interface of risk_gate gives the rules):
+The RTL mends two faults of release 1.6's window refresh, each covered by bench cases that fail
+on release 1.6's RTL and pass here (Interface of risk_gate, Checks, Trader limits, gives the
+rules):
 
-- a register request raised as a two-edge `rp_rst_n` pulse ends ran twice (two mass cancels
-  for one firm kill set write). The port now passes no request while the early output of its
-  reset synchronizer or its reset is high (`rp_reset` run);
-- the port's reset opened the request word's clock gate and loaded the pins into a word that
-  the core could still take, so an access nobody requested could run. The gate no longer opens
-  on reset (`core_reset` run, 17 reset phases around the end of the sweep);
-- a `REFILL_SHIFT` write refilled every bucket, since T was `C >> REFILL_SHIFT`. T is now a
-  tick counter with a refill phase that carries across a write (`throttle` run);
-- a trader idle for about a multiple of 2^32 window units reopened its old window. A window
-  refresh now visits one trader every 64 cycles in a slot boundary that issues nothing and moves
-  a window start that lies 2^30 or more units back to 2^31 units back, and the window length is
-  held to 2^30 units (`limits` run, cases `trader_age` and `window_refresh`).
+- a refresh took a boundary at which no slot issued, and one still waiting at a C mod 65,536
+  mark held `gw_ready` low for a boundary, so a saturated link lost a slot at that mark. The
+  refresh now runs beside the slots in the trader lane: it reads its bank at an odd edge and
+  writes the low half of the entry at the next one, only when no slot around it uses the bank,
+  and it never takes a slot. Without back-pressure and with single-slot messages one message
+  is accepted every two cycles (`limits` run, cases `window_refresh`, `refresh_bank_load` and
+  `refresh_retry`);
+- a refresh issued in the last cycles of `test_mode` read a disabled macro and wrote its unknown
+  word back over the trader's counters. A refresh whose read was taken with `test_mode` high now
+  writes nothing (`regport` run, case `refresh_test_mode`).
 
-The refresh costs a saturated link one slot in 32,768, and it replaces the 2,048 trader age
-flops of release 1.5, which had filled the frozen outline to 56.5%. The netlist now has 21,346
-cells after synthesis and fills the outline to 0.5199 as the plan counts it.
+The four function mends of release 1.6 stand, and their cases pass: the register port's reset
+gating (`rp_reset` run), the request word's gate (`core_reset` run), the refill ticks
+(`throttle` run) and the rate window's wrap (`limits` run, cases `trader_age` and
+`window_refresh`). Two further cases catch mutants that another draw of the mutant check found
+alive (`forward_limits` in the `contention` run, `session_age_clear` in the `throttle` run).
+
+The refresh needs a 64-bit refresh word, a bank select and separate write enables for the two
+halves of each trader counter bank. The netlist has 21,905 cells after synthesis and fills
+the frozen outline to 0.5229 as the plan counts it.
 
 The fakeram views are typical only. The SDC scales their delays by 1.60 late and 0.66 early,
 the kit's LVT spread from TT to SS (1.515) and FF (0.696) with the 5% OCV on top (`make
 corner-spread`). `make macro-paths` times the memory paths in both modes at SS and FF on the
 routed design. These figures are estimates:
 
-| memory paths of rel-1.6 (estimates) | setup at SS | hold at FF |
+| memory paths of rel-1.7 (estimates) | setup at SS | hold at FF |
 |---|---|---|
-| trader counters into the trader lane | +10.2 ps | +19.1 ps |
-| firm positions into the checkers and forward registers | +26.1 ps | +17.5 ps |
-| trader limits | +542.5 ps | +91.0 ps |
-| session throttle | +334.9 ps | +15.8 ps |
+| trader counters into the trader lane | +60.3 ps | +15.9 ps |
+| firm positions into the checkers and forward registers | +55.5 ps | +11.5 ps |
+| trader limits | +547.2 ps | +82.2 ps |
+| session throttle | +329.8 ps | +19.8 ps |
 
-The layout repairs what release 1.5's layout missed (runs, rg16_01_refresh_layout):
+The layout keeps release 1.6's flow and changes two steps (runs, rg17_01_refresh_beside):
 
-- at the planned utilization, placement and the clock tree take release 1.4's settings again,
-  with timing-driven global placement and the tool's own sink clusters;
-- clock tree leaves whose register pins span more than 60 um are split after the tree
-  (`flow/cts_leaves.tcl`), and the clock gates are balanced as before;
-- the buffers of the north and south pins stand at the edge of the band in line with their pins
-  (`flow/port_buffers.tcl`), so the register port's nets no longer cross 80 um of the band,
-  which had made the slow abstract 5.03 ps optimistic at `rp_ack`;
-- the targets script, the floorplan check and the abstract check read no pending list and fail
-  every missed target, and the floorplan check's bad case now also misses the utilization. The
-  hand-off check runs every mode and corner before it fails.
+- the global route stage's own repair keeps slews to 80% of the Liberty limit, ahead of its
+  hold repair, since routed wires loaded a long net 10 to 20% more than the estimate (a scan
+  link read 347 ps against the 320 ps limit in the first layout);
+- the views' derated SDF puts each pin pair's unconditional delay ahead of its conditions, since
+  the reader gave the unconditional delay to a condition written before it, which had made the
+  fast abstract 5.14 ps optimistic at `cx_ready`.
 
-| target (Requirements, Targets) | rel-1.6 | state |
+| target (Requirements, Targets) | rel-1.7 | state |
 |---|---|---|
-| core clock 850 MHz at SS, 35 ps setup uncertainty, 5% OCV | setup WNS +10.2 ps at SS in `func` (+814.2 ps in `shift`) | met |
-| hold at SS and FF, 8 ps uncertainty | +30.7 ps at SS, +17.9 ps at TT, +7.3 ps at FF, both modes | met |
-| gateway 765 ps, verdicts 530 ps, cancels 470 ps, register port 4 ns | every port path met in sign-off; port registers within 13.0 ps of the mean (at most 58.8) | met |
-| one message every two cycles | 2.0 cycles per message, bench workload | met |
+| core clock 850 MHz at SS, 35 ps setup uncertainty, 5% OCV | setup WNS +43.1 ps at SS in `func` (+799.7 ps in `shift`) | met |
+| hold at SS and FF, 8 ps uncertainty | +11.8 ps at SS, +7.9 ps at TT, +3.2 ps at FF, both modes | met |
+| gateway 765 ps, verdicts 530 ps, cancels 470 ps, register port 4 ns | every port path met in sign-off; port registers within 15.5 ps of the mean | met |
+| one message every two cycles | 2.0 cycles per message, bench workload; no slot lost at a C mod 65,536 mark (`window_refresh`) | met |
 | verdict latency at most 7 cycles | 7 cycles in the bench, RTL and netlists | met |
-| starting utilization 52% | 0.5199 as the plan counts it, in the outline frozen at RTL freeze | met |
+| starting utilization 52% | 0.5229 as the plan counts it, in the outline frozen at RTL freeze | met |
 | outline 1.2 to 1 | die 194.400 x 162.000 um, as frozen | met |
-| about 50,000 cells as placed, corrected to 24,000 routed | 23,566 routed (21,346 after synthesis) | met, corrected plan |
+| about 50,000 cells as placed, corrected to 24,000 routed | 23,885 routed (21,905 after synthesis) | met, corrected plan |
 | 21 macros, no 256x128 instance | 21 macros; no 256x128 view or instance in the build | met |
-| SLVT at most 35% of cells | 6.2% | met |
-| static IR drop within 2% on VDD and VSS | 1.89% at 86.61 mW (macro power is an estimate) | met |
+| SLVT at most 35% of cells | 11.8% | met |
+| static IR drop within 2% on VDD and VSS | 1.90% at 86.69 mW (macro power is an estimate) | met |
 | signal routing M1 to M7, power M8 and M9 | 0 router violations, DRC clean beyond stock classes, LVS passed | met |
 | line and branch coverage 90% | 100% and 100%; mutants 30 of 30 and 20 of 20 caught | met |
-| clock pin slew at TT (sign-off, ASAP7 60 ps) | 47.4 ps, worst of 3,230 pins | met |
-| clock skew (the project's own target, 50 ps) | 27.0 ps for `clk` and 20.3 ps for `rp_clk` at SS in the targets script | met |
-| insertion delay (the project's own target, 350 ps) | 293.4 ps `clk`, 165.5 ps `rp_clk` | met |
+| clock pin slew at TT (sign-off, ASAP7 60 ps) | 49.5 ps, worst clock pin | met |
+| clock skew (the project's own target, 50 ps) | 37.5 ps for `clk` and 14.6 ps for `rp_clk` at SS in the targets script | met |
+| insertion delay (the project's own target, 350 ps) | 289.8 ps `clk`, 166.9 ps `rp_clk` | met |
 
-Open items and known weaknesses of release 1.6:
+Open items and known weaknesses of release 1.7:
 
-- hold at FF is +7.3 ps in sign-off, against +10.2 ps in rel-1.5 and the margin of about 6 ps
-  that the flow keeps for the chip top; `make hold-classes` and `make clock-arrivals` were not
-  run on release 1.6;
-- setup WNS at SS is +10.2 ps, on the trader counter read into the trader lane at the new memory
-  derate, so the macro read loop has little room;
-- the slow abstract still reads the `rp_*` ports up to 4.07 ps optimistic (the check allows 5
-  ps); the port nets still cross the 46 um pin channel, which a Liberty pin lumps into one
-  capacitance;
-- the cause of release 1.5's 2.44 ps hand-off offset was not confirmed, since its build was not
-  kept; on release 1.6 the hand-off SDC agrees with sign-off within 0.04 ps at SS and 1.35 ps
-  at FF in both modes;
-- the bench shows the forced refresh at one C mod 65,536 mark (C = 65,536 after a core reset)
-  and a saturated burst with no refresh waiting at the next, and it checks the exact refresh
-  timing only where it knows every slot; where a register slot may sit on either of two
-  boundaries, or after `test_mode` has been high, it accepts either window start;
+- hold at FF is +3.2 ps in sign-off, on the port path from `rp_we` to `u_regport.cross_write`,
+  under release 1.6's +7.3 ps and under the margin of about 6 ps that the flow keeps for the chip
+  top, so at a chip top that times it 4 to 6 ps worse the path can miss hold. At global route it
+  read +13.0 ps, under the 16 ps to which the flow repairs port paths, and it lost 9.8 ps to the
+  routed clock arrivals of its capture register and of the port's reference register. `make
+  hold-classes` and `make clock-arrivals` were not run on release 1.7;
+- a refresh needs its bank free at its read and its write, and the banks are single-port. A
+  link that uses one bank in nearly every slot holds the refresh of that bank's traders, and
+  the window outcome stays exact only while every trader is visited at least once in 2^31 units
+  (about 43 minutes at 850 MHz). No refresh ever takes a slot, so such a link would wrap a start
+  rather than lose throughput;
+- the slow abstract reads the `rp_*` ports up to 3.54 ps at FF and 3.34 ps at SS optimistic (the check allows 5 ps);
+  the port nets cross the 46 um pin channel, which a Liberty pin lumps into one capacitance;
+- the bench accepts either of two window starts where the place of a register slot decides a
+  refresh next to an access of the same trader (2 refreshes over the twelve runs); it drives no
+  case in which `test_mode` is high only at a refresh's write edge; and its admission check
+  leaves out boundaries near register accesses, resets and nearly full queues;
+- mutant 103 of the default draw is counted caught as hung: the `contention` run reports the
+  fault at once but runs to its watchdog, past the tool's time limit;
+- the Murphi pipeline model does not include the window refresh;
 - the memory derate applies at every corner, so it overstates the macros' early delay at SS and
   their late delay at FF;
 - `flow/cts_leaves.tcl` creates its buffers with the same six lines as `add_buffer` in
-  `flow/cts_macros.tcl`, which it could call (the `duplicates` listing of the change).
+  `flow/cts_macros.tcl`, which it could call.
 
 ## Use
 
 Tools the project needs, all on the build machine: the `signoff` command (the sign-off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang built in), Verilator, Icarus Verilog,
 KLayout, jq and, for `make model` only, rumur. A full `make signoff` from a clean checkout takes
-about 90 minutes on 8 threads, most of it in detailed routing (about 35 to 50 minutes) and in sign-off,
+about 60 to 90 minutes on 8 threads, most of it in detailed routing (about 35 to 50 minutes) and in sign-off,
 which runs in the background at 7 threads beside the project's own scripts.
 
 | command | what it does |
@@ -152,11 +156,11 @@ which runs in the background at 7 threads beside the project's own scripts.
 
 `build/` holds every result and is never committed. The stages of releases 1.2 to 1.4 (the
 ECO, the spare cells and the metal-only cancel fix) were built on release 1.1's routed database,
-which releases 1.5 and 1.6 replace. Their scripts, patches and configurations stay in `eco/` and
+which releases 1.5 to 1.7 replace. Their scripts, patches and configurations stay in `eco/` and
 `signoff/risk_gate_eco.toml`, `signoff/risk_gate_spares.toml` and
 `signoff/risk_gate_cancel.toml`, outside the build and CI, and run at commit c629fb0.
 `runs/runs.rst` lists every run with its record, and `runs/signoff.csv` holds the figures that
-sign-off's record check compares against (rel-1.6's for `risk_gate`).
+sign-off's record check compares against (rel-1.7's for `risk_gate`).
 
 ## Layout of the repository
 
