@@ -38,19 +38,24 @@ script and hand-off check::
 
 ``signoff run signoff/risk_gate.toml --record`` on the same build (``--out
 build/signoff/record``, 8 threads) wrote rel-1.7's figures to ``runs/signoff.csv``, committed in
-806cdb2. The clone was then brought to RELEASE_COMMIT, which adds that file, the bench cases
+806cdb2. The clone was then brought to 82f1797, which adds that file, the bench cases
 ``forward_limits`` and ``session_age_clear`` and the documents, and changes no input of the
-flow, and ``make signoff`` ran again in RERUN_TIME. Every stage of the flow and the views were up to
+flow, and ``make signoff`` ran again in 11 min 44 s. Every stage of the flow and the views were up to
 date, and the abstract check, sign-off, the own scripts and the hand-off check ran again::
 
-    RERUN_LINES
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS risk_gate: 30 passed; not applicable: frozen, antenna, levels, faults
+    SCAN SHIFT PASS, RESET SIM PASS (three reset cases), NO 256x128 PASS, TARGETS PASS
+    ABSTRACT CHECK PASS slow, fast
+    HANDOFF CHECK PASS func SS, func FF, shift SS, shift FF
 
-``signoff run signoff/risk_gate.toml --release`` on that build at RELEASE_COMMIT (8 threads) then
+``signoff run signoff/risk_gate.toml --release`` on that build at 82f1797 (8 threads) then
 gave::
 
-    RELEASE_LINES
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS risk_gate: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Release 1.7 is commit RELEASE_COMMIT.
+in 9 min 42 s, 30 checks passed and none open. Release 1.7 is commit 82f1797.
 
 Hold
 ----

@@ -104,7 +104,7 @@ rg17-01    bcd33f3,  GDS, sign-off   +26.5    0         +8.7   0            0   
 rg17-02    (none)    global route    +35.9    0         +12.0  0            n/a   3,222 um2     slew margin in the stage's own repair: same
                                                                                                 hold as 784bec8, stopped in detailed route
 rel-1.7    784bec8,  GDS, sign-off   +43.1    0         +3.2   0            0     3,221 um2     clean checkout (61 min): all but record;
-           pending                                                                              --record, then make signoff and --release:
+           82f1797                                                                              --record, then make signoff and --release:
                                                                                                 SIGNOFF PASS, own scripts pass
 =========  ========  ==============  =======  ========  =====  ===========  ====  ============  ===========================================
 

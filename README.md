@@ -21,7 +21,7 @@ verdict and cancel pins on the east edge and the register port on the north edge
 release 1.6's window refresh and holds every function of release 1.6. One `make signoff` from a
 clean checkout (run rel-1.7, built from commit 784bec8) passed every sign-off check but `record`, which compared
 against release 1.6's figures. `signoff run --record` on that build renewed `runs/signoff.csv`,
-and `make signoff` and `signoff run --release` then passed at commit RELEASE_COMMIT (runs,
+and `make signoff` and `signoff run --release` then passed at commit 82f1797 (runs,
 release_1_7). Every own script and hand-off check passed, and `signoff/pending` is empty.
 
 | release | commit | what it brought | clean-checkout run |
@@ -33,7 +33,7 @@ release_1_7). Every own script and hand-off check passed, and `signoff/pending` 
 | 1.4 | 51b0d0a | an order cancel is no longer rejected for its reserved bits, as a metal-only fix from two spares of release 1.3 | rel-1.4: 157 min for four configurations, SIGNOFF PASS for each, `--release` PASS for each |
 | 1.5 (not released) | 1ab8baf, f732597 | a first new layout with register port reset, refill ticks and rate window mended, trader ages in flops | rel-1.5: 88 min with one interruption, SIGNOFF FAIL on one clock pin's slew and the old record |
 | 1.6 | e052e96 | release 1.5's function with the window refresh in place of the trader ages, laid out anew at 52%; the clock tree, port buffers and own checks repaired | rel-1.6: 90 min to SIGNOFF FAIL on the old record alone, then `--record`; `make signoff` again in 16 min, SIGNOFF PASS, `--release` PASS |
-| 1.7 | RELEASE_COMMIT | the window refresh beside the slots, so a saturated link keeps every slot, and no refresh write after a read in `test_mode`; laid out anew with slews repaired to a margin at global route | rel-1.7: 61 min to SIGNOFF FAIL on the old record alone, then `--record`; `make signoff` again in RERUN_MIN min, SIGNOFF PASS, `--release` PASS |
+| 1.7 | 82f1797 | the window refresh beside the slots, so a saturated link keeps every slot, and no refresh write after a read in `test_mode`; laid out anew with slews repaired to a margin at global route | rel-1.7: 61 min to SIGNOFF FAIL on the old record alone, then `--record`; `make signoff` again in 12 min, SIGNOFF PASS, `--release` PASS |
 
 ## Release 1.7
 
