@@ -215,35 +215,54 @@ Trader limits (new orders only)
   no slot uses the bank, so it never takes a slot.
 
   A refresh falls due in every cycle in which C mod 64 is 2, from C = 66 on, and waits from that
-  cycle. Slots are issued at boundary edges, a message's first slot two cycles after its
-  acceptance (IS in Specification of risk_gate, Pipeline). A waiting refresh is issued at the
-  first boundary edge e, at the end of a cycle in which it waits, at which neither the slot issued
-  at e nor the slot issued at e - 2 uses its bank and no other refresh was issued at e - 2. It
-  reads the trader's entry at e + 1, as left by every slot issued up to e. With now as for a
-  message issued at e, when ``(now - start) mod 2^32 >= 2^30`` it writes
-  ``start = (now + 2^31) mod 2^32`` with the rest of the entry unchanged at e + 3, unless the slot
-  issued at e + 2 uses its bank. In that case it writes nothing and waits again, for the same
-  trader, from the cycle after e + 2. A refresh that finds a younger start writes nothing. A
-  refresh that falls due in a cycle in which another waits is merged with it, and so is one that
-  falls due after the issue of another and up to the cycle in which that one waits again. A refresh gives no
-  verdict and no acknowledge. When ``test_mode`` is high in the cycle that ends at e + 1, the read
-  returns no entry, so the refresh writes nothing and the next trader follows.
+  cycle. Slots are issued at boundary edges, a message's first slot two cycles after its acceptance
+  (IS in Specification of risk_gate, Pipeline). A message that commits, and a register write of a
+  counter word, write the trader's entry at the boundary edge four cycles after the last slot of
+  the message or after the slot of the access (WB). A waiting refresh is issued at the first
+  boundary edge e, at the end of a cycle in which it waits, at which the slot issued at e does not
+  use its bank and no other refresh is in progress at e, that is, issued at e - 2 or waiting to
+  write. It reads the trader's entry at e + 1, as left by every write that lands by e. With now as
+  for a message issued at e, the start is aged when ``(now - start) mod 2^32 >= 2^30``. An aged
+  start is rewritten as ``start = (now + 2^31) mod 2^32``, with the rest of the entry as read, at
+  edge w + 1, where w is the first boundary edge from e + 2 on at which the slot issued at w does
+  not use the bank. A write of the trader's entry that lands at an edge from e + 2 to w, by a
+  message or a register write, leaves the refresh with nothing to write. A refresh waits to write
+  at the boundary edges from e + 2 to w, and when a write of its trader cancels it, no longer at
+  the edge at which that write lands. A refresh that finds a younger start writes nothing. Each
+  refresh visits its trader once, and the next trader follows whether it wrote or not. A refresh
+  that falls due while another waits to be issued is merged with it, and one that falls due while
+  another is in progress waits for it. A refresh gives no verdict and no acknowledge. When
+  ``test_mode`` is high in the cycle that ends at e + 1, the read returns no entry, so the refresh
+  writes nothing. While ``test_mode`` is high no memory is written, so a refresh's write at w + 1
+  is lost when ``test_mode`` is high in the cycle that ends at w + 1.
+
+  An accepted order cancel moves an aged start in the same way, with its own now: when
+  ``(now - start) mod 2^32 >= 2^30`` it writes ``start = (now + 2^31) mod 2^32`` with its counts.
+  A new order with an aged start finds its window expired and opens a new one, and a register
+  write keeps the start as it stands, apart from a write of word 1 itself. So no message writes
+  back a start that a refresh moved, and a message that was in flight when the refresh read keeps
+  its counts, whichever of the two writes first.
 
   The outcome above stays exact while every trader is visited at least once in every 2^31 units
-  (2^41 cycles). A refresh waits only while the slots around it use its bank, so when each
-  refresh is done before the next falls due every trader is visited once every 64 units. Only a
-  link that uses one bank in nearly every slot for about 2^41 cycles could hold a trader from its
-  visit for that long, since the bank then has no free edge for the refresh. Within that bound,
-  a start set by a new order is rewritten before its count wraps, and a rewritten start is
-  rewritten again before it comes within 2^30 units of now. Since W is at most 2^30, the outcome
-  for a window opened by a new order is exactly that of an unwrapped count: a new window opens
-  when the current one is at least W units old, however long the trader was idle. A read of word
-  1 returns the start as it stands, rewritten or not. A start that software writes is compared as
-  written, and its trader's refreshes treat it by the same rule. A start written ahead of now
-  therefore reads as expired until now passes it, unless a refresh has moved it first. The init
-  sweep sets every start to 0x8000_0000, 2^31 units before C = 0, so the first new order of a
-  trader after a core reset opens a window unless software has written the trader's window start
-  since the reset.
+  (2^41 cycles), where a visit is a refresh of the trader or an accepted message of it. A refresh
+  waits only for boundary edges at which the slot does not use its bank: one for its read and, when
+  it writes, one more at least two cycles later. When each refresh is done before the next falls
+  due, every trader is visited once every 64 units. Since a refresh waits at most until its bank
+  has been free at two boundary edges, a link that leaves every bank free at two boundary edges in
+  every 2^31 cycles cannot hold a visit for 2^31 units. Only a link that uses one bank at every
+  boundary edge, or at all but one, for stretches that add up to about 2^41 cycles within one round
+  of 1,024 refreshes can. A register write of word 0, 2 or 3 that reads the entry before a
+  refresh's write and writes it after the refresh's read leaves the trader aged until its next
+  visit, one round later. Within the bound, a start set by a new order is rewritten before its
+  count wraps, and a rewritten start is rewritten again before it comes within 2^30 units of now.
+  Since W is at most 2^30, the outcome for a window opened by a new order is exactly that of an
+  unwrapped count: a new window opens when the current one is at least W units old, however long
+  the trader was idle. A read of word 1 returns the start as it stands, rewritten or not. A start
+  that software writes is compared as written, and its trader's refreshes and order cancels treat
+  it by the same rule. A start written ahead of now therefore reads as expired until now passes it,
+  unless a refresh or an order cancel has moved it first. The init sweep sets every start to
+  0x8000_0000, 2^31 units before C = 0, so the first new order of a trader after a core reset opens
+  a window unless software has written the trader's window start since the reset.
 
 Firm position limits
   For each leg of a new order, the firm's exposure on the leg's side in the leg's group grows by

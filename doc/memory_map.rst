@@ -83,8 +83,8 @@ accepted cancels      127:96         ``u_trader<b>_hi``   63:32      0x2000 + 4t
 The low half holds every field that the checks read, and the high half the accepted totals. A
 committed new order or cancel increments one of the totals, and every commit writes both halves.
 The two halves have their own write enables, since the window refresh writes the low half alone.
-The window start counts units of 1,024 ``clk`` cycles. The window refresh rewrites the start of
-an entry whose window is 2^30 or more units old, and the init sweep sets every start to
+The window start counts units of 1,024 ``clk`` cycles. The window refresh and an accepted order
+cancel rewrite a start that lies 2^30 or more units back, and the init sweep sets every start to
 0x8000_0000.
 
 Firm positions
@@ -174,9 +174,10 @@ After every core reset the init sweep writes zero to every word of every macro b
 register access is served, except the window start of each trader counter entry (bits 63:32 of
 each ``_lo`` half), which it sets to 0x8000_0000. The window refresh (Specification of risk_gate,
 Pipeline) reads one trader counter entry every 64 cycles at an edge at which no slot uses the
-entry's bank, and rewrites the low half of an entry whose window is 2^30 or more units old with
-its start moved. A refresh whose read fell while the macros were disabled writes nothing. While ``test_mode`` is high every macro's chip enable is held low, so
-no memory is read or written.
+entry's bank. When the start lies 2^30 or more units back, it rewrites the low half with the start
+moved at the next such edge, unless a commit of the same trader lands first. A refresh whose read
+fell while the macros were disabled writes nothing. While ``test_mode`` is high every macro's chip
+enable is held low, so no memory is read or written.
 
 Stores in flops
 ---------------

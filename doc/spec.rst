@@ -86,25 +86,28 @@ Window refresh
   counter banks and moves every start that lies 2^30 or more units back to 2^31 units back
   (Interface of risk_gate, Checks). It needs no state per trader. ``rg_ingress`` raises a request
   every 64 cycles from C, and ``rg_trader_lane`` keeps the pending request, a 10-bit trader count
-  and a three-stage refresh pipe beside the message pipe. The banks are single-port, and a slot
-  reads its bank at t+3 and writes it at t+6 (the odd edge after IS and the boundary edge after
-  CM). A refresh issued at boundary edge e reads its bank at e+1 and writes the low half of the
-  entry at e+3, an odd edge at which no commit write happens. So it is issued only when neither
-  the slot of e nor the slot of e-2, which writes at e+2, uses its bank, and it then needs no
-  forwarding in either direction. The slot of e+2 reads at e+3, and when it uses the same bank
-  the refresh drops its write and waits again for the same trader. The refresh's bank is decoded
-  into four select flops a cycle ahead, as the message path's is, so no select net crosses the
-  macro row. The lane subtracts the start from the window time at e+2, and when bit 31 or 30 of
-  the difference is set it loads the low half, with the new start, into a 64-bit refresh word. The trader counter banks have separate write
-  enables for their halves, and the low write data takes the refresh word at e+3. An unchanged
-  start writes nothing, so the bank is only read. A read at an edge at which ``test_mode`` holds
-  the macros disabled is flagged, and its refresh writes nothing.
+  and a small refresh pipe beside the message pipe. The banks are single-port, and a slot reads
+  its bank at t+3 and writes it at t+6 (the odd edge after IS and the boundary edge after CM).
+  Commits therefore write only at boundary edges, and the refresh reads and writes only at the odd
+  edges between them, so the two never share an edge, a port or the low write data.
 
-  A refresh never takes a slot, so a saturated link keeps one message every two cycles. A
-  refresh waits only while its bank is used by the slots around it. When it is done before the
-  next request, every trader is visited once every 64 units, against the 2^31 units that keep the
-  window outcome exact. Only a link that uses one bank in nearly every slot for about 2^41 cycles
-  would hold a trader from its visit that long.
+  A refresh is issued at a boundary edge e whose own slot does not use its bank, reads at e+1 and
+  checks the start at e+2. An aged start is loaded, with the low half as read, into a 64-bit
+  refresh word, which waits for the first boundary edge w from e+2 on whose slot leaves the bank
+  free and is written at w+1 through the low write enable of the bank. The refresh needs no
+  forwarding. A commit of the same trader that lands after the read and up to w is snooped on the
+  forward key, and the refresh then drops its word, since the commit wrote newer counts. An
+  accepted cancel moves an aged start itself, in its candidate, so no message writes back a start
+  older than the refresh would have left, whichever writes first. A new order with an aged start
+  opens a window anyway. The refresh's bank is decoded into four select flops a cycle ahead, as
+  the message path's is, so no select net crosses the macro row. A read at an edge at which
+  ``test_mode`` holds the macros disabled is flagged, and its refresh writes nothing.
+
+  A refresh never takes a slot, so a saturated link keeps one message every two cycles, and it
+  waits only for two edges at which its bank is free, one to read and one to write. When it is
+  done before the next request, every trader is visited once every 64 units, against the 2^31
+  units that keep the window outcome exact. Only a link that uses one bank at nearly every
+  boundary edge for about 2^41 cycles in all could hold a trader from its visit that long.
 
 Forward registers
   Message k writes its banks at t+6, but message k+1 reads them at t+5. Each firm bank keeps one
