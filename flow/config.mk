@@ -71,14 +71,18 @@ export FLOW_SDC_FILE          = constraints/func.sdc
 # Hold is repaired at the tree and at global route: to 12 ps for a scan link
 # inside one clock group, to 28 ps for the path from each scan port to the
 # first flop of its chain, and to 16 ps for every other path
-# (flow/hold_groups.tcl). From global route to the routed design the first
-# class lost at most 3.9 ps at FF, the paths between groups up to 11.7 ps
-# (full-03, scan-01) and the scan ports up to 18.2 ps (hold-02), so each
-# keeps about +6 ps or more routed, which covers the 4 to 6 ps that flat
-# timing at a chip top can take off a block's hold.
+# (flow/hold_groups.tcl). The data paths from and to the ports are repaired
+# once more at the end of global route, after its incremental routing, to
+# 20 ps (flow/route_global.tcl). From global route to the routed design the
+# first class lost at most 3.9 ps at FF, the paths between groups up to
+# 11.7 ps, ports included (full-03, scan-01, rel-1.7), and the scan ports up
+# to 18.2 ps (hold-02), so each keeps about +6 ps or more routed, which
+# covers the 4 to 6 ps that flat timing at a chip top can take off a block's
+# hold.
 export SETUP_SLACK_MARGIN         = 10
 export HOLD_SLACK_MARGIN          = 12
 export FLOW_HOLD_GROUP_MARGIN     = 16
+export FLOW_HOLD_PORT_MARGIN      = 20
 export FLOW_HOLD_SCAN_PORT_MARGIN = 28
 
 # ROUTING
