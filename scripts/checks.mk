@@ -121,6 +121,71 @@ check-reset-bad:
 check-reset-bad-run:
 	$(call reset_sim,$(RESET_BAD_RTL),$(CHECK_WORK)/reset_bad)
 
+# CHECKER COUNTS
+# The bench on copies of the RTL with 2 and 3 firm leg checkers, each running
+# the refresh case of multi-slot messages alone. Each copy lives in its own
+# folder under the build, so rtl/ keeps the planned 4.
+BENCH_CHECKERS_WORK   := build/bench_checkers
+BENCH_CHECKERS_COUNTS := 2 3
+BENCH_CHECKERS_TEST   := multi_slot_refresh
+BENCH_CHECKERS_MODELS := scripts/icg_model.v tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv \
+	tb/models/fakeram7_64x28.sv
+BENCH_CHECKERS_VERILATOR = verilator --cc --exe --main --timing --timescale 1ns/1ps \
+	-Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+	--prefix Vbench --top-module $$(jq -r '.bench.top' design.json) -o bench
+
+# Release 1.7's trader lane, whose refresh writes back the entry it read over
+# the commit of a multi-slot message that lands between its read and write
+BENCH_CHECKERS_BAD_COMMIT := 82f1797
+BENCH_CHECKERS_BAD_LANE   := $(BENCH_CHECKERS_WORK)/rg_trader_lane_1.7.sv
+
+.PHONY: bench-checkers bench-checkers-bad bench-checkers-run
+
+bench-checkers:
+	@failed=0; for count in $(BENCH_CHECKERS_COUNTS); do \
+		$(MAKE) --no-print-directory -f flow/flow.mk -f scripts/checks.mk bench-checkers-run \
+			BENCH_CHECKERS_COUNT=$$count BENCH_CHECKERS_DIR=$(BENCH_CHECKERS_WORK)/n$$count || failed=1; \
+	done; test $$failed -eq 0
+
+bench-checkers-bad:
+	@mkdir -p $(BENCH_CHECKERS_WORK)
+	@git show $(BENCH_CHECKERS_BAD_COMMIT):rtl/rg_trader_lane.sv > $(BENCH_CHECKERS_BAD_LANE)
+	@for count in $(BENCH_CHECKERS_COUNTS); do \
+		folder=$(BENCH_CHECKERS_WORK)/bad_n$$count; \
+		if $(MAKE) --no-print-directory -f flow/flow.mk -f scripts/checks.mk bench-checkers-run \
+			BENCH_CHECKERS_COUNT=$$count BENCH_CHECKERS_DIR=$$folder \
+			BENCH_CHECKERS_LANE=$(BENCH_CHECKERS_BAD_LANE) > $$folder.log 2>&1; then \
+			echo "ERROR: bench-checkers passed release 1.7's trader lane at N_CHECKERS $$count"; exit 1; fi; \
+		grep -q '^BENCH FAIL $(BENCH_CHECKERS_TEST): .* met its refresh' $$folder/run.log || \
+			{ echo "ERROR: bench-checkers failed release 1.7's trader lane for another reason," \
+				"see $$folder.log"; exit 1; }; \
+		grep -m2 '^N_CHECKERS' $$folder.log; \
+	done
+	@echo "bench-checkers rejects release 1.7's trader lane as expected"
+
+# Copy, build and run for BENCH_CHECKERS_COUNT in BENCH_CHECKERS_DIR, with
+# BENCH_CHECKERS_LANE in place of the trader lane when it is set
+bench-checkers-run:
+	@rm -rf $(BENCH_CHECKERS_DIR) && mkdir -p $(BENCH_CHECKERS_DIR)/rtl
+	@for file in $$(jq -r '.files[]' design.json); do cp $$file $(BENCH_CHECKERS_DIR)/rtl/; done
+	$(if $(BENCH_CHECKERS_LANE),@cp $(BENCH_CHECKERS_LANE) $(BENCH_CHECKERS_DIR)/rtl/rg_trader_lane.sv)
+	@sed -i 's/^\(  parameter int N_CHECKERS = \)4$$/\1$(BENCH_CHECKERS_COUNT)/' $(BENCH_CHECKERS_DIR)/rtl/risk_gate.sv
+	@grep -q '^  parameter int N_CHECKERS = $(BENCH_CHECKERS_COUNT)$$' $(BENCH_CHECKERS_DIR)/rtl/risk_gate.sv || \
+		{ echo "ERROR: N_CHECKERS not set to $(BENCH_CHECKERS_COUNT) in the copy of risk_gate.sv"; exit 1; }
+	@files=$$(for file in $$(jq -r '.files[]' design.json); do echo $(BENCH_CHECKERS_DIR)/rtl/$$(basename $$file); done); \
+	timeout 1800 $(BENCH_CHECKERS_VERILATOR) -DN_CHECKERS=$(BENCH_CHECKERS_COUNT) --Mdir $(BENCH_CHECKERS_DIR)/obj \
+		$$(jq -r '.bench.inc[] | "-I" + .' design.json) $(BENCH_CHECKERS_MODELS) $$files \
+		$$(jq -r '.bench.files[]' design.json) > $(BENCH_CHECKERS_DIR)/build.log 2>&1 && \
+	timeout 1800 make -s -C $(BENCH_CHECKERS_DIR)/obj -f Vbench.mk -j $(CHECK_THREADS) \
+		OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(BENCH_CHECKERS_DIR)/build.log 2>&1 || \
+		{ grep -m5 -E '%Error|error:' $(BENCH_CHECKERS_DIR)/build.log; \
+			echo "ERROR: the bench did not build, see $(BENCH_CHECKERS_DIR)/build.log"; exit 1; }
+	@timeout 600 $(BENCH_CHECKERS_DIR)/obj/bench +verilator+seed+1 +test=$(BENCH_CHECKERS_TEST) \
+		+period_ns=$$(jq -r '.clocks[] | select(.port == "clk") | .period_ns' design.json) \
+		> $(BENCH_CHECKERS_DIR)/run.log 2>&1; status=$$?; \
+		grep -E '^BENCH' $(BENCH_CHECKERS_DIR)/run.log | sed 's/^/N_CHECKERS $(BENCH_CHECKERS_COUNT): /'; \
+		test $$status -eq 0 && test "$$(grep '^BENCH' $(BENCH_CHECKERS_DIR)/run.log | tail -1)" = "BENCH PASS"
+
 # TARGETS
 # Utilization, cell count, SLVT share and the clock trees, read in the flow's
 # own session so that Liberty and corners are the flow's

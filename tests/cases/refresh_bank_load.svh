@@ -1,6 +1,6 @@
-// Slots of bank 0 at three boundaries in four never leave two free boundaries in a row, so the
-// refresh of trader 15, due in cycle 1,026, waits until the link moves to bank 1. Every refresh
-// that falls due meanwhile is merged with it, and no slot is lost.
+// Slots of bank 0 at three boundaries in four leave one free boundary in every four, which is
+// enough for a refresh to read and then write, so every bank 0 refresh that falls due during the
+// load is done in its own unit and no slot is lost.
 task automatic case_refresh_bank_load();
   int loaded_trader = 40;
   int free_trader = 300;
@@ -9,8 +9,7 @@ task automatic case_refresh_bank_load();
   longint first_slot = 1002;
   longint last_loaded_slot = 3132;
   int first;
-  int refreshed_trader [5] = '{15, 16, 17, 30, 31};
-  int refresh_unit [5] = '{3, 3, 3, 3, 4};
+  int refreshed_trader [6] = '{15, 16, 17, 30, 31, 47};
   int open_orders [2] = '{5, 8};
   int rate_count [2] = '{7, 9};
 
@@ -38,14 +37,19 @@ task automatic case_refresh_bank_load();
                    first_slot - 2));
   expect_lost_slot(first, count, -1, "link on bank 0 at three boundaries in four");
 
-  // Bank 0 is first free at the ends of cycles 3,134 and 3,136, so trader 15 is issued at the
-  // end of cycle 3,136, in unit 3. Trader 16 falls due in cycle 3,138 and is issued two cycles
-  // later, since a refresh was issued at the end of cycle 3,136. The 32 merged dues put trader
-  // 16 + m at cycle 3,138 + 64 m, so traders 30 and 31 fall on either side of unit 4.
+  // Bank 0 is free at the ends of cycles 1,008 + 8m up to 3,128. Trader 15 falls due in cycle
+  // 1,026 on a bank 0 slot, reads after the free boundary at the end of cycle 1,032, in unit 1,
+  // and meets bank 0 again at the end of cycle 1,034. It writes at the end of cycle 1,041, after
+  // the next free boundary. Trader 16 falls due in cycle 1,090 and reads after cycle 1,096. Each
+  // trader k waits at most eight cycles for a free boundary and is done well before the next
+  // falls due, so it is refreshed in unit 64 (k + 1) / 1,024 (rounded down). Traders 30 and 31
+  // fall on either side of unit 2, and trader 47, the last during the load, reads after cycle
+  // 3,080 in unit 3.
   wait_until_cycle(4098 + 64);
   foreach (refreshed_trader[i])
-    expect_read(16'h2000 + 16'(4 * refreshed_trader[i] + 1), 32'h8000_0000 + 32'(refresh_unit[i]),
-                $sformatf("window start of trader %0d, refreshed after the bank load", refreshed_trader[i]));
+    expect_read(16'h2000 + 16'(4 * refreshed_trader[i] + 1),
+                32'h8000_0000 + 32'(first_refresh_unit(refreshed_trader[i])),
+                $sformatf("window start of trader %0d, refreshed during the bank load", refreshed_trader[i]));
 
   // Traders 15 and 16 are refreshed four cycles apart in one bank, and each keeps its own counts.
   for (int i = 0; i < 2; i++)
