@@ -1,19 +1,19 @@
 name,figure,value
 risk_gate,bench_cycles_per_message,2
 risk_gate,bench_latency_cycles,7
-risk_gate,cell_area_um2,3221.42
+risk_gate,cell_area_um2,3228.9
 risk_gate,core_area_um2,29971.8
 risk_gate,die_area_um2,31492.8
 risk_gate,excepted_endpoints,356
 risk_gate,exceptions,24
-risk_gate,hold_slack_ns,0.003238
+risk_gate,hold_slack_ns,0.009686
 risk_gate,max_delays_ns,1.176
 risk_gate,period_ns,1.176
-risk_gate,power_mw,86.6945
-risk_gate,setup_slack_ns,0.043115
-risk_gate,synth_cells,21905
-risk_gate,timed_endpoints,16448
-risk_gate,wire_length_um,318669
+risk_gate,power_mw,86.7475
+risk_gate,setup_slack_ns,0.023089
+risk_gate,synth_cells,21934
+risk_gate,timed_endpoints,16456
+risk_gate,wire_length_um,318384
 risk_gate_cancel,bench_cycles_per_message,2
 risk_gate_cancel,bench_latency_cycles,7
 risk_gate_cancel,cell_area_um2,3098.67
