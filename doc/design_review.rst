@@ -479,11 +479,9 @@ release 1.7 and the test or run that covers it.
        accepted at the end of cycle 65,540, and one at every later mark at which a refresh
        waited.
      - high
-     - The refresh runs beside the slots in the trader lane. It reads its bank at an odd edge and
-       writes the low half of the entry at the next odd edge, and it is issued only when neither
-       its own slot nor the slot before uses its bank. When the slot after uses it, the refresh
-       drops its write and waits for the same trader. It never takes a slot (Specification of
-       risk_gate, Pipeline, Window refresh).
+     - The refresh runs beside the slots in the trader lane, reads and writes its bank only at
+       odd edges at which no slot uses it, and never takes a slot (Specification of risk_gate,
+       Pipeline, Window refresh). Release 1.8 changes when it is issued and writes (H1, H2).
      - limits (``window_refresh``, ``refresh_bank_load``, ``refresh_retry``)
    * - G8
      - A refresh issued in the last cycles of ``test_mode`` read its entry while the macros were
@@ -495,3 +493,48 @@ release 1.7 and the test or run that covers it.
        and a refresh whose read returned no entry writes nothing. Of the accesses that the block
        makes by itself, the init sweep only writes, so no other write uses such a read.
      - regport (``refresh_test_mode``)
+
+Release 1.8
+-----------
+
+Release 1.8 lays the block out again with the window refresh's issue and write rule repaired and
+the port hold paths repaired after the last routing of global route. Rows H1 to H3 are failing
+cases of release 1.7, each with its fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 34 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - A refresh issued next to a message of two or more slots of its trader read the entry before
+       the message's commit and wrote the old counts back after it. A two-slot order of trader 64
+       accepted at the end of cycle 4,156, next to the refresh issued at the end of cycle 4,162,
+       left 0x00000000 and 0x80000004 in words 0 and 1 instead of 0x00010001 and 0x00000004, in
+       every bank, and a two-slot cancel left five open orders where four were due.
+     - high
+     - A commit of the refresh's trader that lands between its read and its write cancels the
+       write, and an accepted cancel moves an aged start itself, so whichever writes first the
+       message's counts stand and no start older than the refresh's is written back.
+     - limits (``refresh_multi_slot``), ``make bench-checkers`` at 2 and 3 checkers
+   * - H2
+     - A refresh needed its bank free at three boundary edges in a row and waited again for the
+       same trader on a clash, so a link with bank 0 in one slot of three or two held every
+       refresh while it lasted (20,000 cycles of the pattern after a core reset visited no
+       trader).
+     - high
+     - A refresh is issued at any boundary edge whose slot leaves its bank free and writes at the
+       first later such edge. No refresh is repeated, so one trader can no longer hold the rest.
+     - limits (``refresh_bank_pattern``, ``refresh_bank_load``, ``refresh_retry``)
+   * - H3
+     - Hold at FF read +3.24 ps from ``rp_we`` to ``u_regport.cross_write``, under the 6 ps kept
+       for the chip top. The path left global route at +13.0 ps, under the flow's 16 ps, since
+       the stage's last incremental routing followed its hold repair.
+     - minor
+     - The paths from the input ports are repaired again after that routing, to 20 ps, and the
+       stage stops when a path from an input or to an output stays under 20 ps.
+     - the global route log, sign-off hold at FF (run rel-1.8)

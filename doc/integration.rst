@@ -7,17 +7,17 @@ drives its own matching engine and order book on the east. The four instances ar
 share nothing inside the block. Each has its own clocks, resets, register port, scan chains and
 bump sites, and they are built from the same views. Port behaviour is given in Interface of
 risk_gate, and the design and its budgets in Specification of risk_gate. Figures come from run
-rel-1.7 (commit 784bec8), the clean-checkout build of release 1.7, unless another run is named.
+rel-1.8 (commit a1fd355), the clean-checkout build of release 1.8, unless another run is named.
 
-Release 1.7
+Release 1.8
 -----------
 
-Release 1.7 is a new layout of the whole block, built from its own RTL, and its views replace
-those of release 1.6, which replaced those of release 1.4. The layout of release 1.5 was not
-released. The RTL holds the function of release 1.4 from the start, so an order cancel with any
-of bits 31:28 set is checked as if they were zero and a new order with any of them set is
-rejected for format (Interface of risk_gate, Gateway message). These changes against release 1.4
-are seen at the ports, each specified in Interface of risk_gate:
+Release 1.8 is a new layout of the whole block, built from its own RTL, and its views replace those
+of release 1.7, which replaced those of release 1.6 and, before it, release 1.4. The layout of
+release 1.5 was not released. The RTL holds the function of release 1.4 from the start, so an order
+cancel with any of bits 31:28 set is checked as if they were zero and a new order with any of them
+set is rejected for format (Interface of risk_gate, Gateway message). These changes against release
+1.4 are seen at the ports, each specified in Interface of risk_gate:
 
 - A register port reset holds back every request from edge r + 2 until it has ended and leaves
   the request word that the core may still take as it was, so a request raised as ``rp_rst_n``
@@ -27,17 +27,23 @@ are seen at the ports, each specified in Interface of risk_gate:
 - A trader's rate window opens anew after any idle time, and a ``RATE_WINDOW`` above 2^30 acts as
   2^30 (Checks, Trader limits).
 
-Against release 1.6, two changes of the window refresh are seen at the ports:
+Against release 1.7, three changes of the window refresh are seen at the ports, each specified
+in Interface of risk_gate, Checks, Trader limits:
 
-- A refresh never takes a slot, so without back-pressure a link of single-slot messages is
-  served at one message every two cycles with no slot lost (Checks, Trader limits, and Slots and
-  latency).
-- A refresh whose read falls while ``test_mode`` is high writes nothing, even when its write
-  falls after ``test_mode`` is low again, so no refresh writes back a word read from a disabled
-  macro (Checks, Trader limits).
+- A refresh no longer waits for the slot before its own, and it writes at the first later edge at
+  which its bank is free. A link that leaves a bank free at some boundary edges therefore no
+  longer holds that bank's refreshes, and no refresh is repeated for the same trader.
+- A message of two or more slots that meets its trader's refresh keeps its counts. A write of the
+  trader that lands between the refresh's read and its write leaves the refresh with nothing to
+  write.
+- An accepted order cancel moves a start that lies 2^30 or more units back to 2^31 units back,
+  as a refresh does, so a read of word 1 after such a cancel returns the moved start.
+
+As in release 1.7, a refresh never takes a slot, and a refresh whose read falls while
+``test_mode`` is high writes nothing.
 
 Releases 1.2 to 1.4 were stages on the routed database of release 1.1, which the new layouts of
-releases 1.6 and 1.7 replace:
+releases 1.6 to 1.8 replace:
 
 - Release 1.2 added the reserved-bit check as a functional ECO of 11 cells (runs, eco-02).
 - Release 1.3 added 407 spare cells in 37 islands and 74 tie cells for metal-only fixes.
@@ -60,23 +66,23 @@ sources. The four ``clk`` pins may share one chip clock, and so may the four ``r
 block has no clock output and no divided clock. A register access needs both clocks running,
 since the core executes it.
 
-The block's own trees give these clock arrivals at its registers (run rel-1.7). Port
+The block's own trees give these clock arrivals at its registers (run rel-1.8). Port
 budgets count from the mean arrival (Port budgets), so the chip's registers that talk to an
 instance should see their clock at about the same time.
 
 ==========  ====================  ==========  ==========  ==========================  ==========================
 clock       mean arrival at SS    TT          FF          latest at SS, skew at SS    latest at FF, skew at FF
 ==========  ====================  ==========  ==========  ==========================  ==========================
-``clk``     246.7 ps              182.8 ps    147.6 ps    289.8 ps, 37.5 ps           165.9 ps, 28.6 ps
-``rp_clk``  148.0 ps              109.9 ps    88.6 ps     166.9 ps, 14.6 ps           93.2 ps, 10.1 ps
+``clk``     258.7 ps              192.5 ps    156.0 ps    300.6 ps, 36.8 ps           170.4 ps, 24.6 ps
+``rp_clk``  151.6 ps              112.9 ps    91.4 ps     172.2 ps, 14.8 ps           97.1 ps, 10.7 ps
 ==========  ====================  ==========  ==========  ==========================  ==========================
 
-At SS the latest arrivals and skews are late arrivals at the flops' clock pins with the derate,
-as the targets script reads them. At FF they come from the flow's final report, which takes the
-midpoint of the early and late arrival at each pin, as the port budgets do. Release 1.1's late
-arrivals at FF came from ``make clock-arrivals``, which was not run on release 1.7. The worst
-clock pin slew in sign-off is 49.5 ps at TT, at ``u_ingress.dc_trader[6]``, against its limit
-of 60 ps.
+At SS the latest arrivals and skews are late arrivals at the flops' clock pins with the derate, as
+the targets script reads them. At FF they come from the flow's final report, which takes the
+midpoint of the early and late arrival at each pin, as the port budgets do. By late arrivals, as
+``make clock-arrivals`` reads them, the latest at FF is 183.9 ps for ``clk`` (skew 26.8 ps) and
+104.9 ps for ``rp_clk`` (skew 11.8 ps). The worst clock pin slew in sign-off is 56.2 ps at TT, at
+``u_ingress.dc_tick[11]``, against its limit of 60 ps.
 
 Resets and start-up
 -------------------
@@ -150,7 +156,7 @@ Pins
 Pins are 0.024 um wide and reach 0.2 um into the die, and ``flow/pins.tcl`` places and locks
 them. West and east pins are on M4, north and south pins on M5, and no pin is on another layer.
 Positions are pin centres in um from the die's lower-left corner, read from the abstract LEF of
-rel-1.7. They are the same as in release 1.1 and as the floorplan of rel-1.7 places them. Ports
+rel-1.8. They are the same as in release 1.1 and as the floorplan of rel-1.8 places them. Ports
 follow one another in name order along each edge, and the bits of a bus run in ascending order
 from the south or west end.
 
@@ -205,14 +211,13 @@ ports                                     clock       input delay    output dela
 These are the ``func`` budgets. The scan ports are idle there but stay timed at 40% of their chain's
 clock. ``scan_en`` and ``test_mode`` are held at 0 in ``func`` and at 1 in ``shift`` and have no
 timing in either mode. Each reset is bounded at one ``clk`` period from its pin to its synchronizer,
-with no hold check. In rel-1.7 every port path passed at every corner. By sign-off's worst slack
-per port group (Hand-off constraints), the tightest port hold is in the register port, from
-``rp_we`` to ``u_regport.cross_write``, with 3.24 ps at FF and 11.80 ps at SS. The other groups
-keep at least 11.36 ps at FF, in the gateway ports, and 28.83 ps at SS, in the scan ports. The
-flow repairs every port path to a 16 ps hold margin (Specification of risk_gate, Hold margin),
-which leaves room for the 4 to 6 ps that flat timing at the chip top can read worse than the
-block alone. The ``rp_we`` path read 13.0 ps at global route, under that margin, and keeps less
-than that room once routed (Open items).
+with no hold check. In rel-1.8 every port path passed at every corner. By sign-off's worst slack
+per port group (Hand-off constraints), the tightest port hold is in the scan ports, with 19.96 ps
+at FF and 29.57 ps at SS, and the register port keeps 20.00 ps at FF. The flow repairs every path
+from an input port to a 20 ps hold margin after global route's last routing, and stops when a
+path from an input or to an output is left under it (Specification of risk_gate, Hold margin).
+That leaves room for the 4 to 6 ps that flat timing at the chip top can read worse than the
+block alone.
 
 Modes
 -----
@@ -256,10 +261,10 @@ chain    input            output            clock       flops   pattern
 8        ``scan_in[8]``   ``scan_out[8]``   ``rp_clk``  94      as sent
 =======  ===============  ================  ==========  ======  ==========
 
-The table gives release 1.7 (run rel-1.7). The 3,324 flops of the block are all on a chain, and
-``u_ingress.in_reserved`` is the 16th flop of chain 0. The order of each chain is in the netlist's
+The table gives release 1.8 (run rel-1.8). The 3,326 flops of the block are all on a chain, and
+``u_ingress.in_reserved`` is the 24th flop of chain 0. The order of each chain is in the netlist's
 scan connections, and the flow also lists it in ``build/flow/scan_chains.txt``. The shift
-simulation of rel-1.7 passed every chain with no mismatch.
+simulation of rel-1.8 passed every chain with no mismatch.
 
 The tester works to ``constraints/shift.sdc``:
 
@@ -276,8 +281,8 @@ outputs, ``scan_out`` and functional       valid from 6 ns after the mean clock 
 Ports of chains 0 to 7 and the gateway, verdict and cancel ports count from ``clk``, and chain 8
 and the register port from ``rp_clk``. While ``test_mode`` is high every macro's chip enable is
 low, so neither shift nor capture reads or writes a memory. The project's macro models give an
-unknown read word in that state, so capture patterns must mask the macro outputs. In rel-1.7
-shift had 799.7 ps of setup slack at SS and 3.2 ps of hold slack at FF.
+unknown read word in that state, so capture patterns must mask the macro outputs. In rel-1.8
+shift had 818.2 ps of setup slack at SS and 9.7 ps of hold slack at FF.
 
 Power and bumps
 ---------------
@@ -313,11 +318,11 @@ instance placed mirrored. The sites keep their own grid, not a chip pitch. Betwe
 instances the columns are 44.4 um apart and the rows 62 um.
 
 ================================  ==================  ==================
-figure (rel-1.7, TT, 0.70 V)      VDD                 VSS
+figure (rel-1.8, TT, 0.70 V)      VDD                 VSS
 ================================  ==================  ==================
-static drop, worst point          1.58% (11.1 mV)     1.90% (13.3 mV)
+static drop, worst point          1.58% (11.1 mV)     1.89% (13.3 mV)
 share of the 2% limit             79%                 95%
-left for the chip above the       0.42% (2.9 mV)      0.10% (0.7 mV)
+left for the chip above the       0.42% (2.9 mV)      0.11% (0.7 mV)
 bump landing
 ================================  ==================  ==================
 
@@ -331,8 +336,8 @@ for four instances, and most of it is estimated macro power (Estimates).
 Hand-off views
 --------------
 
-``make views`` builds every view from the final routed database of rel-1.7 into
-``build/flow/views``. Release 1.7 has no ECO or spare stage, so these are its only views.
+``make views`` builds every view from the final routed database of rel-1.8 into
+``build/flow/views``. Release 1.8 has no ECO or spare stage, so these are its only views.
 
 ===========================  ================================================  ====================
 view                         how it is built                                   corner
@@ -378,16 +383,16 @@ and 0.66 early. These figures rest on the views and are estimates:
 - Every path through a macro at SS and FF, with the SDC's derate on the macro's own delays
   (Specification of risk_gate, Budgets, CK cycle). That includes the CK loop and hold at the
   macro inputs at FF, and every figure of ``make macro-paths``
-  (``build/flow/macro_paths/paths.txt``), whose worst in rel-1.7 are +55.5 ps of setup at SS from
-  ``u_firm3_lo`` and +11.5 ps of hold at FF into ``u_firm0_lo``.
+  (``build/flow/macro_paths/paths.txt``), whose worst in rel-1.8 are +23.1 ps of setup at SS from
+  ``u_trader3_lo`` and +18.9 ps of hold at FF into the session macro.
 - The clock offset of the macro clock pins, sized from the macros' 50 ps hold.
 - Every arc of the Liberty views that passes a macro.
-- The workload power of 86.7 mW. Of it, 83.5 mW is the 21 macros and 3.2 mW the standard cells.
+- The workload power of 86.7 mW. Of it, 83.5 mW is the 21 macros and 3.3 mW the standard cells.
   The macros' part is 50.9 mW from the fakeram Liberty, 2.4 mW for each instance whatever its
   shape or access rate, and 32.6 mW that sign-off adds as the requirements' per-macro figures
   (1.8 mW per ``fakeram_256x64``, 0.9 mW per ``fakeram7_256x32``, 0.197 mW for the
   ``fakeram7_64x28``).
-- The static drop of 1.58% and 1.90%, which follows from that power.
+- The static drop of 1.58% and 1.89%, which follows from that power.
 
 The ``fakeram7_64x28`` ships only a stub, so the project writes its behavioural model, and the
 testbench's throttle results rest on that model. The macros' interiors are in no DRC or LVS run
@@ -401,18 +406,18 @@ We hand over one SDC per mode (``risk_gate_func.sdc``, ``risk_gate_shift.sdc``),
 without the sign-off tool's helper. Times are in ps and capacitances in fF, and every exception
 keeps its comment. Each port budget counts from the clock pin of one register per clock, the one
 nearest the mean clock arrival at the slow and fast corners, and the clocks are propagated. In
-rel-1.7 these registers are ``u_egress.g_verdict[7].order_id[10]`` for ``clk`` and
-``u_regport.cross_write_data[23]`` for ``rp_clk``.
+rel-1.8 these registers are ``u_arbiter.is_check_quantity[37]`` for ``clk`` and
+``u_regport.cross_write_data[13]`` for ``rp_clk``.
 
 ``make check-handoff`` reads each SDC in a fresh OpenSTA session that holds only the hand-off
 netlist, the SPEF and the kit's Liberty, with ``check_setup`` clean and no name that matches
 nothing, and compares the worst setup and hold slack of every port with sign-off's. A copy with a
 misspelt port and a verdict budget 10 ps longer fails the check (``make check-handoff-bad``). In
 run full-04 of release 1.1 every port was within 1.83 ps of sign-off in both modes at SS and FF,
-the rest coming from sign-off picking its reference register for each corner alone. In rel-1.7
-the check passes in both modes at SS and FF. The groups on ``clk`` lie within 1.56 ps of
-sign-off at SS and within 0.29 ps at FF, and the ``rp_*`` ports read the same as sign-off at
-both corners.
+the rest coming from sign-off picking its reference register for each corner alone. In rel-1.8
+the check passes in both modes at SS and FF. The groups on ``clk`` lie within 1.01 ps of
+sign-off at SS and within 0.26 ps at FF, and the ``rp_*`` ports within 0.28 ps at both
+corners.
 
 With SE held at 1 (``shift``), the kit's sequential Liberty stops the ICG's clock arc in OpenSTA
 through its ``when`` condition, and the gated registers are left untimed. The timer must read
@@ -430,40 +435,40 @@ of 1.0 (``set_timing_derate -cell_delay -early/-late 1.0 [get_lib_cells risk_gat
 
 ``make views`` ends with ``check-abstract``, which times the final netlist and SPEF flat, then
 the Liberty view as one instance in a top with the same ports and budgets, at each corner, and
-fails on a difference over 5 ps. Worst slack per port group in rel-1.7, flat against abstract:
+fails on a difference over 5 ps. Worst slack per port group in rel-1.8, flat against abstract:
 
 ======  =====  ==========  ===================  ===================  =========
 corner  check  group       flat                 abstract             max diff
 ======  =====  ==========  ===================  ===================  =========
-SS      setup  gw_*        125.20 ps            125.20 ps            0.92 ps
-SS      hold   gw_*        50.39 ps             50.48 ps             0.54 ps
-SS      setup  vd_*        153.40 ps            153.40 ps            1.74 ps
-SS      hold   vd_*        64.01 ps             65.95 ps             1.94 ps
-SS      setup  cx_*        162.43 ps            162.43 ps            1.68 ps
-SS      hold   cx_*        49.59 ps             50.84 ps             1.25 ps
-SS      setup  rp_*        5,634.06 ps          5,634.06 ps          3.34 ps
-SS      hold   rp_*        10.64 ps             10.77 ps             2.37 ps
-SS      setup  scan_*      426.45 ps            427.43 ps            1.68 ps
-SS      hold   scan_*      30.48 ps             30.92 ps             1.55 ps
-FF      setup  gw_*        252.46 ps            253.12 ps            0.66 ps
-FF      hold   gw_*        12.57 ps             12.83 ps             0.27 ps
-FF      setup  vd_*        379.47 ps            379.47 ps            1.26 ps
-FF      hold   vd_*        20.80 ps             22.34 ps             1.54 ps
-FF      setup  cx_*        419.21 ps            419.24 ps            1.12 ps
-FF      hold   cx_*        15.54 ps             16.72 ps             1.18 ps
-FF      setup  rp_*        5,783.99 ps          5,783.99 ps          3.54 ps
-FF      hold   rp_*        2.44 ps              2.73 ps              2.90 ps
-FF      setup  scan_*      539.60 ps            540.20 ps            1.24 ps
-FF      hold   scan_*      13.83 ps             14.26 ps             0.71 ps
+SS      setup  gw_*        113.80 ps            113.80 ps            0.96 ps
+SS      hold   gw_*        62.29 ps             62.40 ps             0.60 ps
+SS      setup  vd_*        159.65 ps            159.65 ps            1.99 ps
+SS      hold   vd_*        75.25 ps             75.50 ps             1.84 ps
+SS      setup  cx_*        156.06 ps            156.06 ps            1.79 ps
+SS      hold   cx_*        65.65 ps             67.00 ps             1.35 ps
+SS      setup  rp_*        5,639.90 ps          5,639.90 ps          3.65 ps
+SS      hold   rp_*        51.31 ps             51.89 ps             2.09 ps
+SS      setup  scan_*      424.01 ps            425.18 ps            1.88 ps
+SS      hold   scan_*      30.92 ps             31.40 ps             1.31 ps
+FF      setup  gw_*        246.17 ps            246.17 ps            0.69 ps
+FF      hold   gw_*        22.89 ps             23.20 ps             0.36 ps
+FF      setup  vd_*        381.20 ps            381.20 ps            1.45 ps
+FF      hold   vd_*        26.94 ps             28.58 ps             1.63 ps
+FF      setup  cx_*        414.62 ps            414.62 ps            1.16 ps
+FF      hold   cx_*        22.85 ps             24.17 ps             1.33 ps
+FF      setup  rp_*        5,787.00 ps          5,787.00 ps          3.54 ps
+FF      hold   rp_*        19.39 ps             19.65 ps             2.67 ps
+FF      setup  scan_*      531.88 ps            532.81 ps            1.42 ps
+FF      hold   scan_*      19.77 ps             20.14 ps             0.85 ps
 ======  =====  ==========  ===================  ===================  =========
 
 Both sides take the driver's slew at each input rather than the driver itself, and ideal clock
-pins, so these slacks are not sign-off's (``rp_*`` hold at FF reads +2.44 ps here and +3.24 ps
+pins, so these slacks are not sign-off's (``rp_*`` hold at FF reads +19.39 ps here and +20.00 ps
 in sign-off). The resets are left out, since a timing model cannot hold their
 ``set_max_delay -ignore_clock_latency``. A view with one arc's table shifted fails the check
 (``make check-abstract-bad``).
 
-In rel-1.7 both views pass the check at every port, and the largest differences are at the
+In rel-1.8 both views pass the check at every port, and the largest differences are at the
 ``rp_*`` ports.
 
 The first views, of release 1.0, differed from flat timing by up to 70 ps. The causes, each fixed
@@ -484,12 +489,9 @@ specification's driver). Flat timing at the chip top stays the reference for the
 Open items
 ----------
 
-- Hold at FF passes by 3.2 ps in rel-1.7, at the register port input ``rp_we`` into
-  ``u_regport.cross_write``, which has no hold buffer. Every other port group passes by 11.36 ps
-  or more, and the worst path between registers by 7.2 ps (``u_arbiter.is_check_quantity[15]``
-  into ``u_arbiter.check_quantity[15]``). A chip top whose flat timing reads the block's hold 4 to
-  6 ps worse can miss hold on ``rp_we`` by up to 2.8 ps, and keeps at least 5.3 ps on every other
-  port.
+- Hold at FF passes by 9.7 ps in rel-1.8, on a scan link inside one clock group
+  (``u_csr.kill_bits[61]`` into ``u_csr.kill_bits[124]``), and every port group by 19.96 ps or
+  more. A chip top whose flat timing reads the block's hold 4 to 6 ps worse keeps at least 3.7 ps
+  inside the block and 13.9 ps at the ports.
 - The macro timing and power are estimates until the memory release ships characterized views.
-  The worst setup path through a macro, +55.5 ps at SS, starts at ``u_firm3_lo``. The worst setup
-  path of the block, +43.1 ps at SS, passes no macro.
+  The worst setup path of the block, +23.1 ps at SS, starts at the read data of ``u_trader3_lo``.

@@ -226,9 +226,10 @@ Trader limits (new orders only)
   start is rewritten as ``start = (now + 2^31) mod 2^32``, with the rest of the entry as read, at
   edge w + 1, where w is the first boundary edge from e + 2 on at which the slot issued at w does
   not use the bank. A write of the trader's entry that lands at an edge from e + 2 to w, by a
-  message or a register write, leaves the refresh with nothing to write. A refresh waits to write
-  at the boundary edges from e + 2 to w, and when a write of its trader cancels it, no longer at
-  the edge at which that write lands. A refresh that finds a younger start writes nothing. Each
+  message or a register write, leaves the refresh with nothing to write. A register write made
+  while ``test_mode`` is high writes no memory but counts here all the same. A refresh waits to
+  write at the boundary edges from e + 2 to w, and when a write of its trader cancels it, no longer
+  at the edge at which that write lands. A refresh that finds a younger start writes nothing. Each
   refresh visits its trader once, and the next trader follows whether it wrote or not. A refresh
   that falls due while another waits to be issued is merged with it, and one that falls due while
   another is in progress waits for it. A refresh gives no verdict and no acknowledge. When

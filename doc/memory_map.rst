@@ -34,8 +34,8 @@ Macros
 
 Each macro is the ``u_macro`` instance of its wrapper, so ``u_trader2_hi`` below is
 ``u_trader2_hi.u_macro`` in the netlist. Places are lower-left corners in um from the die's
-lower-left corner, as ``flow/macros.tcl`` places and fixes them at floorplan in run rel-1.7
-(commit 784bec8). They are the same as in runs rel-1.5 and rel-1.6. Each pair faces one pin
+lower-left corner, as ``flow/macros.tcl`` places and fixes them at floorplan in run rel-1.8
+(commit a1fd355). They are the same as in runs rel-1.5 to rel-1.7. Each pair faces one pin
 channel, with its left macro in MY.
 
 ==================  ===================  =================================  ================  ======
@@ -224,5 +224,5 @@ Why the latency holds
 - Both halves are written at the same WB edge, so an entry still changes as a whole.
 - The limits are still read at IS, a stage before they are used, and a 4:1 select of the four
   limit words takes the place of the old lane select.
-- The pipeline keeps its stages, and the testbench workload of run rel-1.7 measured seven cycles
+- The pipeline keeps its stages, and the testbench workload of run rel-1.8 measured seven cycles
   from acceptance to verdict without contention.

@@ -35,8 +35,8 @@ module                    instance                     job
 bank. Below 4 a bank-to-checker multiplexer lets any checker take any bank, so any two legs in
 different groups share a slot.
 
-**N_CHECKERS = 4.** The function synthesizes to 21,905 cells at 4 checkers, with 3,324 flops and 51
-clock gates, and routes at 23,885 cells (run rel-1.7). A quick synthesis of the trial RTL of run
+**N_CHECKERS = 4.** The function synthesizes to 21,934 cells at 4 checkers, with 3,326 flops and 51
+clock gates, and routes at 23,967 cells (run rel-1.8). A quick synthesis of the trial RTL of run
 place-04, before release 1.0, gave 18,042 cells at 4 and 17,806 at 2, and was not repeated since.
 Fewer checkers therefore save little and cost four-leg orders a slot. The requirements' estimate of
 about 50,000 cells is not reached by the function at any setting. We take 4, the top of the range,
@@ -337,7 +337,7 @@ gate, share a subtree of the clock tree and arrive within a few ps of each other
 groups' mean arrivals lie up to some tens of ps apart. The flops of each clock are ordered group
 by group, the groups from west to east by the centre of their flops and each group by nearest
 neighbour, and the sequence is cut into chains of equal length. A link then crosses groups only
-where a group ends: 51 of the 3,315 links between flops in rel-1.7. When the chains were stitched
+where a group ends: 51 of the 3,317 links between flops in rel-1.8. When the chains were stitched
 by location alone, in run full-03 of release 1.0 with 3,169 links, 1,577 crossed groups and took
 1,889 hold buffers. That trial was not repeated.
 
@@ -380,7 +380,7 @@ channel, and after global placement every port buffer of such a pin that lies de
 moves to the band's edge in line with it (``flow/port_buffers.tcl``). The port net is then at
 most the channel, about 46 um. A timing view lumps a port net into one pin capacitance, and with
 ``rp_ack``'s port net at 110 um the slow view read the ``rp_*`` ports up to 5.03 ps early (run
-rg16-03); with the buffers at the edge they lie within 3.54 ps (run rel-1.7).
+rg16-03); with the buffers at the edge they lie within 3.65 ps (run rel-1.8).
 
 Power grid
   Rails run on M1 and M2, with straps of 0.216 um on M5 and 0.288 um on M6, both at a 5.4 um
@@ -389,10 +389,10 @@ Power grid
   each rail lie under every bump pad. M7 carries power only in the via stacks from M6 to M9, of
   two cuts a side. The bumps are given in Integration notes (Power and bumps).
 
-Release 1.7
+Release 1.8
 -----------
 
-Release 1.7 is a new layout of the whole block, built by the flow from its own RTL with no ECO or
+Release 1.8 is a new layout of the whole block, built by the flow from its own RTL with no ECO or
 spare stage. The RTL holds the reserved-bit check of releases 1.2 and 1.4 from the start.
 ``in_reserved`` holds the OR of bits 31:28 beside ``in_data``, under the same clock gate, and the
 format error is ``in_kind[1] | (in_reserved & ~in_kind[0])``, so the kind bit acts after the
@@ -403,7 +403,7 @@ described above. Ports, message formats, registers and latency are those of rele
 window start reads 0x8000_0000 after a core reset.
 
 The three sections below describe releases 1.2 to 1.4, which were built as stages on the routed
-database of release 1.1. Their layout figures do not apply to release 1.7.
+database of release 1.1. Their layout figures do not apply to release 1.8.
 
 Release 1.2 ECO
 ---------------
@@ -558,19 +558,19 @@ CK cycle
   forward mux and the add and compare. We first estimated the path near 650 ps, but as placed in
   run place-04, before release 1.0 and with the earlier 10% macro derate, it arrived at 1,136 ps,
   with a 240 ps macro read and 27 gate levels. The delay is in the logic, since each bank sits at
-  its channel's mouth. The macro clock's early offset gives the path 54.4 to 88.4 ps more at SS
-  in rel-1.7, which we do not count.
+  its channel's mouth. The macro clock's early offset gives the path 62.7 to 100.6 ps more at SS
+  in rel-1.8, which we do not count.
 
   **CK slack at SS after placement (run place-04):** -24.2 ps on ``g_checker[0]`` behind
   ``u_firm0_lo``, on ideal clocks with the earlier derate. Placement alone was not timed again.
-  After routing in rel-1.7, with the new derate, the macro clocks' early offset and the routed
-  SPEF, every path from a firm bank keeps at least +55.5 ps at SS (``make macro-paths``). The
-  worst runs from ``u_firm3_lo`` to the breach flop of checker 3
-  (``g_checker[3].u_checker.breach``). The trader counter banks keep +60.3 ps, worst from
-  ``u_trader3_lo`` to ``u_trader_lane.forward_entry[25]``. The worst setup path of the block,
-  +43.1 ps in sign-off, passes no macro. It runs from ``u_trader_lane.rd_bank[3]`` to
-  ``u_trader_lane.forward_entry[94]``. The macro timing rests on typical-only views, so it is an
-  estimate.
+  After routing in rel-1.8, with the new derate, the macro clocks' early offset and the routed
+  SPEF, every path from a firm bank keeps at least +30.7 ps at SS (``make macro-paths``). The
+  worst runs from ``u_firm0_lo`` to the forward register of bank 0
+  (``u_arbiter.g_bank[0].entry[63]``). The trader counter banks keep +23.1 ps, worst from
+  ``u_trader3_lo`` to ``u_trader_lane.counter_address[28]``, through the refresh's age test, which
+  decides at the same edge whether the refresh writes and so each bank's address select. That is
+  also the worst setup path of the block in sign-off. The macro timing rests on typical-only
+  views, so it is an estimate.
 
 Squash bus
   The bus flops sit with the purge logic in the east of the band, and the bus crosses about 190 um
@@ -579,7 +579,7 @@ Squash bus
   setup at SS take about 90 ps together in the kit's Liberty, so 1,176 - 35 - 90 = 1,051 ps remain
   for the buffered wire and the compares, and the bus needs no pipeline stage.
 
-  **Squash bus at SS (run rel-1.7):** every setup path has at least +43.1 ps at SS in sign-off,
+  **Squash bus at SS (run rel-1.8):** every setup path has at least +23.1 ps at SS in sign-off,
   so the bus meets its cycle. Its own worst slack was not separated out.
 
 Hold at macro inputs
@@ -589,10 +589,10 @@ Hold at macro inputs
   sized at FF to about 35 ps, which the same buffers stretch to about 57 ps at SS. It comes out of
   the setup of the 1,388 macro input pins, which keep 1,176 - 57 - 55 - 35 = 1,029 ps.
 
-  **Hold at macro inputs (run rel-1.7):** the early offset comes out at 30.3 to 51.6 ps at FF and
-  54.4 to 88.4 ps at SS. Hold repair put no buffer on chains into macro inputs (12 in run full-01,
+  **Hold at macro inputs (run rel-1.8):** the early offset comes out at 34.3 to 59.2 ps at FF and
+  62.7 to 100.6 ps at SS. Hold repair put no buffer on chains into macro inputs (12 in run full-01,
   before release 1.0), against the thousands that an offset sized at SS would need. Hold at FF
-  passes on every macro input in sign-off, and ``make macro-paths`` reads 11.5 ps or more.
+  passes on every macro input in sign-off, and ``make macro-paths`` reads 18.9 ps or more.
 
 Clock tree
   The clock pin is on the south edge, and the tree is built of ``BUFx12f``, with its wires
@@ -613,11 +613,11 @@ Clock tree
   input (``flow/cts_leaves.tcl``). The builder lays each gated group's H-tree over the group's
   bounding box, and a group whose flops lie in a long row got leaves of up to 98 um.
 
-  **Clock tree at SS (run rel-1.7):** ``clk`` skew 37.5 ps and insertion delay 289.8 ps, and
-  ``rp_clk`` skew 14.6 ps and insertion delay 166.9 ps (targets script). Sign-off reads a ``clk``
-  skew of 35.4 ps at SS, as does the flow's final report, which takes the midpoint of the early
-  and late arrival at each pin and reads 28.6 ps at FF, with the latest arrival at 268.1 ps at SS
-  and 165.9 ps at FF. The worst clock pin slew in sign-off is 49.5 ps at TT, against its limit of
+  **Clock tree at SS (run rel-1.8):** ``clk`` skew 36.8 ps and insertion delay 300.6 ps, and
+  ``rp_clk`` skew 14.8 ps and insertion delay 172.2 ps (targets script). Sign-off reads a ``clk``
+  skew of 34.6 ps at SS, as does the flow's final report, which takes the midpoint of the early
+  and late arrival at each pin and reads 24.6 ps at FF, with the latest arrival at 278.0 ps at SS
+  and 170.4 ps at FF. The worst clock pin slew in sign-off is 56.2 ps at TT, against its limit of
   60 ps.
 
   The earlier layouts were not measured again. In release 1.1 (run full-04) the ``clk`` skew was
@@ -631,45 +631,58 @@ Clock tree
 Hold margin
   The flow repairs hold at the tree and at global route, first every endpoint to a 12 ps margin
   and then, in ``flow/hold_groups.tcl``, every path but the scan links inside one clock group to
-  16 ps and the nine paths from the scan ports to 28 ps. The margin covers what the estimate
-  before routing misses. From global route to the routed design, the endpoints under 20 ps there
-  lost at most 3.9 ps at FF on the scan links inside a group, whose two flops hang on one
-  subtree, but up to 11.7 ps on paths between groups, since the estimate misplaces each group's
-  mean arrival by a few ps (full-03, scan-01). The scan ports reach their first flop from a buffer
-  at the pin over up to 100 um of wire, whose capacitance the estimate doubled, and one lost
-  18.2 ps (hold-02). In those trials each margin left about 6 ps or more once routed, which
-  covers the 4 to 6 ps that flat timing at a chip top can read a block's hold worse than alone. A uniform 16 ps margin
-  would also pad the scan links inside a group, about 11 to 14 ps at FF on their own, and took
-  1,683 hold buffers against 1,247 (runs, hold-01). These figures come from trials on the layouts
-  before release 1.1 and were not measured again.
+  16 ps and the nine paths from the scan ports to 28 ps. At the end of global route, after the
+  stage's last detailed placement and incremental routing, the paths from the input ports are
+  repaired once more to 20 ps, with the paths from registers excluded, until none is under it,
+  and the stage stops when a path from an input or to an output stays under 20 ps
+  (``flow/route_global.tcl``). The margin covers what the estimate before routing misses. From
+  global route to the routed design, the endpoints under 20 ps there lost at most 3.9 ps at FF on
+  the scan links inside a group, whose two flops hang on one subtree, but up to 11.7 ps on paths
+  between groups, since the estimate misplaces each group's mean arrival by a few ps (full-03,
+  scan-01). The scan ports reach their first flop from a buffer at the pin over up to 100 um of
+  wire, whose capacitance the estimate doubled, and one lost 18.2 ps (hold-02). The stage's last
+  incremental routing moves a repaired path by a few ps more, so the paths from the ports, which
+  lost up to 11.7 ps, get 20 ps after it. Each margin
+  is meant to leave about 6 ps or more once routed, which covers the 4 to 6 ps that flat timing at
+  a chip top can read a block's hold worse than alone. A uniform 16 ps margin would also pad the
+  scan links inside a group, about 11 to 14 ps at FF on their own, and took 1,683 hold buffers
+  against 1,247 (runs, hold-01, before release 1.1).
 
   The flow reads its parasitics before the SDC in every session, since each port budget takes its
   reference register when the SDC is read, so its final hold figures equalled sign-off's within
-  0.6 ps in both modes at SS and FF in run full-03. In rel-1.7 both read +11.8 ps at SS and
-  +3.2 ps at FF.
+  0.6 ps in both modes at SS and FF in run full-03. In rel-1.8 both read +29.6 ps at SS (the
+  flow's +29.8) and +9.7 ps at FF.
 
-  **Hold (run rel-1.7):** sign-off reads +11.8 ps at SS, +7.9 ps at TT and +3.2 ps at FF in
-  both modes, against +25.3, +18.2 and +10.4 ps in release 1.1 (full-04). 1,007 of the 23,885
-  routed cells are hold buffers: none on chains into macro inputs, 116 on scan inputs (65 of them
-  on links inside a group), 526 on paths from input ports and 365 on paths between registers. At
-  every corner the worst endpoint is the register port input ``rp_we`` into
-  ``u_regport.cross_write``, which has no hold buffer (+3.2 ps at FF). It read +13.0 ps at global
-  route, and once routed it keeps less than the 4 to 6 ps that flat timing at a chip top can read
-  worse (Integration notes, Open items). Between registers the worst at FF is
-  ``u_arbiter.is_check_quantity[15]`` into ``u_arbiter.check_quantity[15]`` (+7.2 ps). Every other
-  port group keeps +11.36 ps or more by sign-off's port slacks (Integration notes, Hand-off
-  constraints), and the macro inputs keep +11.5 ps (``make macro-paths``). ``make hold-classes``
-  was not run on release 1.7, so the other classes were not measured apart.
+  **Hold (run rel-1.8):** sign-off reads +29.6 ps at SS, +19.2 ps at TT and +9.7 ps at FF in
+  both modes, against +25.3, +18.2 and +10.4 ps in release 1.1 (full-04). 1,031 of the 23,967
+  routed cells are hold buffers. By ``make hold-classes`` at FF in ``func``:
+
+  ====================  =========  ================  ==========================================
+  class                 endpoints  worst             worst endpoint
+  ====================  =========  ================  ==========================================
+  scan inside group     3,266      +9.7 ps           ``u_csr.kill_bits[124]``
+  scan between groups   51         +12.9 ps          ``u_egress.g_cancel[3].record[9]``
+  scan port             9          +20.0 ps          ``u_regport.rp_rdata[2]``
+  data from port        185        +20.0 ps          ``u_regport.cross_write_data[23]``
+  data from register    3,103      +12.2 ps          ``u_ingress.dc_leg_quantity[16]``
+  macro input           1,388      +18.9 ps          ``u_session_ram`` write data
+  output port           148        +33.7 ps          ``vd_data[27]``
+  ====================  =========  ================  ==========================================
+
+  Against a global route estimate of the same database, the data paths from the ports under
+  20 ps there gained 2.2 ps or more once routed, the scan links inside a group lost up to 4.9 ps
+  and the data paths between registers up to 5.7 ps. Every port group keeps +19.96 ps or more by
+  sign-off's port slacks (Integration notes, Hand-off constraints).
 
 Planned size
   The requirements estimated about 50,000 cells as placed, before the function was written. At
   RTL freeze the whole function measured 20,567 cells after synthesis with ``N_CHECKERS`` at 4,
-  the top of its range, and 23,615 routed (run eco-01), so the plan was 24,000 cells. Release 1.7
-  measures 21,905 cells after synthesis and routes at 23,885 cells (run rel-1.7), so the plan
+  the top of its range, and 23,615 routed (run eco-01), so the plan was 24,000 cells. Release 1.8
+  measures 21,934 cells after synthesis and routes at 23,967 cells (run rel-1.8), so the plan
   stays at 24,000 cells. The 33,000 cells that release 1.5 planned for its trader ages no longer
   apply. Nothing is added to reach the first estimate and nothing of the function is left out.
   The targets script holds the routed count within 10% of the plan (21,600 to 26,400), since the
-  clock tree (731 buffers in rel-1.7) and the hold buffers (1,007, most on port inputs and between
+  clock tree (744 buffers in rel-1.8) and the hold buffers (1,031, most on port inputs and between
   registers) are built anew in every run and move with the tree and the hold margin. The locked
   limits allow 48,000.
 
@@ -683,14 +696,15 @@ Outline and utilization
   ===================  =============================================
   die                  194.400 x 162.000 um (1.2 to 1)
   core                 190.080 x 157.680 um, at (2.16, 2.16)
-  utilization          51.68% at RTL freeze, 52.29% in release 1.7
+  utilization          51.68% at RTL freeze, 52.30% in release 1.8
   pin channels         7.88 um
   ===================  =============================================
 
   The outline is fixed at RTL freeze (see RTL freeze) and held by the locked limits. The
-  release 1.7 netlist, 2,945.5 um2 counted the same way, fills the same core to 52.29%, within
+  release 1.8 netlist, 2,948.3 um2 counted the same way, fills the same core to 52.30%, within
   the half point around 52% that the targets script allows. At global placement the cells fill
-  25.3% of the free core between the macros, under the placer's target density of 0.30.
+  25.3% of the free core between the macros, under the placer's target density of 0.30 (run
+  rel-1.8).
 
   Two rows of 190.08 um hold 301 um of row macros, so each of the ten channels is 7.88 um wide
   rather than the 11 um first estimated, and the 2 um halo on each side leaves about 3.9 um for pin
@@ -706,15 +720,15 @@ Power and IR drop
   pad 1.3%, so the pad model and the mesh are designed rather than left at their defaults. The
   built core runs at a higher density than those figures.
 
-  **Measured (run rel-1.7):** the workload draws 86.7 mW at TT, half as much again as
+  **Measured (run rel-1.8):** the workload draws 86.7 mW at TT, half as much again as
   estimated, over a core half the planned size, so the mesh carries about 2.9 W/mm2. The first
   grid dropped 2.74% on VSS (run full-01, before release 1.0). The trials of run ir-01 on that
   layout led to M5 straps of 0.216 um, M8 and M9 straps of 2 um and bump rows that alternate
   their starting rail (bump map in Integration notes, Power and bumps). The static drop in
-  rel-1.7 is 1.58% on VDD and 1.90% on VSS, both worst at the session macro, whose supply bars
+  rel-1.8 is 1.58% on VDD and 1.89% on VSS, both worst at the session macro, whose supply bars
   reach M6 only through M5.
 
-  **What the drop rests on (run rel-1.7):** sign-off's static analysis of the routed database at
+  **What the drop rests on (run rel-1.8):** sign-off's static analysis of the routed database at
   TT (0.7 V). Each cell draws its Liberty power for the workload run of the testbench on the final
   netlist, with extracted parasitics, 3.2 mW in all, far below the 25 mW first estimated. Each
   macro draws its typical-only Liberty power, 2.29 mW of clock-pin power and 0.13 mW of leakage
@@ -724,7 +738,7 @@ Power and IR drop
   pins, and the grid is fed at the 88 VDD and 80 VSS points of the bump map. With the
   requirements' macro power alone, OpenROAD's own analysis of the database of run eco-01, before
   release 1.0, and the same sources (``make ir-macro-power``), scaled to sign-off's figure for the
-  full power, gave about 0.58% on VDD and 0.75% on VSS. It was not run on release 1.7. We keep
+  full power, gave about 0.58% on VDD and 0.75% on VSS. It was not run on release 1.8. We keep
   sign-off's analysis, which is the harder one. Every drop
   figure here rests on macro power that is an estimate.
 
@@ -734,16 +748,17 @@ Throughput and latency
   workload run prints ``FIGURE cycles_per_message`` over a steady window of orders with legs in
   distinct groups and both outputs ready, and ``FIGURE latency_cycles`` over such messages. Every
   run that prints the latency counts only such messages. Sign-off holds them to 2.0 and 7
-  (``bench_cycles_per_message`` and ``bench_max_latency_cycles``). In rel-1.7 the testbench on the
+  (``bench_cycles_per_message`` and ``bench_max_latency_cycles``). In rel-1.8 the testbench on the
   RTL gives 2 and 7.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2045c4f, the last commit that changed ``rtl/``. The first full pass
-to GDS (run full-01) met setup and hold in both modes at every corner, and each of its failures
-had a cause in the flow, the sign-off configuration or the power grid, so it asked for no RTL
-change. From the freeze on, an RTL change needs a reason from a report, a review or a failing
+The RTL was frozen at commit 2045c4f for release 1.0, and later releases change it only as a
+failing test or a review finding asks (Design review), last at e8e5a7b for release 1.8. The first
+full pass to GDS (run full-01) met setup and hold in both modes at every corner, and each of its
+failures had a cause in the flow, the sign-off configuration or the power grid, so it asked for no
+RTL change. From the freeze on, an RTL change needs a reason from a report, a review or a failing
 test, and CI runs coverage with the bench.
 
 ===========================  ==================================================

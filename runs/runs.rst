@@ -106,6 +106,12 @@ rg17-02    (none)    global route    +35.9    0         +12.0  0            n/a 
 rel-1.7    784bec8,  GDS, sign-off   +43.1    0         +3.2   0            0     3,221 um2     clean checkout (61 min): all but record;
            82f1797                                                                              --record, then make signoff and --release:
                                                                                                 SIGNOFF PASS, own scripts pass
+rg18-01    (none)    global route    +16.9    0         +12.1  0            n/a   3,225 um2     e8e5a7b's RTL on release 1.7's flow: ports
+                                                                                                15.3 ps at FF; the new port repair in a
+                                                                                                session took them to 20.1 ps
+rel-1.8    a1fd355,  GDS, sign-off   +23.1    0         +9.7   0            0     3,229 um2     clean checkout (70 min): all but the bench
+           RELEASE_COMMIT                                                                       of release 1.7; --record, then make signoff
+                                                                                                and --release: SIGNOFF PASS, own scripts pass
 =========  ========  ==============  =======  ========  =====  ===========  ====  ============  ===========================================
 
 Records: ``place_01_grid_stall.rst``, ``place_02_density.rst``, ``place_03_sdc_copies.rst``,
@@ -117,11 +123,12 @@ Records: ``place_01_grid_stall.rst``, ``place_02_density.rst``, ``place_03_sdc_c
 ``cancel_01_fix.rst`` (cancel-01 to cancel-03), ``release_1_4.rst``,
 ``rg15_01_new_layout.rst`` (rg15-01, gp-01, rg15-02, cts-03), ``release_1_5.rst``,
 ``rg16_01_refresh_layout.rst`` (rg16-01 to rg16-06), ``release_1_6.rst``,
-``rg17_01_refresh_beside.rst`` (rg17-01), ``release_1_7.rst`` (rel-1.7, rg17-02).
+``rg17_01_refresh_beside.rst`` (rg17-01), ``release_1_7.rst`` (rel-1.7, rg17-02),
+``release_1_8.rst`` (rg18-01, rel-1.8).
 From full-01 on, WNS is sign-off's setup slack at SS and hold its worst hold slack over every
 corner and mode, on the routed SPEF with propagated clocks. The DRC count is the sign-off deck's
 count of rules that stock blocks do not break, over the windows it drew. rg16-01, rg16-02,
-rg16-05, rg16-06 and rg17-02 give the flow's global route figures. The overflow figure of place-04 is the placer's routability estimate
+rg16-05, rg16-06, rg17-02 and rg18-01 give the flow's global route figures. The overflow figure of place-04 is the placer's routability estimate
 (1.31% of its tiles), not a global route. scan-01 ran no sign-off: its WNS and hold are the
 flow's final report. hold-02 ran sign-off's slack and clock checks alone, hold-03 no sign-off. spares-01's WNS and
 hold are the flow's final report, since its sign-off report was overwritten by spares-02's.
