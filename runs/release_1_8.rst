@@ -99,16 +99,24 @@ clone, and ``make bench-checkers-bad`` saw both fail on release 1.7's trader lan
     its refresh: read 0x2100 returned 0x00000000, expected 0x00010001
     bench-checkers rejects release 1.7's trader lane as expected
 
-The clone was then brought to RELEASE_COMMIT, which adds the record and the documents, and
-``make signoff`` ran again in RERUN_TIME. Every stage of the flow and the views were up to date, and
+The clone was then brought to 3993a89, which adds the record and the documents, and
+``make signoff`` ran again in 14 min 56 s. Every stage of the flow and the views were up to date, and
 the abstract check, sign-off, the own scripts and the hand-off check ran again::
 
-    RERUN_LINES
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS risk_gate: 30 passed; not applicable: frozen, antenna, levels, faults
+    SCAN SHIFT PASS, RESET SIM PASS (three reset cases), NO 256x128 PASS, TARGETS PASS
+    ABSTRACT CHECK PASS slow, fast
+    HANDOFF CHECK PASS func SS, func FF, shift SS, shift FF
 
-``signoff run signoff/risk_gate.toml --release`` on that build at RELEASE_COMMIT (8 threads) then
-gave::
+``signoff run signoff/risk_gate.toml --release`` on that build at 3993a89 (8 threads, ``--out
+build/signoff/release``) then gave, in 11 min 28 s::
 
-    RELEASE_LINES
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS risk_gate: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Release 1.8 is commit 3993a89.
 
 Hold
 ----

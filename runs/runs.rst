@@ -110,7 +110,7 @@ rg18-01    (none)    global route    +16.9    0         +12.1  0            n/a 
                                                                                                 15.3 ps at FF; the new port repair in a
                                                                                                 session took them to 20.1 ps
 rel-1.8    a1fd355,  GDS, sign-off   +23.1    0         +9.7   0            0     3,229 um2     clean checkout (70 min): all but the bench
-           RELEASE_COMMIT                                                                       of release 1.7; --record, then make signoff
+           3993a89                                                                              of release 1.7; --record, then make signoff
                                                                                                 and --release: SIGNOFF PASS, own scripts pass
 =========  ========  ==============  =======  ========  =====  ===========  ====  ============  ===========================================
 

@@ -23,7 +23,7 @@ routing, and every function of release 1.7 stands. One `make signoff` from a cle
 rel-1.8, built from commit a1fd355) passed every check but the four that run the bench, since the
 clone's bench was still release 1.7's. `signoff run --record` on that build, at the new bench,
 passed and renewed `runs/signoff.csv`, and `make signoff` and `signoff run --release` then passed
-at commit RELEASE_COMMIT (runs, release_1_8). Every own script and hand-off check passed, and
+at commit 3993a89 (runs, release_1_8). Every own script and hand-off check passed, and
 `signoff/pending` is empty.
 
 | release | commit | what it brought | clean-checkout run |
@@ -36,13 +36,14 @@ at commit RELEASE_COMMIT (runs, release_1_8). Every own script and hand-off chec
 | 1.5 (not released) | 1ab8baf, f732597 | a first new layout with register port reset, refill ticks and rate window mended, trader ages in flops | rel-1.5: 88 min with one interruption, SIGNOFF FAIL on one clock pin's slew and the old record |
 | 1.6 | e052e96 | release 1.5's function with the window refresh in place of the trader ages, laid out anew at 52%; the clock tree, port buffers and own checks repaired | rel-1.6: 90 min to SIGNOFF FAIL on the old record alone, then `--record`; `make signoff` again in 16 min, SIGNOFF PASS, `--release` PASS |
 | 1.7 | 82f1797 | the window refresh beside the slots, so a saturated link keeps every slot, and no refresh write after a read in `test_mode`; laid out anew with slews repaired to a margin at global route | rel-1.7: 61 min to SIGNOFF FAIL on the old record alone, then `--record`; `make signoff` again in 12 min, SIGNOFF PASS, `--release` PASS |
-| 1.8 | RELEASE_COMMIT | a window refresh that a link with free edges cannot hold and that keeps the counts of a multi-slot message, and the port hold paths repaired to 20 ps after global route; laid out anew | rel-1.8: 70 min to SIGNOFF FAIL on the bench of release 1.7 alone, then `--record` at the new bench; `make signoff` again in RERUN_TIME, SIGNOFF PASS, `--release` PASS |
+| 1.8 | 3993a89 | a window refresh that a link with free edges cannot hold and that keeps the counts of a multi-slot message, and the port hold paths repaired to 20 ps after global route; laid out anew | rel-1.8: 70 min to SIGNOFF FAIL on the bench of release 1.7 alone, then `--record` at the new bench; `make signoff` again in 15 min, SIGNOFF PASS, `--release` PASS |
 
 ## Release 1.8
 
-The RTL mends two faults of release 1.7's window refresh, and the flow one hold margin. Each is
-covered by a test that fails on release 1.7 and passes here (Interface of risk_gate, Checks,
-Trader limits, gives the rules):
+The RTL mends two faults of release 1.7's window refresh, each covered by bench cases that fail
+on release 1.7 and pass here, and the flow mends one hold margin, covered by global route's own
+check, which stops the stage when a port path is left under 20 ps, and by sign-off's hold at FF
+(+3.2 ps in release 1.7). Interface of risk_gate, Checks, Trader limits, gives the rules:
 
 - a refresh is issued at any boundary edge whose slot leaves its bank free and writes an aged
   start at the first later such edge, and a commit of its trader that lands in between cancels
@@ -56,7 +57,8 @@ Trader limits, gives the rules):
   is +9.7 ps in sign-off against the +6.0 ps kept for the chip top, and every port group keeps
   +19.96 ps or more at FF (run rel-1.8).
 
-Every case of releases 1.6 and 1.7 passes. Without back-pressure and with single-slot messages
+Every other case of releases 1.6 and 1.7 passes unchanged, and `refresh_bank_load` and
+`refresh_retry` now expect the refreshes that release 1.7 held. Without back-pressure and with single-slot messages
 one message is accepted every two cycles, no refresh takes a slot, a refresh whose read was taken
 with `test_mode` high writes nothing, and the verdict latency is 7 cycles. The netlist has 21,934
 cells after synthesis and fills the frozen outline to 0.5230 as the plan counts it.
